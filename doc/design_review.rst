@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. Every finding below was
+fixed in the plan, and each has a test or a run that covers it. R1 to R11
+come from that review. S1 comes from the second review, of the index mapping
+for bank counts other than 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pipe 0 sends one index every cycle and the other pipes idle. With the
+       credit returned after queue write, pop and a registered return, the
+       third request was held while the queue held one entry. The pipe got
+       0.75 lookups per cycle, four pipes on one next hop 3.0, and random
+       traffic 3.93 to 3.95.
+     - high
+     - Grant on arrival at an empty queue, the pop register read
+       combinationally by the ingress, and lookups in the reserved slot when
+       no command is pending. The credit loop is two cycles.
+     - ``repeat_one`` (ready stays high with no command pending),
+       ``workload`` (``FIGURE lookups_per_cycle``), the RTL assertion that a
+       hold needs two entries in the addressed queue, the credit timing in
+       the pipeline model
+   * - R2
+     - The pop register of the east-most channel drives the credit check at
+       the west edge about 300 um away, and a held request must reach its
+       queue in the same cycle. A register on that wire makes the loop three
+       cycles and random traffic falls below 3.98.
+     - medium
+     - The path is a one-cycle budget at SS, with credits and hold registers
+       placed for it.
+     - placed STA at SS, path groups pop register to credit check and to
+       hold release, and ``workload`` on the placed netlist
+   * - R3
+     - After one command both toggles are 1. A cfg reset alone cleared the
+       cfg toggle and the core ran a command nobody issued, a zero row write
+       to bank 0 row 0, so indexes 0x000 and 0x011 returned zero without an
+       error flag. A core reset alone after an odd number of commands reran
+       the last one on half-loaded staging registers, and the slave kept
+       accepting commands during the core reset.
+     - high
+     - Each synchronized reset is read by the other domain, both toggles are
+       loaded from the cfg side while either reset is asserted, the AXI
+       readies stay low during either reset, a command cut off by a core
+       reset ends with SLVERR, and the core copies the payload when it sees
+       the toggle.
+     - the command handshake model with each reset alone in every state,
+       ``core_reset``, ``cfg_reset`` and ``both_resets`` with read-back of
+       the affected entries and an AXI command during and right after the
+       core reset
+   * - R4
+     - Clock mux, trunk, split, branch, region buffer and clock gate in RVT
+       add up to 368 ps for 1,024 flops and about 420 ps for 8,650 flops at a
+       60 ps clock slew, over the 350 ps insertion delay limit.
+     - high
+     - Clock muxes, buffers and gates of both trees in SLVT, planned at
+       290 ps and counted in the SLVT share.
+     - the project's insertion delay check on the first clock-tree database
+       at SS
+   * - R5
+     - The SRAM clock pins were the planned offset, yet the SRAM read stage
+       needs only about 356 ps. The stage from the bank result register into
+       the reorder-buffer slots (420 um of wire, decode, 16-to-1 select,
+       enable fan-out) needs about 940 ps and the release about 890 ps.
+       Offsetting the SRAM clocks gains nothing and costs about 450 um2 of
+       hold buffers on 2,208 SRAM inputs.
+     - medium
+     - The bank result registers are clocked about 120 ps early, the slot
+       selects are one-hot from the bank result register, and the release
+       has its own register at A16 and an LVT correction with a shorter
+       syndrome tree.
+     - placed STA at SS, path groups bank result register to data slot,
+       data slot to release register, and release register to output
+       register
+   * - R6
+     - With about 260 ingress flops among 8,650, an ingress branch 50 ps
+       early moves the mean by 1.5 ps and leaves the port registers 48.5 ps
+       off, more than the 42 ps (5% of the period) that the port skew check
+       allows, although within the 80 ps skew.
+     - medium
+     - Ingress and output registers within 35 ps of the core_clk mean and
+       AXI registers within 70 ps of the cfg_clk mean, at every corner.
+     - sign-off timing on the clock-tree database, port skew items in func
+       mode at SS and FF
+   * - R7
+     - From ``req_index`` to the hold and ready registers 402 ps are left
+       after the input delay, uncertainty and setup. Hash and 16-to-1 credit
+       select take 487 ps in RVT.
+     - medium
+     - Hash and credit select cones in SLVT, about 291 ps and 60 cells a
+       pipe.
+     - STA at SS from ``req_index`` to the hold and ready registers on the
+       synthesized and on the placed netlist
+   * - R8
+     - Accept c and accept c+14 share a data slot. A wait of 11 or 12 writes
+       the slot of accept c at c+14 or c+15, after accept c+14 has taken the
+       slot, so a bank number stored at accept picks the wrong bus.
+     - medium
+     - A data slot captures the bus whose slot select names it.
+     - ``conflict`` with a check of all results, the RTL assertions that at
+       most one bank writes a slot in a cycle and that no slot is written
+       twice before its release
+   * - R9
+     - All 267 signal pins of the SRAM are on its 84 um side on M4, so
+       north-south pairs cannot share a channel.
+     - low
+     - East-west mirrored pairs face a shared channel.
+     - the floorplan check in CI (macro orientation and pin facing)
+   * - R10
+     - Readies stayed high for two or three edges after a reset pin fell,
+       because the synchronizers sample the pin. A counter can gain up to 4
+       in one cycle (up to NUM_BANKS for WAIT), so a counter at 0xFFFE that
+       saturates on single steps wraps to 0x0002.
+       The data slots have no reset, so ``rsp_data`` could be unknown between
+       results.
+     - low
+     - Resets count from the synchronizer output, saturation clamps the sum,
+       and results are zero outside a valid cycle.
+     - ``core_reset``, ``cfg_reset``, ``both_resets`` timed from the
+       synchronizer output, ``saturate``, the four-state reset simulation
+   * - R11
+     - About 8,650 scan flops and 3,584 sixteen-to-one bit selects give
+       about 70,000 cells and 8,600 um2 at 16 banks, and the rule to come
+       nearest 50,000 cells points to 14 banks (about 64,000 cells, 7,168
+       entries).
+     - medium
+     - The plan states the mapping and the out-of-range result for 14 banks,
+       and the trial synthesis decides.
+     - the cell count of the first synthesis at 16 banks in the run table,
+       then the count at the chosen setting
+   * - S1
+     - At 14 banks the plan used ``index mod 14`` and ``index / 14``. The
+       remainder would sit in front of the credit select in the 402 ps left
+       after the input delay, where only an XOR hash fits (about 291 ps in
+       SLVT).
+     - high
+     - The division-free mapping ``bank = 2 * ((i[12:10] + i[3:1]) mod 7) +
+       i[0]``, offset ``i[9:1]``, one to one below 7,168.
+     - the index-mapping unit check at 14 and 16 banks, the testbench runs
+       at 14 banks if that count is chosen, and STA on the synthesized path
+       from ``req_index`` to the hold register

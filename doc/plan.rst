@@ -1,0 +1,716 @@
+============
+Biberach-NHT
+============
+
+Biberach-NHT is the next-hop table that the four pipes of the switch share.
+Each pipe offers one lookup per cycle with a 13-bit index and gets back 57
+bits of next-hop data and an uncorrectable flag exactly 18 cycles after the
+accept, in request order. The table holds 8,192 entries of 64-bit SEC-DED
+codewords in sixteen 256x128 SRAM banks, two entries to a row. The block runs
+at 1,190.4 MHz on ASAP7 and is signed off flat as one level, ``nht``.
+
+A lookup only has to wait when its bank is busy, and we build the block as a
+small input-queued switch. Each pipe keeps a separate queue for each bank,
+which means that a request stuck behind a busy bank never blocks the same
+pipe's requests to idle banks. This is the per-destination (virtual output)
+queueing described in the paper on longest normalized queue first scheduling
+for input-queued switches. Of the queue weights that paper compares, we use
+oldest-first rather than its normalized queue length, because oldest-first
+puts a hard bound on the wait and the fixed latency is built on that bound.
+The latency is then a short uncontended path plus the wait bound, and a
+reorder buffer per pipe holds each result until its fixed release cycle.
+
+Data flow
+=========
+
+A request enters on the west edge. The ingress of its pipe registers it, maps
+the index to a bank and an offset within the bank, and checks in the same
+cycle that the pipe still has a free place in that bank's queue. The request
+then goes to its bank channel, where each bank keeps four two-entry queues,
+one per pipe. The bank's arbiter grants one read per cycle, oldest request
+first, and serves all other pipes whose requests name the same entry with
+that read. A request that finds its queue empty is granted in the cycle it
+arrives.
+
+The SRAM returns a 128-bit row, the bank picks the 64-bit half, and the bank
+result register holds the codeword together with a 14-bit one-hot slot select
+for each pipe. Sixteen 64-bit result buses run east across the block, and
+each reorder buffer sees all of them. The reorder buffer of a pipe writes the
+codeword into the data slot that its select names, reads the slot 16 cycles
+after the accept, corrects the codeword and drives the result to the east
+edge in the next cycle.
+
+The configuration side is an AXI4-Lite slave on cfg_clk. Table writes and
+entry reads cross to the core as a toggle handshake, and the table port
+carries them out in a bank slot reserved every 32 cycles. The table port also
+keeps the ECC and conflict counters.
+
+Pipeline and latency
+====================
+
+We count core_clk edges from A0, the edge at which a pipe's ``req_valid`` and
+``req_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Unit
+     - What is registered
+   * - A0
+     - ingress (west)
+     - bank, offset, slot tag, accept stamp and out-of-range flag of the
+       request, the hold flag, the credit taken, and ``req_ready`` for the
+       next cycle
+   * - A1
+     - bank channel
+     - grant, combining and the pop bits for the ingresses. The SRAM
+       captures row address and chip enable. An arrival that was not served
+       goes into its queue. The accept flags enter the reorder buffer's shift
+       register.
+   * - A2
+     - bank channel
+     - half-selected codeword and a one-hot slot select per pipe in the bank result
+       register, which is clocked about 120 ps early
+   * - A3
+     - reorder buffer (east)
+     - codeword into the data slot of each selected pipe
+   * - A3+w
+     - reorder buffer
+     - the same for a request that waited w cycles (w at most 12, so A15 at
+       the latest)
+   * - A16
+     - reorder buffer
+     - release register loads the data slot of the accept
+   * - A17
+     - reorder buffer
+     - output register loads the corrected data, ``rsp_valid`` and
+       ``rsp_uncorrectable``
+   * - A18
+     - pipe
+     - the pipe samples the result
+
+For example, pipe 2 presents index 0x1A5, and it is accepted at edge 100.
+With 16 banks it goes to bank 14, row 13, low half. If bank 14 is idle the
+request is granted at 101, its codeword is in the bank result register at 102
+and in the data slot at 103. The release register loads the slot at 116, the
+output register at 117, and the pipe samples the result at 118. Had the bank
+served five older requests first, the grant would move to 106 and the slot
+write to 108, and nothing else would change.
+
+The uncontended path is three cycles to the reorder buffer, well inside the
+limit of 10. The latency is this path, the wait bound of 12 cycles and three
+more edges for the release register, the output register and the sampling
+pipe, which gives 3 + 12 + 3 = 18.
+
+Wait bound
+----------
+
+The wait bound comes from queue capacity. Take a request R of pipe p to
+bank b. Only older requests can be served before R, where older means
+accepted earlier, or at the same edge by a lower-numbered pipe. When R is
+accepted, bank b has at most these ahead of it:
+
+* two unserved requests of pipe p itself, because the pipe holds two credits
+  per bank and older requests hold both only when R is held at the ingress,
+* three unserved requests of each other pipe, two in its queue and one held
+  in its ingress register,
+* one reserved table slot, because the wait is much shorter than the
+  32-cycle slot period.
+
+From the edge after the accept until R is granted, the bank serves in every
+cycle a request at least as old as R, except in a reserved slot with a
+command for it. This also holds while R is held, because the two older
+requests of pipe p keep a head in the queue, and R arrives in the cycle after
+the first of them is granted. So R waits behind at most 2 + 3 x 3 = 11 older
+requests and one table slot, and w is at most 12. Combining only shortens
+this.
+
+The release register at A16 reads the slot in the cycle after the latest
+write. The bound of 12 therefore uses the whole budget and leaves no spare
+cycle.
+The pipeline model (model_check.rst) must show the bound with the credit
+return timing and combining. The RTL asserts that every accept is released
+exactly 17 edges later, and the ``conflict`` run of the testbench drives long
+waits.
+
+The accept stamp is 5 bits, the accept cycle modulo 32, and ages compare as
+the difference modulo 32. This is safe because two requests that meet at a
+bank were accepted at most 13 cycles apart.
+
+Credit loop
+-----------
+
+A credit is taken at the accept edge and comes back through the bank's pop
+register, which is set at the grant edge. The ingress reads the pop bit
+combinationally in the next cycle, so a credit freed by a grant at edge n
+serves a request accepted at n+1. For a request granted on arrival the loop
+is two cycles (accept at A0, grant and pop at A1, reuse at A2), and two
+credits carry one lookup per cycle from one pipe to one bank for as long as
+the pipe sends. With a register on the pop wire the loop would take three
+cycles, a hot bank would get two thirds of a lookup per cycle from each pipe,
+and random traffic would fall below the 3.98 lookups per cycle of the
+specification. The pop wire runs up to 300 um from the east-most channel to
+the ingress at the west edge and must close in one cycle at SS.
+
+Ready is a register output. The 380 ps input delay and the 340 ps output
+delay of the pipes leave 120 ps for a path from ``req_index`` to
+``req_ready``, which cannot hold the index mapping and a 16-way credit
+select. So the ingress accepts first and checks the credit in the same cycle.
+Without a credit the request stays in the ingress register as a held
+request, and ready is low from the next cycle until it goes to its bank. The
+held request keeps its accept edge for the latency. Holds come only from bank
+contention. Cycle-level estimates put the sustained rate under uniformly
+random indexes between 3.985 and 3.997 lookups per cycle, and the
+``workload`` run measures it.
+
+Reorder buffer slots
+--------------------
+
+Each pipe has 14 data slots of 64 bits. An accept at cycle c uses slot
+c mod 14, from a free-running counter that all pipes share, and a 17-stage
+shift register carries each accept's valid and out-of-range flags to the
+release. The slot of accept c is written at one edge from c+3 to c+15 and
+read by the release register at c+16. The next accept on that slot is c+14,
+whose earliest write is at c+17, and the previous one, c-14, was released at
+c+2. A slot therefore holds one accept's data from its write to its release,
+and 14 slots suffice.
+
+Because one slot serves two accepts 14 cycles apart, a late write for
+accept c (w of 11 or 12, at edge c+14 or c+15) lands after accept c+14 has
+already taken the same slot number. A bank number stored at accept would then
+select the wrong bus. Instead the slot tag travels with the request through
+the bank, and the bank result register turns it into a one-hot select per
+pipe. Slot s of pipe p loads the codeword of bank b when that bank's select
+for (p, s) is set, and at most one bank sets it in a cycle. The return
+crossbar is thus 16 buses of 64 bits into each pipe, 3,584 sixteen-to-one
+bit selects in all. It is the wire-bound part of the block and holds most of
+its cells.
+
+The release register at A16 is safe because the latest write is at A15 and
+the next write to the slot comes at c+17. Putting the release register there
+also separates the 14-to-1 slot read (A15 to A16) from the correction (A16 to
+A17).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Module
+     - Count
+     - Function
+   * - ``nht_top``
+     - 1
+     - instances, clock muxes, reset synchronizers, the shared 5-bit cycle
+       counter (accept stamp and slot phase) and the mod-14 slot counter
+   * - ``nht_ingress``
+     - 4
+     - port register, index mapping, two credits per bank, hold register,
+       ready
+   * - ``nht_bank``
+     - 16
+     - four 2-entry queues, oldest-first arbiter with combining, reserved
+       slot, SRAM, half select, bank result register
+   * - ``nht_rob``
+     - 4
+     - accept shift register, 14 data slots fed from all bank result buses,
+       release register, SEC-DED correction, output register
+   * - ``nht_table_port``
+     - 1
+     - core side of the command handshake, commands in the reserved slot,
+       check bits and error injection for row writes, read-back decode,
+       counters
+   * - ``nht_cfg``
+     - 1
+     - AXI4-Lite slave and registers on cfg_clk
+   * - ``nht_secded_enc``
+     - 2
+     - Hsiao (64,57) encoder, one per entry of a row write
+   * - ``nht_secded_dec``
+     - 5
+     - decoder, one per reorder buffer and one for read-back
+   * - ``nht_sram``
+     - 16
+     - wrapper of ``fakeram_256x128``
+   * - ``nht_clock_gate``
+     - per gated group
+     - wrapper of ``ICGx2_ASAP7_75t_SL``
+   * - ``nht_sync``
+     - 2
+     - two-flop synchronizer, one per reset pin
+   * - ``nht_clock_mux``
+     - 2
+     - scan clock select at the core_clk and cfg_clk roots, built from
+       ``INVx2_ASAP7_75t_SL`` and ``AO22x2_ASAP7_75t_SL``
+
+The bank, SRAM and result-bus counts follow ``NUM_BANKS``, a parameter of
+``nht_top``. Seven check bits give exactly 57 odd-weight columns of weight
+three or more, which is why the data width is 57 bits.
+
+Index mapping
+=============
+
+A 13-bit index i selects a bank, a row and a half. Entry 0 of a row is the
+low half (``rd_out[63:0]``) and entry 1 the high half.
+
+With 16 banks the mapping is an XOR hash::
+
+   bank   = i[3:0] ^ i[7:4] ^ i[11:8]
+   offset = i[12:4]          row = i[12:5]   half = i[4]
+
+It is one to one. The offset gives back i[12:4], hence i[7:4] and i[11:8],
+and the bank then gives i[3:0]. Sixteen consecutive indexes of an aligned
+group go to sixteen different banks.
+
+With 14 banks the mapping is::
+
+   bank   = 2 * ((i[12:10] + i[3:1]) mod 7) + i[0]
+   offset = i[9:1]           row = i[9:2]    half = i[1]
+
+The sum is at most 13, and the modulo is one conditional subtraction of 7. An
+index with i[12:10] = 7 (0x1C00 and above) is out of range. It goes to no
+bank, takes no credit, is never held, and returns zero data with the
+uncorrectable flag at its fixed slot.
+
+Below 7,168 this mapping is one to one. The offset gives back i[9:1] and so
+i[3:1]. The low bit of the bank is i[0], and its upper part is
+k = (i[12:10] + i[3:1]) mod 7, so i[12:10] = (k - i[3:1]) mod 7, which is
+unique in 0 to 6. The 7,168 indexes thus map to distinct pairs of bank and
+offset, and since there are 14 x 512 = 7,168 such pairs, all entries are
+reached. An aligned group of 16 consecutive indexes covers all 14 banks, two
+of them twice.
+
+.. list-table:: Mapping examples (bank, row, half)
+   :header-rows: 1
+
+   * - Index
+     - 16 banks
+     - 14 banks
+   * - 0x000
+     - 0, 0, 0
+     - 0, 0, 0
+   * - 0x011
+     - 0, 0, 1
+     - 1, 4, 0
+   * - 0x1A5
+     - 14, 13, 0
+     - 5, 105, 0
+   * - 0xFFF
+     - 15, 127, 1
+     - 7, 255, 1
+   * - 0x1BFF
+     - 11, 223, 1
+     - 13, 255, 1
+   * - 0x1C00
+     - 12, 224, 0
+     - out of range
+
+The mapping sits in the path from ``req_index`` to the hold and ready
+registers, ahead of the credit select. After the 380 ps input delay, the
+25 ps setup uncertainty and the register setup, about 402 ps are left. The
+16-bank hash with its 16-to-1 credit select is estimated at 487 ps in RVT and
+291 ps in SLVT. This cone is therefore SLVT (about 60 cells a pipe) even
+for the XOR hash. That cone leaves about 110 ps of slack. A plain ``index mod 14``
+reduces the whole 13-bit index by 7, a chain of carry-propagate additions
+that would replace the three-input XOR in front of the credit select and is
+far deeper. Moving ``index / 14`` past the ingress register does not help
+either, because the offset feeds the combining compare in the bank loop,
+which has no room for it. The mapping above needs
+only a 3-bit addition and one correction. Each one-hot bank select depends
+on seven index bits, against twelve for the XOR hash and its decode, and we
+expect the cone to be no deeper at 14 banks. This is an estimate until the
+synthesized path from ``req_index`` to the hold register has been timed.
+
+Bank count
+==========
+
+The bank count moves the size most. The specification's rule is a trial
+synthesis at 16 banks, then the count within 14 to 20 that comes nearest
+50,000 cells, at 512 entries per bank. Only 14 and 16 have a division-free
+mapping, so ``NUM_BANKS`` supports these two values, and the rule picks
+whichever of them comes nearer. Our estimate from the Liberty areas is about
+70,000 cells and 8,600 um2 at 16 banks, most of it the slot selects of the
+reorder buffers, and about 64,000 cells at 14 banks. The trial is therefore
+likely to set 14 banks and a table of 7,168 entries.
+
+The trial synthesis at 16 banks has not been run yet. Its cell count, the
+name of the run and the bank count it selects will be entered in this
+paragraph, and the run table in runs/ records them. Until then
+``NUM_BANKS`` is 16 and the figures of this section are estimates.
+
+Floorplan
+=========
+
+Utilization counts standard cells plus macros over the core area, as the
+sign-off placement figure does. The SRAMs take 16 x 16.72 x 84 um =
+22,472 um2. With the estimated 8,600 um2 of cells including scan, 46%
+utilization needs a core of about 67,500 um2, which at 1.6 to 1 is about
+330 x 205 um. These figures are estimates. The outline is fixed at RTL freeze
+from the synthesized area, and 46% is the starting point because the return
+crossbar is wire-bound.
+
+The SRAMs stand in two rows of eight, banks 0 to 7 in the north row. All 267
+signal pins of ``fakeram_256x128`` are on one 84 um side, on M4 at x = 0, so
+east-west neighbours are mirrored to face each other across a shared channel.
+North-south pairs cannot share pins this way. Each channel holds the queues,
+arbiter and result register of its two banks. Two rows of 84 um use 168 um of
+the 205 um core height. The rest is the channel between the rows, which
+holds the table port, and the margins at the north and south edges. With 14 banks each row holds seven
+SRAMs, three mirrored pairs and one SRAM at the east end whose pins face the
+reorder buffers.
+
+The ingress strip runs along the west edge and the four reorder buffers are
+stacked along the east edge in pipe order, pipe 0 northmost on both sides,
+with the output registers at the pins. The table port sits between the two
+SRAM rows near the middle, where its write data reaches all banks over
+similar wire. The AXI slave, the clock muxes and the reset synchronizers are placed
+at the middle of the north edge next to their pins. The SRAMs block M1 to M4,
+so the result buses cross them eastward on M6. Signals route on M1 to M7.
+
+.. list-table:: Signal pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+   * - west
+     - 60
+     - ``req_valid``, ``req_ready``, ``req_index``
+   * - east
+     - 236
+     - ``rsp_valid``, ``rsp_uncorrectable``, ``rsp_data``
+   * - north
+     - 135
+     - AXI4-Lite (112), clocks, resets, scan enable and mode, scan data
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 0.840 ns
+     - switch PLL
+     - everything but the AXI slave and its registers
+   * - ``cfg_clk``
+     - 1.680 ns
+     - core_clk divided by two beside the PLL, rising edges aligned
+     - AXI slave and registers
+   * - ``scan_clk``
+     - 5.0 ns
+     - tester
+     - all flops in shift mode
+
+The constraints define cfg_clk as a clock on its own port with the aligned
+waveform. Paths between the two domains are timed as synchronous paths, which
+gives each crossing one core_clk period, and there is no synchronizer
+between them. The core sees each cfg_clk register value for two core
+cycles, so a configuration command crosses as a toggle, on which the core
+acts once. Uncertainty is 25 ps
+for setup and 10 ps for hold on all clocks.
+
+Clock tree
+----------
+
+Both clocks enter at the middle of the north edge. At each root a clock mux
+selects scan_clk when ``scan_mode`` is high. The core_clk tree is a trunk to
+the die centre with balanced branches to the eight bank channels, the ingress
+strip and the reorder buffers.
+
+Insertion delay must stay within 350 ps at SS. A tree of RVT buffers and
+gates for about 8,650 flops at a 60 ps clock slew reaches about 420 ps
+(estimate). The clock muxes, buffers and gates of both trees are therefore
+SLVT, and we plan 290 ps. These cells count in the SLVT share. The cfg_clk tree is
+short and gets delay at its root to land within 80 ps of core_clk, and we
+plan 40 ps. The match matters because the crossings are timed on aligned
+edges, where a hold check between the domains is a same-edge check.
+
+Skew among flops without a scheduled offset is at most 80 ps. Registers on
+port paths must also lie within 5% of the period from their clock's mean
+arrival at each corner, which is 42 ps for core_clk and 84 ps for cfg_clk.
+We balance the ingress and output registers to within 35 ps of the core_clk
+mean and the AXI registers to within 70 ps of the cfg_clk mean. The 7 ps and
+14 ps in hand cover the mean moving as the other branches are balanced.
+
+Skew schedule
+-------------
+
+A scheduled offset is at most 150 ps and must land within 20 ps of its
+planned value at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 22 10 10 10
+
+   * - Registers
+     - Offset
+     - Path that gains
+     - Path that pays
+     - Planned at SS
+     - Achieved at SS
+     - Run
+   * - the 16 bank result registers (codeword, slot selects, valid, table
+       flag)
+     - early
+     - bank result register across the die into the reorder-buffer slots,
+       about 940 ps with margins
+     - SRAM read to bank result register, about 356 ps with margins, so
+       about 480 ps of slack
+     - -120 ps
+     - not built yet
+     -
+
+The reason for this offset is the stage into the reorder buffers. It carries
+420 um of wire, the 16-to-1 select and the fan-out of the slot enables,
+and it does not fit in 840 ps. Clocking the bank result registers 120 ps
+early gives it 960 ps, and the SRAM read stage pays from its slack.
+
+The SRAM clock pins get no offset. Delaying them would help no critical path
+and would add hold buffers on 2,208 SRAM inputs (about 450 um2, estimate).
+The SRAM inputs need 50 ps of hold at all corners, which sets most of the
+hold buffer budget of 10% of standard-cell area. Paths out of the early group
+lose 120 ps of hold margin. The long paths into the reorder buffers do not
+mind, and the scan chains keep registers of one offset together so that
+shift paths out of the group need no hold buffers.
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each goes
+through a two-flop synchronizer in its own domain, and every register has a
+synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset. The path from each pin to its synchronizer is bounded by
+a maximum-delay constraint. A domain is in reset while its synchronizer
+output is asserted, and the rules and counts of the specification start
+there, not at the pin. Both clocks must run while a reset is asserted.
+
+Each synchronized reset is also read by the other domain as a timed path.
+While either is asserted, the core loads its copy of the command toggle and
+the done toggle from the cfg side and drops any pending command. A reset of
+one domain alone therefore never starts a command, nor completes one that was
+not carried out. The AXI slave holds its ready outputs low while either
+domain is in reset, because the configuration port reaches logic in both.
+
+A core reset alone loses the lookups in flight and clears queues, credits,
+reorder-buffer flags and counters, while the table and the cfg-side registers
+keep their contents. A cfg reset alone leaves the lookups running and clears
+the AXI slave and its registers. The port-visible rules, the minimum lengths
+and the first access after each reset are given in interface.rst (section
+Resets).
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks on the trees
+   * - ``func``
+     - 0
+     - 0
+     - core_clk and cfg_clk
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk (200 MHz) on both trees
+
+Capture is not signed off. The design has full scan with eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``, about 1,080 flops per chain at the
+estimated 8,650 flops. ``scan_out`` is tied low in the RTL because the
+chains are stitched in layout. The clock gates take ``scan_en`` on their scan enable,
+so all flops shift in shift mode.
+
+Stage budgets
+=============
+
+The figures in this table are estimates at SS with margins, made before the
+RTL. Placed STA at SS replaces them, and the run records in runs/ name the
+run for each measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Estimate
+     - Plan
+   * - ``req_index`` to hold and ready registers (402 ps available)
+     - 487 ps RVT, 291 ps SLVT
+     - index mapping and credit select in SLVT
+   * - pop register to credit check and hold release (up to 300 um)
+     - one cycle, not broken down
+     - no register on the wire, credits and hold registers placed for it
+   * - bank loop (grant, combining, pop, SRAM address)
+     - about 570 ps
+     - RVT
+   * - SRAM read (218 ps access), half select, bank result register
+     - about 356 ps
+     - pays the early offset
+   * - bank result register to reorder-buffer slot
+     - about 940 ps
+     - 120 ps early offset, one-hot slot selects from the bank
+   * - slot read and correction to the output register
+     - about 890 ps in one stage
+     - split by the release register at A16, correction in LVT with a
+       shorter syndrome tree
+   * - output register to ``rsp_*`` and ``req_ready`` pins (475 ps after
+       the 340 ps output delay and uncertainty)
+     - not estimated
+     - output registers at the pins
+
+Power grid
+==========
+
+The grid has M1 rails along the standard-cell rows, M5 and M6 straps over
+the logic, M5 straps over each SRAM that reach its M4 supply stripes, and M8
+and M9 straps that carry the block's supply pins. M6 stays free over the
+SRAMs for the result buses, and M7 is left to signals.
+
+Static IR drop is analysed at SS with 4 mW for each SRAM (64 mW for 16
+banks) and the logic's power from the activity of the ``workload`` run. It
+must stay within 3% of 0.63 V, 18.9 mV, on each rail. The block is one level,
+so the whole 3% belongs to it.
+
+SLVT cells stay at or below 25% of all cells, clock tree included. The
+planned SLVT cells are the clock muxes, buffers and gates (a few hundred) and
+the ingress cones (about 240).
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The
+self-checking testbench ``nht_tb`` is written from this document and
+interface.rst by an engineer other than the RTL's author. Its reference model
+holds the table as written through the AXI port, applies the index mapping
+and the SEC-DED code, and expects each result 18 cycles after its accept.
+Where interface.rst leaves the order free, it accepts either outcome.
+
+.. list-table:: Testbench runs (each takes ``+test=NAME`` and ``+seed=N``)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Traffic
+     - Checks
+   * - ``workload``
+     - all four pipes valid every cycle, uniformly random indexes
+     - all results, ``FIGURE lookups_per_cycle`` and
+       ``FIGURE latency_cycles``, activity for power
+   * - ``repeat_one``
+     - one pipe, then all four, repeating one index for 1,000 cycles
+     - ready stays high while no table command is pending
+   * - ``conflict``
+     - all pipes on one bank with distinct entries, with a table command
+     - long waits, data slot reuse, all results
+   * - ``table``
+     - row writes and entry reads during lookups
+     - old, new and either windows, read-back
+   * - ``ecc``
+     - single and double errors through INJECT
+     - correction, flags, STATUS, counters
+   * - ``core_reset``
+     - core reset alone at the minimum length, in mid-traffic and during a
+       command, from a random start state
+     - lost lookups, SLVERR for a cut command, access in the first cycle
+       after
+   * - ``cfg_reset``
+     - cfg reset alone, in each cycle of a command handshake
+     - lookups undisturbed, no command started or repeated
+   * - ``both_resets``
+     - both resets together and overlapping
+     - as the two runs above
+   * - ``saturate``
+     - counters driven to their limit
+     - the sum clamps at 0xFFFF, clear on write
+   * - ``axi_errors``
+     - unmapped and read-only addresses, bank out of range
+     - SLVERR and no effect
+   * - ``hazards``
+     - several pipes on one entry, lookups on the row of a pending write,
+       commands back to back
+     - combined results, ordering rules
+
+The ``workload`` run prints ``FIGURE lookups_per_cycle X`` and
+``FIGURE latency_cycles N``, the longest accept-to-result time seen. If the
+bank count is set to 14, the runs are repeated with ``NUM_BANKS`` = 14 and
+out-of-range indexes in the traffic.
+
+The RTL asserts that no queue overflows, that at most one bank writes a given
+data slot in a cycle, that no data slot is written twice before its release,
+that a hold happens only when the addressed queue holds two entries counting
+an arrival of that cycle, and that every accept is released 17 edges later.
+
+The queue and reorder pipeline and the command handshake between the clock
+domains, with each reset alone, are model-checked with small Murphi models
+before their RTL. model_check.rst describes the models, what they leave out
+and what they found.
+
+The project's own scripts add a scan shift simulation through each chain, a
+short four-state simulation in which no control output is unknown after
+reset, and checks of the targets that the sign-off command does not measure:
+insertion delay, cfg_clk match, skew, scheduled offsets, hold buffer area,
+SLVT share, utilization and the uncontended path.
+
+Sign-off
+========
+
+The block is signed off flat as one level, ``nht``, in the modes ``func``
+and ``shift``, at SS (0.63 V, 100 C) and for hold also at FF (0.77 V, 0 C).
+With one level no timing path crosses a hierarchy boundary. The flat
+timing check across a hierarchy does not apply, and the IR-drop limit is not
+shared between levels. The sign-off configuration for ``nht`` includes the
+specification's limits, which hold throughput to at least 3.98 lookups per
+cycle and each latency to 18 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold, both modes
+     - met at SS, hold also at FF
+     - sign-off
+   * - core_clk insertion delay
+     - 350 ps
+     - project script
+   * - cfg_clk against core_clk
+     - 80 ps
+     - project script
+   * - skew without an offset
+     - 80 ps
+     - project script
+   * - scheduled offsets
+     - 150 ps each, within 20 ps of plan
+     - project script
+   * - hold buffers
+     - below 10% of standard-cell area
+     - project script
+   * - SLVT share
+     - 25% of cells
+     - project script
+   * - static IR drop
+     - 3% per rail
+     - sign-off
+   * - latency
+     - 18 cycles, uncontended path at most 10
+     - sign-off (testbench figure), project script
+   * - throughput
+     - 3.98 lookups per cycle
+     - sign-off (testbench figure)
+   * - floorplan
+     - 46% utilization, pin sides, macro orientation, scan chains, signals
+       on M1 to M7
+     - floorplan check in CI
