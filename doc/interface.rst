@@ -406,7 +406,8 @@ and are ignored on write.
 
 The RW registers, STATUS and RDATA are cleared by the cfg reset. The
 counters live in the core and are cleared by the core reset. ID and PARAMS
-are constants.
+are constants. The table itself has no reset: an entry reads back as
+unknown data, possibly with either flag, until it has been written.
 
 AXI behaviour
 =============
@@ -415,8 +416,9 @@ The slave has at most one write and one read in flight, and reads and writes
 are independent of each other.
 
 * A write is accepted only when both ``axi_awvalid`` and ``axi_wvalid`` are
-  high, and ``axi_awready`` and ``axi_wready`` rise together. A master must
-  not wait for ``axi_awready`` before it raises ``axi_wvalid``.
+  high, and ``axi_awready`` and ``axi_wready`` rise together for one cycle,
+  in the cfg_clk cycle after both valids are seen. A master must not wait
+  for ``axi_awready`` before it raises ``axi_wvalid``.
 * After a write the slave raises ``axi_bvalid`` and holds it until
   ``axi_bready``. It accepts no further write before that handshake.
 * After a read the slave raises ``axi_rvalid`` and holds it until
@@ -556,13 +558,16 @@ Resets
 ======
 
 Both resets are asynchronous and active low at the pins. Each passes a
-two-flop synchronizer clocked by its own domain, and the rules here count
-from the synchronizer output, not from the pin. In simulation the output
-asserts at the second edge of its clock after the pin falls and deasserts at
-the second edge after the pin rises. In silicon it can take one edge more.
-We call R the edge at which the synchronized reset asserts and E the edge at
-which it deasserts, so the domain is in reset in cycles R to E-1. Both clocks
-must run while a reset is asserted. No port accepts a transfer while the logic
+two-flop synchronizer, and the rules here count from the synchronizer
+output, not from the pin. Both synchronizers are clocked by cfg_clk, whose
+edges are core_clk edges too, so either domain enters and leaves reset only
+at a cfg_clk edge. This lets the AXI slave gate its ready outputs with the
+core reset inside one cfg_clk cycle. In simulation the output asserts at the
+second cfg_clk edge after the pin falls and deasserts at the second cfg_clk
+edge after the pin rises. In silicon it can take one edge more. We call R the
+edge at which the synchronized reset asserts and E the edge at which it
+deasserts, so the domain is in reset in cycles R to E-1. Both clocks must
+run while a reset is asserted. No port accepts a transfer while the logic
 behind it is in reset. The lookup ports depend on the core domain and the AXI
 port on both.
 
@@ -573,16 +578,16 @@ port on both.
      - At the synchronizer output
      - At the pin
    * - ``core_rst_n``
-     - 7 core_clk cycles
-     - 8 core_clk cycles
+     - 3 cfg_clk cycles (6 core_clk cycles)
+     - 4 cfg_clk cycles (8 core_clk cycles)
    * - ``cfg_rst_n``
      - 3 cfg_clk cycles
      - 4 cfg_clk cycles
 
 One edge clears all registers that have a reset. The length is set by the
-other domain, which must see the reset at several of its own edges. A core
-reset of 7 core cycles covers at least three cfg_clk edges, and a cfg reset
-of 3 cfg cycles covers six core_clk edges.
+command handshake, which needs each reset for at least two cfg_clk cycles at
+the synchronizer output (shown by the handshake model), and we keep one
+cycle of margin.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -610,8 +615,8 @@ of 3 cfg cycles covers six core_clk edges.
      - low throughout the core reset
      - low in cycles R to E-1
    * - pending COMMAND
-     - ends with SLVERR once the cfg side sees the core reset, or OKAY if
-       the command had finished
+     - ends with SLVERR, or OKAY if the command had finished before R;
+       a COMMAND write accepted at R itself ends with SLVERR and is not run
      - dropped without a response, and not run if the core had not yet
        run it
    * - B or R response in flight, other than a pending COMMAND
@@ -634,9 +639,9 @@ effects add up.
 
 After the core reset ends at edge E, ``req_ready`` is high in cycle E, so
 the first lookup can be accepted at E+1 and its result is sampled at E+19.
-An AXI transfer offered when the core reset ends is accepted no later than
-the second cfg_clk edge after E.
 
-After the cfg reset ends at cfg_clk edge E, the AXI ready outputs can be high
-in the cfg_clk cycle that starts at E, and a transfer offered in that cycle
-(for a write, AW and W together) is accepted at the next cfg_clk edge.
+After either reset ends at cfg_clk edge E, ARREADY is high from the cfg_clk
+cycle that starts at the next cfg_clk edge, so the first read is accepted at
+the second cfg_clk edge after E. AWREADY and WREADY rise one cfg_clk cycle
+after AWVALID and WVALID are both seen high, so a write offered when the
+reset ends is also accepted at the second cfg_clk edge after E.

@@ -486,9 +486,15 @@ Resets
 ======
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each goes
-through a two-flop synchronizer in its own domain, and every register has a
-synchronous reset or none, because ASAP7 has no scan flop with an
-asynchronous reset. The path from each pin to its synchronizer is bounded by
+through a two-flop synchronizer, and every register has a synchronous reset
+or none, because ASAP7 has no scan flop with an asynchronous reset. Both
+synchronizers run on cfg_clk. The core reset then changes only at an edge
+that both clocks share, and the AXI slave can gate its ready outputs with it
+within a full cfg_clk cycle. Synchronized on core_clk, the core reset could
+change at a core edge between two cfg edges, and the path from it through
+the ready gate to the AXI outputs (760 ps output delay on cfg_clk) would have
+80 ps. The core domain reads its reset from the cfg-clocked synchronizer as
+an ordinary one-cycle path. The path from each pin to its synchronizer is bounded by
 a maximum-delay constraint. A domain is in reset while its synchronizer
 output is asserted, and the rules and counts of the specification start
 there, not at the pin. Both clocks must run while a reset is asserted.

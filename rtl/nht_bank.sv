@@ -23,7 +23,6 @@ module nht_bank #(
   input  logic            tp_half,
   input  logic [127:0]    tp_wdata,
 
-  output logic            res_valid,
   output logic [63:0]     res_codeword,
   output logic [4*14-1:0] res_select,
   output logic            res_table
@@ -153,11 +152,9 @@ module nht_bank #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
       res_table <= 1'b0;
       res_select <= '0;
     end else begin
-      res_valid <= read_valid;
       res_table <= read_table;
       res_select <= slot_select;
     end
@@ -189,17 +186,17 @@ module nht_bank #(
   endfunction
 
   // Arbitration checks
-  assert property (@(posedge clk) disable iff (rst) !(tp_valid && (grant || serve != '0)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tp_valid && (grant || serve != '0)))
     else $error("bank %0d grants a lookup in a table slot", BANK_ID);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
       tp_valid || (serve & oldest_candidate(head_valid | arr_valid, head_valid, head_stamp, arr_stamp))
                   == oldest_candidate(head_valid | arr_valid, head_valid, head_stamp, arr_stamp))
     else $error("bank %0d leaves its oldest request unserved", BANK_ID);
-  assert property (@(posedge clk) disable iff (rst) grant == (serve != '0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant == (serve != '0))
     else $error("bank %0d reads without serving a pipe", BANK_ID);
 
   for (genvar p = 0; p < 4; p++) begin : g_tag_check
-    assert property (@(posedge clk) disable iff (rst) !(pop[p] && read_tag[p] > 4'd13))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop[p] && read_tag[p] > 4'd13))
       else $error("bank %0d serves pipe %0d with slot tag %0d", BANK_ID, p, read_tag[p]);
   end
 

@@ -88,11 +88,11 @@ module nht_bank_queue #(
   end
 
   // Queue bounds
-  assert property (@(posedge clk) disable iff (rst) !(tail_valid && arrival_valid && !serve))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tail_valid && arrival_valid && !serve))
     else $error("bank %0d queue of pipe %0d overflows", BANK_ID, PIPE_ID);
-  assert property (@(posedge clk) disable iff (rst) !(tail_valid && !head_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tail_valid && !head_valid))
     else $error("bank %0d queue of pipe %0d has a tail without a head", BANK_ID, PIPE_ID);
-  assert property (@(posedge clk) disable iff (rst) !(serve && !head_valid && !arrival_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(serve && !head_valid && !arrival_valid))
     else $error("bank %0d serves an empty pipe %0d", BANK_ID, PIPE_ID);
 
 endmodule

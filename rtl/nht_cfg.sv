@@ -128,9 +128,9 @@ module nht_cfg #(
   // Write channel
   // AWREADY and WREADY rise together one cycle after both valids are seen, so an address
   // and its data are always taken at the same edge. The ready registers were loaded before
-  // the edge that asserts cfg_reset, so we gate them with it to accept nothing in reset.
-  assign axi_awready = write_ready & !cfg_reset;
-  assign axi_wready = write_ready & !cfg_reset;
+  // the edge that asserts a reset, so we gate them with both resets to accept nothing in reset.
+  assign axi_awready = write_ready & !cfg_reset & !core_reset;
+  assign axi_wready = write_ready & !cfg_reset & !core_reset;
   assign write_idle = !axi_bvalid & !command_pending & !core_reset;
 
   always_ff @(posedge clk) begin
@@ -254,7 +254,7 @@ module nht_cfg #(
     endcase
   end
 
-  assign axi_arready = read_ready & !cfg_reset;
+  assign axi_arready = read_ready & !cfg_reset & !core_reset;
   assign read_accept = axi_arready & axi_arvalid;
 
   // Read channel
@@ -278,8 +278,8 @@ module nht_cfg #(
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (cfg_reset) !(write_accept && (command_pending || axi_bvalid)));
+  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0) !(write_accept && (command_pending || axi_bvalid)));
 
-  assert property (@(posedge clk) disable iff (cfg_reset) !(read_accept && axi_rvalid));
+  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0) !(read_accept && axi_rvalid));
 
 endmodule

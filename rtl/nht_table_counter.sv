@@ -47,6 +47,6 @@ module nht_table_counter #(
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) $past(reset || clear) || value >= $past(value));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(reset || clear) || value >= $past(value));
 
 endmodule

@@ -237,14 +237,14 @@ module nht_table_port #(
   );
 
   // Checks
-  assert property (@(posedge clk) disable iff (core_reset) $countones(tp_valid) <= 1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) $countones(tp_valid) <= 1);
 
-  assert property (@(posedge clk) disable iff (core_reset) tp_valid == '0 || cycle_count == 5'd0);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) tp_valid == '0 || cycle_count == 5'd0);
 
-  assert property (@(posedge clk) disable iff (either_reset)
+  assert property (@(posedge clk) disable iff (either_reset !== 1'b0)
     !command_new || (!command_valid && !read_wait && tp_valid == '0));
 
-  assert property (@(posedge clk) disable iff (either_reset)
+  assert property (@(posedge clk) disable iff (either_reset !== 1'b0)
     !$past(tp_valid != '0 && !tp_write, 2) || res_table[command_bank]);
 
 endmodule

@@ -71,7 +71,6 @@ module nht_top #(
 
   logic [NUM_BANKS-1:0][PIPES-1:0]   bank_pop;
   logic [NUM_BANKS-1:0]              head_waited;
-  logic [NUM_BANKS-1:0]              bank_valid;
   logic [NUM_BANKS-1:0][63:0]        bank_codeword;
   logic [NUM_BANKS-1:0][PIPES*SLOT_COUNT-1:0] bank_select;
   logic [NUM_BANKS-1:0]              bank_table;
@@ -121,10 +120,13 @@ module nht_top #(
   );
 
   // Reset synchronizers
+  // The core reset is synchronized on cfg_clk, whose edges are core edges too, so the core
+  // domain enters and leaves reset only at a cfg edge. The AXI readies can then be gated by
+  // it within a cfg cycle; from a core edge between cfg edges that path would have 80 ps.
   nht_sync #(
     .WIDTH (1)
   ) u_core_reset_sync (
-    .clk (core_clk_root),
+    .clk (cfg_clk_root),
     .d   (core_rst_n),
     .q   (core_rst_n_sync)
   );
@@ -202,7 +204,6 @@ module nht_top #(
       .tp_row       (tp_row),
       .tp_half      (tp_half),
       .tp_wdata     (tp_wdata),
-      .res_valid    (bank_valid[b]),
       .res_codeword (bank_codeword[b]),
       .res_select   (bank_select[b]),
       .res_table    (bank_table[b])
@@ -321,11 +322,10 @@ module nht_top #(
   // scan inputs have no load until then.
   assign scan_out = '0;
 
-  // Unused signals
-  // No unit reads the bank valid bit, because every consumer keys on the slot selects or
-  // on res_table.
+  // Unused inputs
+  // The scan inputs reach the flops only once the chains are stitched in layout.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, bank_valid};
+  assign unused_inputs = ^scan_in;
 
 endmodule
