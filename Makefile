@@ -1,0 +1,39 @@
+# Biberach-NHT: simulation, models, layout flow and sign-off
+
+.DEFAULT_GOAL := help
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/nht.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci ci_function ci_flow ci_early signoff signoff_scripts
+
+help:
+	@echo "make sim | sim TEST=name   testbench runs on the RTL"
+	@echo "make model                 protocol models (outside CI)"
+	@echo "make synth | floorplan | pdn | global_place | place | check"
+	@echo "make ci                    what CI runs"
+	@echo "make signoff               every level from a clean checkout, then sign-off"
+
+include flow/flow.mk
+include tb/sim.mk
+include tools/sim.mk
+include model/model.mk
+
+# Continuous integration
+# Function checks on the RTL, the flow through placement with its gates, the equivalence proof,
+# the floorplan and scan check, and the early sign-off of the placed design.
+ci: ci_function ci_flow ci_early
+
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+
+ci_flow: flow_ci check
+
+ci_early: ci_flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) --out $(SIGNOFF_OUT)/ci_early
+
+# Every program that the flow, the simulation and the sign-off call
+tools_present:
+	@for program in make python3 verilator openroad klayout signoff $(TOOL_PROGRAMS); do \
+	    command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; done
+	@echo "all programs present"

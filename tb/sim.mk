@@ -1,0 +1,36 @@
+# Testbench runs in Verilator: make sim, or make sim TEST=name SEED=n
+
+SIM_BUILD ?= build/tb
+SIM_THREADS ?= 4
+SIM_PERIOD_NS ?= 0.840
+SIM_TESTS := workload repeat_one conflict table ecc core_reset cfg_reset both_resets saturate axi_errors hazards
+TEST ?= $(SIM_TESTS)
+SEED ?= 1
+SIM_SOURCES := $(shell grep -v '^\s*$$' tb/files.f)
+SIM_BINARY := $(SIM_BUILD)/verilator/nht_tb
+
+# Registers and memories start random, as in the gate-level runs.
+SIM_VERILATOR_FLAGS := --binary --timing --assert -j $(SIM_THREADS) --x-assign unique --x-initial unique \
+	-Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-LATCH
+SIM_RUN_FLAGS = +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) +period_ns=$(SIM_PERIOD_NS)
+
+# A run passes when its last line of its own is BENCH PASS; the simulator's closing lines
+# start with a dash.
+SIM_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS' \
+	&& ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)
+
+$(SIM_BINARY): tb/files.f $(SIM_SOURCES) tb/sim.mk
+	verilator $(SIM_VERILATOR_FLAGS) --top-module nht_tb -Itb -f tb/files.f --Mdir $(SIM_BUILD)/verilator -o nht_tb
+
+.PHONY: sim
+sim: $(SIM_BINARY)
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(TEST); do \
+	  log=$(SIM_BUILD)/logs/$$test.log; \
+	  $(SIM_BINARY) +test=$$test $(SIM_RUN_FLAGS) > $$log 2>&1; \
+	  if $(call SIM_VERDICT,$$log); then echo "PASS $$test"; \
+	  else echo "FAIL $$test: $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(echo $(TEST) | wc -w) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
+	test $$failed -eq 0
