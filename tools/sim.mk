@@ -1,0 +1,23 @@
+# Testbench runs in Poppy: make poppy_sim, or make poppy_sim TEST=name SEED=n
+
+ifndef SIM_TESTS
+include tb/sim.mk
+endif
+
+POPPY_CMD ?= poppy
+POPPY_CACHE ?= $(SIM_BUILD)/poppy-cache
+
+.PHONY: poppy_sim
+poppy_sim:
+	@mkdir -p $(SIM_BUILD)/poppy-logs
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(TEST); do \
+	  log=$(SIM_BUILD)/poppy-logs/$$test.log; \
+	  $(POPPY_CMD) sim -f tb/files.f --top nht_tb --cache $(POPPY_CACHE) --build-threads $(SIM_THREADS) \
+	    --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(call SIM_VERDICT,$$log); then echo "PASS $$test"; \
+	  else echo "FAIL $$test (exit $$status): $$(grep -m 1 -E 'ERROR|BENCH FAIL' $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(echo $(TEST) | wc -w) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
+	test $$failed -eq 0
