@@ -110,7 +110,10 @@ for bank counts other than 16.
      - A data slot captures the bus whose slot select names it.
      - ``conflict`` with a check of all results, the RTL assertions that at
        most one bank writes a slot in a cycle and that no slot is written
-       twice before its release
+       twice before its release. The finer count in the plan (Latency) shows
+       that waits of 11 and 12 cannot occur, so the late write of this case
+       is not reachable. ``conflict`` reaches waits of 10 and fails on any
+       wait above 12.
    * - R9
      - All 267 signal pins of the SRAM are on its 84 um side on M4, so
        north-south pairs cannot share a channel.
@@ -150,3 +153,17 @@ for bank counts other than 16.
      - the index-mapping unit check at 14 and 16 banks, the testbench runs
        at 14 banks if that count is chosen, and STA on the synthesized path
        from ``req_index`` to the hold register
+   * - S2
+     - Found by the ``core_reset`` and ``cfg_reset`` runs. The AXI ready
+       outputs were registers loaded before the edge at which a reset
+       asserts, so a read offered in that cycle was accepted during the
+       reset and its response dropped. Gating the readies with a core reset
+       synchronized on core_clk leaves 80 ps, because that reset can change
+       at a core edge between two cfg edges and the outputs carry 760 ps of
+       output delay on cfg_clk.
+     - medium
+     - Both reset synchronizers run on cfg_clk, so both resets change only
+       at shared edges, and the readies are gated by both synchronized
+       resets.
+     - ``core_reset``, ``cfg_reset``, ``both_resets``, and STA in func mode
+       on the paths from the synchronized resets to ``axi_*ready``

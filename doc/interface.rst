@@ -545,14 +545,38 @@ fall in one cycle the counter adds them all at once, and the sum clamps at
      - the pipes that accepted an out-of-range index
      - 4
 
-CORRECTED and UNCORRECTABLE count a result one cycle after it is presented
-at the ports. A read returns the value that the counter had at some core edge
-between the AR handshake and the raising of ``axi_rvalid``. Exact totals are
-therefore read after the traffic has been idle for a few cycles.
+Each event is counted in a fixed core cycle after it happens, because the
+event flags are registered where they arise and their sum is registered
+again in front of the adder. The counter includes an event from the end of
+its counting cycle on.
 
-A write to a counter clears it for the whole cfg_clk cycle after the write
-handshake. The events of the two core cycles in that cfg_clk cycle are lost,
-and counting resumes at the next core edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counting cycle
+   * - CORRECTED, UNCORRECTABLE
+     - result presented at the ports in cycle k
+     - k+1
+   * - HOLD
+     - pipe holding a request in cycle k
+     - k+1
+   * - WAIT
+     - queue head not served in cycle k
+     - k+2
+   * - RANGE
+     - out-of-range request accepted at edge a
+     - the cycle that starts at edge a+1
+
+A read returns the value that the counter had at some core edge between the
+AR handshake and the raising of ``axi_rvalid``. Exact totals are therefore
+read after the traffic has been idle for a few cycles.
+
+A write to a counter clears it at both core edges of the cfg_clk cycle after
+the write handshake edge h, that is at edges h+1 and h+2. An event whose
+counting cycle is h or h+1 is lost, and events counted from cycle h+2 on are
+kept.
 
 Resets
 ======

@@ -130,10 +130,20 @@ this.
 The release register at A16 reads the slot in the cycle after the latest
 write. The bound of 12 therefore uses the whole budget and leaves no spare
 cycle.
-The pipeline model (model_check.rst) must show the bound with the credit
-return timing and combining. The RTL asserts that every accept is released
-exactly 17 edges later, and the ``conflict`` run of the testbench drives long
-waits.
+
+Counting more carefully, the bound is 10. A grant at the accept edge itself
+serves one of the older requests. A pipe that was granted at the edge before
+the accept cannot bring three requests, because its third one was held and
+can't have been accepted at that edge, and a reserved slot in the two cycles
+before the accept leaves one older request fewer. Each case removes two
+requests or one request and the table slot, so w is at most 10 and the
+latest slot write is at A13. The ``conflict`` run of the testbench keeps one
+bank saturated while a command takes every reserved slot, checks every
+result, and fails if no wait of 10 occurs or a wait exceeds 12. In its run
+with seed 1 the longest wait is 10 (708 of them). The pipeline model
+(model_check.rst) reaches exactly its own bound at its smaller size. The RTL
+asserts that every accept is released exactly 17 edges later. We keep the
+schedule on the plain bound of 12, so the two cycles are margin.
 
 The accept stamp is 5 bits, the accept cycle modulo 32, and ages compare as
 the difference modulo 32. This is safe because two requests that meet at a

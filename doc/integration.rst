@@ -1,0 +1,109 @@
+=================
+Integration notes
+=================
+
+Biberach-NHT is delivered as one hard block, ``nht_top``, with 14 SRAM banks
+and 7,168 table entries. The chip sees it through the ports of
+:doc:`interface` and the views that ``make views`` writes from the final
+layout. This page lists what the chip top must provide and what it can
+expect.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+     - Notes
+   * - GDS
+     - ``make views``
+     - merged with the kit's cells and the SRAM layout
+   * - LEF
+     - ``make views``
+     - abstract with pins on M4 and M5, supply pins on M8 and M9
+   * - Liberty, one file per corner (SS, TT, FF)
+     - ``make views``
+     - each corner written in a session of its own, so that the fast view
+       does not take the slow clock-to-output
+   * - netlist
+     - ``make views``
+     - the routed netlist, with scan stitched
+   * - SPEF, one file per corner
+     - ``make views``
+     - extracted from the final layout
+   * - SDC, one file per mode
+     - ``constraints/``
+     - ``func`` and ``shift``
+
+Clocks
+======
+
+``core_clk`` runs at 1,190.4 MHz from the switch PLL. ``cfg_clk`` must be
+``core_clk`` divided by two beside the PLL with its rising edges aligned to
+``core_clk`` rising edges, because paths between the two are timed as
+synchronous one-cycle paths and there is no synchronizer between them.
+``scan_clk`` is only used in shift mode. The three clocks enter on the north
+edge near its middle.
+
+Inside the block both functional clocks pass a clock mux (``scan_mode``
+selects ``scan_clk``) and a tree of SLVT buffers. The insertion delay of
+``core_clk`` is given in the README with the run that measured it, and the
+chip's clock tree must balance the block's clock pins to it. The bank result
+registers are clocked about 120 ps before the other registers, as the skew
+schedule in ``flow/skew_schedule.tcl`` lists, so paths from them are not
+balanced with the rest.
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be
+driven from any clock or none. Each must be held low for at least four
+``cfg_clk`` cycles with both clocks running. They can be applied alone or
+together, and neither alone disturbs the other domain beyond the rules of
+:doc:`interface`. The first AXI transfer after a reset is accepted at the
+second ``cfg_clk`` edge after the synchronized reset ends.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``cfg_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on both trees
+
+Both pins must be static in each mode. Capture mode is not signed off. The
+eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains are
+stitched by location and invert at each SDFH flop, so the tester pattern
+must take the parity from the netlist.
+
+Floorplan and pins
+==================
+
+The outline is a rectangle 1.6 times wider than tall. Requests and
+``req_ready`` are on the west edge and results on the east edge, pipe 0
+northmost on both. AXI, clocks, resets and scan pins are on the north edge
+around its middle. Signal routing inside the block uses M1 to M7, so the
+chip can route over the block on M8 and M9 between the block's supply
+straps.
+
+Power
+=====
+
+VDD and VSS are block pins on the M8 and M9 straps. The block's own static
+IR drop at SS, with 4 mW for each SRAM, is judged by sign-off against the
+3% limit of the specification. That limit is shared with the chip's grid,
+because the drops of the two levels add, so the chip must leave its own
+share below 3% minus the block's figure in the README.
