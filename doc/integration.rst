@@ -4,7 +4,7 @@ Integration notes
 
 Biberach-NHT is delivered as one hard block, ``nht_top``, with 14 SRAM banks
 and 7,168 table entries. The chip sees it through the ports of
-:doc:`interface` and the views that ``make views`` writes from the final
+the interface specification (``interface.rst``) and the views that ``make views`` writes from the final
 layout. This page lists what the chip top must provide and what it can
 expect.
 
@@ -62,7 +62,7 @@ Resets
 driven from any clock or none. Each must be held low for at least four
 ``cfg_clk`` cycles with both clocks running. They can be applied alone or
 together, and neither alone disturbs the other domain beyond the rules of
-:doc:`interface`. The first AXI transfer after a reset is accepted at the
+the interface specification (``interface.rst``). The first AXI transfer after a reset is accepted at the
 second ``cfg_clk`` edge after the synchronized reset ends.
 
 Modes
