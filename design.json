@@ -69,7 +69,8 @@
       "+test=both_resets",
       "+test=saturate",
       "+test=axi_errors",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/interface.rst",

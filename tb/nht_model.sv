@@ -20,6 +20,237 @@ package nht_model_pkg;
         bit        uncorrectable;
     } decoded_t;
 
+    typedef struct {
+        int     pipe;
+        longint accept_edge;
+        int     offset;
+        longint release_edge;
+    } lookup_request_t;
+
+    // Bank service by the port rules, for req_ready, waits and WAIT events
+    class nht_bank_model;
+
+        int              num_banks;
+        lookup_request_t queue [MAX_BANKS][4][$];
+        lookup_request_t arriving [MAX_BANKS][4][$];
+        bit              held_valid [4];
+        lookup_request_t held [4];
+        int              held_bank [4];
+        longint          command_cycle [$];
+        int              command_bank [$];
+
+        longint          wait_events;
+        longint          hold_events;
+        int              wait_histogram [64];
+        int              longest_wait;
+        longint          grants;
+        string           problem;
+
+        function new(int banks);
+            num_banks = banks;
+            foreach (wait_histogram[w]) begin
+                wait_histogram[w] = 0;
+            end
+            longest_wait = 0;
+            grants = 0;
+            clear_counts();
+            reset();
+        endfunction
+
+        function void clear_counts();
+            wait_events = 0;
+            hold_events = 0;
+        endfunction
+
+        // Core reset: every lookup in flight is lost, and no command survives.
+        function void reset();
+            for (int b = 0; b < MAX_BANKS; b++) begin
+                for (int p = 0; p < 4; p++) begin
+                    queue[b][p].delete();
+                    arriving[b][p].delete();
+                end
+            end
+            for (int p = 0; p < 4; p++) begin
+                held_valid[p] = 0;
+            end
+            command_cycle.delete();
+            command_bank.delete();
+        endfunction
+
+        function void add_command(longint cycle, int bank);
+            command_cycle.push_back(cycle);
+            command_bank.push_back(bank);
+        endfunction
+
+        // A cfg reset at edge reset_edge drops a command whose reserved cycle is later.
+        function void drop_commands_after(longint reset_edge);
+            for (int i = command_cycle.size() - 1; i >= 0; i--) begin
+                if (command_cycle[i] > reset_edge) begin
+                    command_cycle.delete(i);
+                    command_bank.delete(i);
+                end
+            end
+        endfunction
+
+        function bit reserved(longint cycle, int bank);
+            foreach (command_cycle[i]) begin
+                if (command_cycle[i] == cycle && command_bank[i] == bank) begin
+                    return 1;
+                end
+            end
+            return 0;
+        endfunction
+
+        function bit idle();
+            for (int p = 0; p < 4; p++) begin
+                if (held_valid[p]) begin
+                    return 0;
+                end
+            end
+            for (int b = 0; b < num_banks; b++) begin
+                for (int p = 0; p < 4; p++) begin
+                    if (queue[b][p].size() != 0 || arriving[b][p].size() != 0) begin
+                        return 0;
+                    end
+                end
+            end
+            return 1;
+        endfunction
+
+        // Edge t: the grants of cycle t-1 take effect, held requests whose grant came at t-1
+        // arrive, and the accepts of edge t are queued or held. bank[p] < 0 marks an accept
+        // that goes to no bank.
+        function void step(longint t, bit [3:0] accepted, int bank [4], int offset [4]);
+            int waiting [4];
+            bit [3:0] granted [MAX_BANKS];
+            problem = "";
+
+            // hold test on the requests still waiting after edge t-1
+            for (int p = 0; p < 4; p++) begin
+                waiting[p] = 0;
+                if (accepted[p] && bank[p] >= 0) begin
+                    waiting[p] = queue[bank[p]][p].size() + arriving[bank[p]][p].size();
+                    if (held_valid[p]) begin
+                        problem = $sformatf("pipe %0d accepted while it holds a request", p);
+                    end
+                end
+            end
+
+            // grants of cycle t-1
+            for (int b = 0; b < num_banks; b++) begin
+                lookup_request_t candidate [4];
+                bit [3:0] present;
+                bit [3:0] from_head;
+                bit [3:0] served;
+                int winner;
+                present = '0;
+                from_head = '0;
+                served = '0;
+                granted[b] = '0;
+                winner = -1;
+                for (int p = 0; p < 4; p++) begin
+                    if (queue[b][p].size() != 0) begin
+                        candidate[p] = queue[b][p][0];
+                        present[p] = 1;
+                        from_head[p] = 1;
+                    end else if (arriving[b][p].size() != 0) begin
+                        candidate[p] = arriving[b][p][0];
+                        present[p] = 1;
+                    end
+                end
+                if (!reserved(t - 1, b)) begin
+                    for (int p = 0; p < 4; p++) begin
+                        if (present[p] && (winner < 0 || candidate[p].accept_edge < candidate[winner].accept_edge)) begin
+                            winner = p;
+                        end
+                    end
+                end
+                if (winner >= 0) begin
+                    grants++;
+                    for (int p = 0; p < 4; p++) begin
+                        if (present[p] && candidate[p].offset == candidate[winner].offset) begin
+                            int w;
+                            served[p] = 1;
+                            w = int'(t - candidate[p].accept_edge - 1);
+                            if (w > longest_wait) begin
+                                longest_wait = w;
+                            end
+                            if (w >= 0 && w < 64) begin
+                                wait_histogram[w]++;
+                            end
+                        end
+                    end
+                end
+                if ((present & from_head & ~served) != '0) begin
+                    wait_events++;
+                end
+                for (int p = 0; p < 4; p++) begin
+                    if (served[p] && from_head[p]) begin
+                        void'(queue[b][p].pop_front());
+                    end
+                    for (int i = 0; i < arriving[b][p].size(); i++) begin
+                        if (!(served[p] && !from_head[p] && i == 0)) begin
+                            queue[b][p].push_back(arriving[b][p][i]);
+                        end
+                    end
+                    arriving[b][p].delete();
+                    if (queue[b][p].size() > 2) begin
+                        problem = $sformatf("bank %0d queue of pipe %0d holds %0d requests", b, p, queue[b][p].size());
+                    end
+                end
+                granted[b] = served;
+            end
+
+            // a hold ends at the edge after the grant of the first of the two requests ahead
+            for (int p = 0; p < 4; p++) begin
+                if (held_valid[p] && held[p].release_edge == 0 && granted[held_bank[p]][p]) begin
+                    held[p].release_edge = t + 1;
+                end
+                if (held_valid[p] && held[p].release_edge == t) begin
+                    arriving[held_bank[p]][p].push_back(held[p]);
+                    held_valid[p] = 0;
+                end
+            end
+
+            // accepts of edge t
+            for (int p = 0; p < 4; p++) begin
+                if (accepted[p] && bank[p] >= 0) begin
+                    lookup_request_t r;
+                    r.pipe = p;
+                    r.accept_edge = t;
+                    r.offset = offset[p];
+                    r.release_edge = 0;
+                    if (waiting[p] >= 2) begin
+                        held_valid[p] = 1;
+                        held[p] = r;
+                        held_bank[p] = bank[p];
+                        if (granted[bank[p]][p]) begin
+                            held[p].release_edge = t + 1;
+                        end
+                    end else begin
+                        arriving[bank[p]][p].push_back(r);
+                    end
+                end
+            end
+
+            for (int p = 0; p < 4; p++) begin
+                hold_events += held_valid[p];
+            end
+
+            // commands in the past
+            while (command_cycle.size() != 0 && command_cycle[0] < t - 1) begin
+                void'(command_cycle.pop_front());
+                void'(command_bank.pop_front());
+            end
+        endfunction
+
+        // req_ready of pipe p in the cycle after the last step
+        function bit ready(int p);
+            return !held_valid[p];
+        endfunction
+
+    endclass
+
     class nht_model;
 
         int num_banks;
@@ -172,6 +403,21 @@ package nht_model_pkg;
             end
         endfunction
 
+        // Takes back the last row write of a command that never ran.
+        function void cancel_row(int bank, int row);
+            for (int half = 0; half < 2; half++) begin
+                int e;
+                e = bank * ENTRIES_PER_BANK + row * 2 + half;
+                if (history[e].size() > 1) begin
+                    void'(history[e].pop_back());
+                end
+            end
+        endfunction
+
+        function int version_count(int e);
+            return history[e].size();
+        endfunction
+
         function void forget_entry(int e);
             version_t v;
             v.known = 0;
@@ -208,8 +454,17 @@ package nht_model_pkg;
         // flags_agree tells that every possible version gives the same error flags.
         function int check_read(int e, longint start_edge, longint end_edge, bit [56:0] data, bit uncorrectable,
                                 output decoded_t expected, output bit flags_agree);
+            int matched;
+            return check_read_version(e, start_edge, end_edge, data, uncorrectable, expected, flags_agree, matched);
+        endfunction
+
+        // As check_read, and gives the write edge of the newest version that matches.
+        function int check_read_version(int e, longint start_edge, longint end_edge, bit [56:0] data,
+                                        bit uncorrectable, output decoded_t expected, output bit flags_agree,
+                                        output longint matched_edge);
             version_t found[$];
             decoded_t first;
+            matched_edge = -1;
             possible(e, start_edge, end_edge, found);
             expected.data = '0;
             expected.corrected = 0;
@@ -229,11 +484,12 @@ package nht_model_pkg;
                     flags_agree = 0;
                 end
             end
-            foreach (found[i]) begin
+            for (int i = found.size() - 1; i >= 0; i--) begin
                 decoded_t d;
                 d = decode(found[i].codeword);
                 expected = d;
                 if (d.data == data && d.uncorrectable == uncorrectable) begin
+                    matched_edge = found[i].write_edge;
                     return 1;
                 end
             end

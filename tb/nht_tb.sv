@@ -31,39 +31,44 @@ module nht_tb;
     localparam bit [1:0] OKAY = 2'b00;
     localparam bit [1:0] SLVERR = 2'b10;
 
-    localparam int CORE_RESET_CYCLES = 7;
-    localparam int CFG_RESET_CYCLES = 3;
+    // Both synchronized resets last exactly their minimum of three cfg_clk cycles. In
+    // simulation the synchronizer takes exactly two cfg edges each way, so a pin held low for
+    // six core cycles gives three at its output; silicon may take one edge more, which is
+    // why the pin minimum is one cycle longer.
+    localparam int RESET_CFG_CYCLES = 3;
+    localparam int RESET_PIN_CYCLES = 2 * RESET_CFG_CYCLES;
     localparam int LATENCY = 18;
     localparam int HOLD_LIMIT = 12;
 
     // Ports
-    logic         core_clk;
-    logic         cfg_clk;
-    logic         scan_clk;
-    logic         core_rst_n;
-    logic         cfg_rst_n;
-    logic         scan_en;
-    logic         scan_mode;
+    // Inputs start at known levels, so that no clock root sees an edge at time zero.
+    logic         core_clk = 1'b0;
+    logic         cfg_clk = 1'b0;
+    logic         scan_clk = 1'b0;
+    logic         core_rst_n = 1'b0;
+    logic         cfg_rst_n = 1'b0;
+    logic         scan_en = 1'b0;
+    logic         scan_mode = 1'b0;
     logic [7:0]   scan_in;
     wire  [7:0]   scan_out;
-    logic [3:0]   req_valid;
+    logic [3:0]   req_valid = '0;
     wire  [3:0]   req_ready;
     logic [51:0]  req_index;
     wire  [3:0]   rsp_valid;
     wire  [3:0]   rsp_uncorrectable;
     wire  [227:0] rsp_data;
-    logic         axi_awvalid;
+    logic         axi_awvalid = 1'b0;
     wire          axi_awready;
     logic [11:0]  axi_awaddr;
     logic [2:0]   axi_awprot;
-    logic         axi_wvalid;
+    logic         axi_wvalid = 1'b0;
     wire          axi_wready;
     logic [31:0]  axi_wdata;
     logic [3:0]   axi_wstrb;
     wire          axi_bvalid;
     logic         axi_bready;
     wire  [1:0]   axi_bresp;
-    logic         axi_arvalid;
+    logic         axi_arvalid = 1'b0;
     wire          axi_arready;
     logic [11:0]  axi_araddr;
     logic [2:0]   axi_arprot;
@@ -108,6 +113,8 @@ module nht_tb;
         .axi_rdata         (axi_rdata),
         .axi_rresp         (axi_rresp)
     );
+
+    real          period_ns;
 
     // Test processes set these, and one process moves them to the ports an eighth of a
     // period after the falling edge, so that every input changes at one known time.
@@ -158,11 +165,11 @@ module nht_tb;
     // Run settings
     string  test_name;
     int     seed;
-    real    period_ns;
     int     error_count;
     int     max_errors;
     int     num_banks;
     nht_model model;
+    nht_bank_model banks;
 
     // Bench state
     typedef enum int {PIPE_OFF, PIPE_RANDOM, PIPE_POOL, PIPE_FIXED, PIPE_SCRIPT} pipe_mode_t;
@@ -196,6 +203,9 @@ module nht_tb;
     lookup_t    outstanding [PIPES][$];
     longint     last_accept_edge [PIPES];
 
+    // per pipe and entry, the write whose data the latest lookup returned
+    longint     newest_seen [PIPES][int];
+
     // statistics
     longint     accepts_total;
     longint     accepts_window;
@@ -212,6 +222,14 @@ module nht_tb;
     bit         ready_must_stay_high;
     longint     ready_drops;
 
+    // counter events by counting cycle
+    bit         event_log;
+    int         hold_at [longint];
+    int         wait_at [longint];
+    int         range_at [longint];
+    int         corrected_at [longint];
+    int         uncorrectable_at [longint];
+
     // reset models, counted from the synchronizer outputs
     bit         core_sync1;
     bit         core_sync2;
@@ -225,9 +243,9 @@ module nht_tb;
     longint     core_reset_end_edge;
     longint     cfg_reset_end_edge;
     longint     core_reset_start_edge;
+    longint     cfg_reset_start_edge;
     int         core_resets_seen;
     int         cfg_resets_seen;
-    bit         expect_accept_after_reset;
 
     // AXI handshake tracking
     bit         awready_seen;
@@ -266,6 +284,23 @@ module nht_tb;
     int         command_bank;
     int         command_row;
     bit         command_open;
+    longint     command_slot;
+
+    // the reserved cycle of the COMMAND whose response is awaited, and its bank read
+    bit         response_for_command;
+    longint     response_slot;
+    int         response_read_cycles;
+
+    // what became of the open row write: pending, ran, not run, either
+    typedef enum int {RUN_PENDING, RUN_DONE, RUN_NONE, RUN_EITHER} run_state_t;
+    run_state_t command_run;
+
+    // AXI ready rules
+    bit         write_pending_before;
+    bit         write_ready_before;
+    bit         both_valid_before;
+    bit         read_pending_before;
+    bit         any_reset_before_edge;
 
     // Error reporting
     function automatic void fail(string message);
@@ -323,34 +358,42 @@ module nht_tb;
     end
 
     // Edge bookkeeping
+    // Both synchronizers run on cfg_clk, so both domains change reset state only at cfg edges.
     always @(posedge core_clk) begin
         edge_count++;
         cfg_edge = cfg_clk;
 
         core_reset_before = core_reset_now;
         cfg_reset_before = cfg_reset_now;
-        core_sync2 = core_sync1;
-        core_sync1 = core_rst_n;
-        core_reset_now = !core_sync2;
         if (cfg_edge) begin
+            core_sync2 = core_sync1;
+            core_sync1 = core_rst_n;
             cfg_sync2 = cfg_sync1;
             cfg_sync1 = cfg_rst_n;
             if (!cfg_sync2) begin
-                if (!cfg_reset_now) begin
-                    cfg_reset_edges = 0;
-                    cfg_resets_seen++;
-                end
                 cfg_reset_edges++;
-            end else if (cfg_reset_now) begin
-                cfg_reset_end_edge = edge_count;
             end
-            cfg_reset_now = !cfg_sync2;
+        end
+        core_reset_now = !core_sync2;
+        cfg_reset_now = !cfg_sync2;
+        if (cfg_reset_now && !cfg_reset_before) begin
+            cfg_reset_start_edge = edge_count;
+            cfg_reset_edges = 1;
+            cfg_resets_seen++;
+            cfg_reset_hits_command();
+        end
+        if (!cfg_reset_now && cfg_reset_before) begin
+            cfg_reset_end_edge = edge_count;
         end
         record_accepts();
         if (core_reset_now && !core_reset_before) begin
             core_reset_start_edge = edge_count;
             core_resets_seen++;
             drop_lookups();
+            core_reset_hits_command();
+            if (banks != null) begin
+                banks.reset();
+            end
 
             // the counters restart, exactly so only when no result was near the port
             for (int p = 0; p < PIPES; p++) begin
@@ -362,6 +405,9 @@ module nht_tb;
             expected_uncorrectable = 0;
             expected_range = 0;
             hold_cycles = 0;
+            if (banks != null) begin
+                banks.clear_counts();
+            end
         end
         if (!core_reset_now && core_reset_before) begin
             core_reset_end_edge = edge_count;
@@ -381,7 +427,7 @@ module nht_tb;
         // results already in the output register still leave; later ones are lost
         for (int p = 0; p < PIPES; p++) begin
             lookup_t kept [$];
-            foreach (outstanding[p][i]) begin
+            for (int i = 0; i < outstanding[p].size(); i++) begin
                 if (outstanding[p][i].accept_edge + LATENCY - 1 <= edge_count) begin
                     kept.push_back(outstanding[p][i]);
                 end
@@ -391,7 +437,13 @@ module nht_tb;
     endfunction
 
     function automatic void record_accepts();
+        bit [3:0] accepted;
+        int bank [4];
+        int offset [4];
+        accepted = '0;
         for (int p = 0; p < PIPES; p++) begin
+            bank[p] = -1;
+            offset[p] = 0;
             if (req_valid[p] === 1'b1 && ready_seen[p] && !core_reset_before) begin
                 lookup_t l;
                 l.accept_edge = edge_count;
@@ -399,16 +451,81 @@ module nht_tb;
                 outstanding[p].push_back(l);
                 last_accept_edge[p] = edge_count;
                 accepts_total++;
+                accepted[p] = 1;
                 if (window_open) begin
                     accepts_window++;
                 end
-                if (model != null && !model.in_range(l.index)) begin
-                    expected_range++;
+                if (model != null) begin
+                    int e;
+                    e = model.entry_of(l.index);
+                    if (e < 0) begin
+                        expected_range++;
+                        if (event_log) begin
+                            range_at[edge_count + 1]++;
+                        end
+                    end else begin
+                        bank[p] = e / ENTRIES_PER_BANK;
+                        offset[p] = e % ENTRIES_PER_BANK;
+                    end
                 end
             end
         end
         if (window_open) begin
             window_cycles++;
+        end
+        if (banks != null) begin
+            longint waits_before;
+            waits_before = banks.wait_events;
+            banks.step(edge_count, accepted, bank, offset);
+            // waits of cycle t - 1, counted in cycle t + 1
+            if (event_log) begin
+                wait_at[edge_count + 1] += int'(banks.wait_events - waits_before);
+            end
+            if (banks.problem != "") begin
+                fail(banks.problem);
+            end
+        end
+    endfunction
+
+    // The reserved cycle that a command accepted at edge a runs in. Reserved cycles are
+    // E + 32k after the core reset ends at E, and both a and E are cfg edges, so the
+    // first one the core can use is at a + 2 or later.
+    function automatic longint reserved_cycle_after(longint a);
+        longint c;
+        c = core_reset_end_edge;
+        while (c < a + 2) begin
+            c += 32;
+        end
+        return c;
+    endfunction
+
+    // A core reset at R cuts an open command: one that ran before R stays run, one whose
+    // reserved cycle is R itself may or may not have run, and a later one never runs.
+    function automatic void core_reset_hits_command();
+        if (command_open && command_run == RUN_PENDING) begin
+            if (command_slot < edge_count) begin
+                command_run = RUN_DONE;
+            end else if (command_slot == edge_count) begin
+                command_run = RUN_EITHER;
+            end else begin
+                command_run = RUN_NONE;
+            end
+        end
+    endfunction
+
+    // A cfg reset at R drops an open command that the core has not yet run.
+    function automatic void cfg_reset_hits_command();
+        if (banks != null) begin
+            banks.drop_commands_after(edge_count);
+        end
+        if (command_open && command_run == RUN_PENDING) begin
+            if (command_slot < edge_count) begin
+                command_run = RUN_DONE;
+            end else if (command_slot == edge_count) begin
+                command_run = RUN_EITHER;
+            end else begin
+                command_run = RUN_NONE;
+            end
         end
     endfunction
 
@@ -527,27 +644,73 @@ module nht_tb;
         if (cfg_reset_before) begin
             fail("write accepted while the cfg domain is in reset");
         end
-        if (write_addr_presented == ADDR_COMMAND && !write_data_presented[24]
-            && int'(write_data_presented[12:8]) < num_banks) begin
-            bit [63:0] codeword0;
-            bit [63:0] codeword1;
-            codeword0 = model.encode({staged[ADDR_WDATA0_HI][24:0], staged[ADDR_WDATA0_LO]})
-                ^ inject_mask(staged[ADDR_INJECT], 0);
-            codeword1 = model.encode({staged[ADDR_WDATA1_HI][24:0], staged[ADDR_WDATA1_LO]})
-                ^ inject_mask(staged[ADDR_INJECT], 1);
-            command_is_row = 1;
-            command_bank = int'(write_data_presented[12:8]);
-            command_row = int'(write_data_presented[7:0]);
-            command_open = 1;
-            model.write_row(command_bank, command_row, codeword0, codeword1, edge_count);
+        response_for_command = 0;
+        if (write_addr_presented == ADDR_COMMAND && int'(write_data_presented[12:8]) < num_banks) begin
+            longint slot;
+            bit never_runs;
+
+            // a COMMAND taken at the edge where either reset asserts is never run
+            never_runs = core_reset_now || cfg_reset_now;
+            slot = reserved_cycle_after(edge_count);
+            if (banks != null && !never_runs) begin
+                banks.add_command(slot, int'(write_data_presented[12:8]));
+            end
+            response_for_command = 1;
+            response_slot = slot;
+            response_read_cycles = write_data_presented[24] ? 2 : 0;
+            if (!write_data_presented[24]) begin
+                bit [63:0] codeword0;
+                bit [63:0] codeword1;
+                codeword0 = model.encode({staged[ADDR_WDATA0_HI][24:0], staged[ADDR_WDATA0_LO]})
+                    ^ inject_mask(staged[ADDR_INJECT], 0);
+                codeword1 = model.encode({staged[ADDR_WDATA1_HI][24:0], staged[ADDR_WDATA1_LO]})
+                    ^ inject_mask(staged[ADDR_INJECT], 1);
+                command_is_row = 1;
+                command_bank = int'(write_data_presented[12:8]);
+                command_row = int'(write_data_presented[7:0]);
+                command_open = 1;
+                command_slot = slot;
+                command_run = never_runs ? RUN_NONE : RUN_PENDING;
+                model.write_row(command_bank, command_row, codeword0, codeword1, edge_count);
+            end
         end
     endfunction
 
     function automatic void write_done();
-        if (command_open) begin
-            model.finish_row(command_bank, command_row, edge_count, last_bresp == OKAY);
-            command_open = 0;
+        // the core reports a command done only after its reserved cycle, and an entry
+        // read after the two cycles of its bank read
+        if (response_for_command && last_bresp == OKAY && edge_count <= response_slot + response_read_cycles) begin
+            fail($sformatf("COMMAND answered OKAY at cycle %0d, before its reserved cycle %0d had passed",
+                           edge_count, response_slot + response_read_cycles));
         end
+        response_for_command = 0;
+        if (command_open && last_bresp == OKAY && command_run == RUN_NONE) begin
+            fail($sformatf("OKAY for the row write of bank %0d row %0d, which a reset stopped before it ran",
+                           command_bank, command_row));
+        end
+        if (command_open && last_bresp == OKAY) begin
+            command_run = RUN_DONE;
+        end
+        settle_command();
+    endfunction
+
+    // The open row write ends, by its B response or dropped by a cfg reset.
+    function automatic void settle_command();
+        if (!command_open) begin
+            return;
+        end
+        case (command_run)
+            RUN_DONE: model.finish_row(command_bank, command_row, edge_count, 1);
+            RUN_NONE: begin
+                model.cancel_row(command_bank, command_row);
+                for (int p = 0; p < PIPES; p++) begin
+                    newest_seen[p].delete(command_bank * ENTRIES_PER_BANK + command_row * 2);
+                    newest_seen[p].delete(command_bank * ENTRIES_PER_BANK + command_row * 2 + 1);
+                end
+            end
+            default: model.finish_row(command_bank, command_row, edge_count, 0);
+        endcase
+        command_open = 0;
     endfunction
 
     // Per-cycle checks and request driving
@@ -609,6 +772,7 @@ module nht_tb;
     function automatic void check_data(int p, lookup_t l, logic [56:0] data, logic uncorrectable);
         int e;
         int verdict;
+        longint matched_edge;
         decoded_t expected;
         bit flags_agree;
         e = model.entry_of(l.index);
@@ -620,7 +784,15 @@ module nht_tb;
             results_checked++;
             return;
         end
-        verdict = model.check_read(e, l.accept_edge, edge_count + 1, data, uncorrectable, expected, flags_agree);
+        verdict = model.check_read_version(e, l.accept_edge, edge_count + 1, data, uncorrectable, expected,
+                                           flags_agree, matched_edge);
+        if (verdict == 1) begin
+            if (newest_seen[p].exists(e) && matched_edge < newest_seen[p][e]) begin
+                fail($sformatf("pipe %0d index %0h accepted at cycle %0d returns the entry as before the write of cycle %0d, which an earlier lookup of this pipe already returned",
+                               p, l.index, l.accept_edge, newest_seen[p][e]));
+            end
+            newest_seen[p][e] = matched_edge;
+        end
         if (verdict == 2) begin
             results_unknown++;
             counts_exact = 0;
@@ -634,6 +806,11 @@ module nht_tb;
             end
             expected_corrected += expected.corrected;
             expected_uncorrectable += expected.uncorrectable;
+
+            if (event_log) begin
+                corrected_at[edge_count + 1] += expected.corrected;
+                uncorrectable_at[edge_count + 1] += expected.uncorrectable;
+            end
         end
     endfunction
 
@@ -655,6 +832,9 @@ module nht_tb;
                 if (!core_reset_now && core_reset_before && !ready) begin
                     fail($sformatf("pipe %0d not ready in the first cycle after the core reset", p));
                 end
+                if (!core_reset_now && banks != null && ready != banks.ready(p)) begin
+                    fail($sformatf("pipe %0d req_ready %b, the bank service rules give %b", p, ready, banks.ready(p)));
+                end
                 if (!core_reset_now && !core_reset_before && ready_before[p] && !ready) begin
                     ready_drops++;
                     if (last_accept_edge[p] != edge_count) begin
@@ -667,6 +847,9 @@ module nht_tb;
                 if (!core_reset_now && !ready) begin
                     ready_low_run[p]++;
                     hold_cycles++;
+                    if (event_log) begin
+                        hold_at[edge_count + 1]++;
+                    end
                     if (ready_low_run[p] > HOLD_LIMIT) begin
                         fail($sformatf("pipe %0d ready low for more than %0d cycles", p, HOLD_LIMIT));
                         ready_low_run[p] = 0;
@@ -678,6 +861,12 @@ module nht_tb;
             ready_seen[p] = ready;
         end
         ready_before = ready_seen;
+
+        // AXI readies in every core cycle of a reset
+        if (checking && (core_reset_now || cfg_reset_now)
+            && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+            fail("AXI ready not low while a domain is in reset");
+        end
 
         // AXI, for the coming cfg_clk edge
         if (axi_edge_next) begin
@@ -712,7 +901,43 @@ module nht_tb;
                 if (rvalid_seen && rresp_seen != OKAY && rresp_seen != SLVERR) begin
                     fail($sformatf("unexpected RRESP %b", rresp_seen));
                 end
+                check_axi_readies();
             end
+            write_pending_before = writes_open != 0;
+            write_ready_before = awready_seen;
+            both_valid_before = axi_awvalid === 1'b1 && axi_wvalid === 1'b1;
+            read_pending_before = reads_open != 0;
+            any_reset_before_edge = core_reset_now || cfg_reset_now;
+        end
+    endfunction
+
+    // Write readies rise together for one cfg cycle, in the cycle after both valids were
+    // seen by an idle slave. ARREADY is high whenever no read is open and neither domain
+    // was in reset in the last two cfg cycles.
+    function automatic void check_axi_readies();
+        bit in_reset;
+        in_reset = core_reset_now || cfg_reset_now;
+        if (awready_seen != wready_seen) begin
+            fail($sformatf("AWREADY %b and WREADY %b differ", awready_seen, wready_seen));
+        end
+        if (awready_seen && write_ready_before) begin
+            fail("write readies high for two cfg cycles in a row");
+        end
+        if (awready_seen && !both_valid_before) begin
+            fail("write readies high without both valids seen at the cfg edge before");
+        end
+        if (awready_seen && write_pending_before) begin
+            fail("write readies high while a write is open");
+        end
+        if (!awready_seen && both_valid_before && !write_pending_before && !write_ready_before
+            && !any_reset_before_edge && !in_reset) begin
+            fail("write readies low in the cfg cycle after an idle slave saw both valids");
+        end
+        if (arready_seen && reads_open != 0) begin
+            fail("ARREADY high while a read is open");
+        end
+        if (!arready_seen && reads_open == 0 && !read_pending_before && !any_reset_before_edge && !in_reset) begin
+            fail("ARREADY low with no read open and no reset");
         end
     endfunction
 
@@ -770,52 +995,6 @@ module nht_tb;
     } ecc_case_t;
 
     typedef enum int {RESET_CORE, RESET_CFG, RESET_BOTH} reset_kind_t;
-
-    // Worst-case bank conflict tracking
-    typedef struct {
-        int     pipe;
-        longint accept_edge;
-        longint ready_edge;
-        bit     resolved;
-    } conflict_request_t;
-
-    conflict_request_t conflict_requests [$];
-    longint            conflict_slots [$];
-    bit                conflict_tracking;
-    int                conflict_bank;
-
-    always @(posedge core_clk) begin
-        if (conflict_tracking) begin
-            for (int p = 0; p < PIPES; p++) begin
-                if (req_valid[p] === 1'b1 && ready_seen[p] && !core_reset_before) begin
-                    conflict_request_t r;
-                    r.pipe = p;
-                    r.accept_edge = edge_count;
-                    r.ready_edge = edge_count;
-                    r.resolved = 0;
-                    conflict_requests.push_back(r);
-                end
-            end
-        end
-    end
-
-    // A held request reaches its bank in the cycle in which ready is high again.
-    always @(negedge core_clk) begin
-        #(period_ns / 4.0 + 0.001);
-        if (conflict_tracking) begin
-            for (int p = 0; p < PIPES; p++) begin
-                for (int i = conflict_requests.size() - 1; i >= 0; i--) begin
-                    if (conflict_requests[i].pipe == p) begin
-                        if (!conflict_requests[i].resolved && ready_seen[p]) begin
-                            conflict_requests[i].ready_edge = edge_count;
-                            conflict_requests[i].resolved = 1;
-                        end
-                        break;
-                    end
-                end
-            end
-        end
-    end
 
     bit                commands_running;
 
@@ -923,17 +1102,16 @@ module nht_tb;
         end
         result.request_edge = aw_edge;
         start_b = b_count;
-        start_cfg_resets = cfg_resets_seen;
+
+        // a cfg reset that asserts at the accept edge drops this write too
+        start_cfg_resets = cfg_resets_seen - ((cfg_reset_start_edge == aw_edge) ? 1 : 0);
         waited = 0;
         while (b_count == start_b) begin
             cycles(1);
             waited++;
             if (cfg_resets_seen != start_cfg_resets && b_count == start_b) begin
                 result.dropped = 1;
-                if (command_open) begin
-                    model.finish_row(command_bank, command_row, edge_count, 0);
-                    command_open = 0;
-                end
+                settle_command();
                 return;
             end
             if (waited > 400) begin
@@ -976,7 +1154,7 @@ module nht_tb;
         end
         master_arvalid = 0;
         result.request_edge = ar_edge;
-        start_cfg_resets = cfg_resets_seen;
+        start_cfg_resets = cfg_resets_seen - ((cfg_reset_start_edge == ar_edge) ? 1 : 0);
         waited = 0;
         while (r_count == start_r) begin
             cycles(1);
@@ -1172,6 +1350,7 @@ module nht_tb;
         expected_uncorrectable = 0;
         expected_range = 0;
         hold_cycles = 0;
+        banks.clear_counts();
         counts_exact = 1;
     endtask
 
@@ -1188,33 +1367,46 @@ module nht_tb;
         read_expect(ADDR_CNT_CORRECTED, saturated(expected_corrected), {where, " CNT_CORRECTED"});
         read_expect(ADDR_CNT_UNCORRECTABLE, saturated(expected_uncorrectable), {where, " CNT_UNCORRECTABLE"});
         read_expect(ADDR_CNT_HOLD, saturated(hold_cycles), {where, " CNT_HOLD"});
+        read_expect(ADDR_CNT_WAIT, saturated(banks.wait_events), {where, " CNT_WAIT"});
         read_expect(ADDR_CNT_RANGE, saturated(expected_range), {where, " CNT_RANGE"});
+        if (hold_cycles != banks.hold_events) begin
+            fail($sformatf("%s: %0d cycles with ready low, the bank service rules give %0d", where, hold_cycles,
+                           banks.hold_events));
+        end
     endtask
 
     // Resets
-    // Each pulse is timed against the synchronizer, so the synchronized reset is asserted
-    // for exactly the given number of cycles of its own clock.
-    task automatic core_reset_pulse(int length);
+    // A pin low for RESET_PIN_CYCLES core cycles covers exactly RESET_CFG_CYCLES cfg edges
+    // whatever its phase, so the synchronized reset lasts exactly its minimum.
+    task automatic core_reset_pulse();
         core_rst_pin = 0;
-        cycles(length);
+        cycles(RESET_PIN_CYCLES);
         core_rst_pin = 1;
     endtask
 
-    task automatic cfg_reset_pulse(int length);
-        wait_for_axi_edge();
+    task automatic cfg_reset_pulse();
         cfg_rst_pin = 0;
-        cycles(2 * length);
+        cycles(RESET_PIN_CYCLES);
         cfg_rst_pin = 1;
     endtask
 
-    task automatic both_reset_pulse();
-        wait_for_axi_edge();
-        core_rst_pin = 0;
-        cfg_rst_pin = 0;
-        cycles(2 * CFG_RESET_CYCLES);
-        cfg_rst_pin = 1;
-        cycles(CORE_RESET_CYCLES - 2 * CFG_RESET_CYCLES);
-        core_rst_pin = 1;
+    // Both resets, the cfg reset starting stagger cfg cycles after the core reset (or before
+    // it, for a negative stagger).
+    task automatic both_reset_pulse(int stagger);
+        fork
+            begin
+                if (stagger < 0) begin
+                    cycles(-2 * stagger);
+                end
+                core_reset_pulse();
+            end
+            begin
+                if (stagger > 0) begin
+                    cycles(2 * stagger);
+                end
+                cfg_reset_pulse();
+            end
+        join
     endtask
 
     // waits until both synchronized resets are released
@@ -1274,13 +1466,19 @@ module nht_tb;
         master_araddr = '0;
         master_arprot = '0;
 
-        // sampled low by CORE_RESET_CYCLES core edges and CFG_RESET_CYCLES cfg edges, both
-        // counted from the first edge, where the synchronizers start from an unknown state
-        @(negedge core_clk);
-        repeat (2 * CFG_RESET_CYCLES - 1) @(negedge core_clk);
-        cfg_rst_pin = 1;
-        repeat (CORE_RESET_CYCLES - 2 * CFG_RESET_CYCLES) @(negedge core_clk);
+        // The synchronizers start unknown, so a reset is certain only from the second cfg
+        // edge (core edge 3). The reset under test in this run lasts its minimum from there,
+        // and the other one a cfg cycle longer.
+        repeat (RESET_PIN_CYCLES) @(negedge core_clk);
+        if (test_name != "cfg_reset") begin
+            core_rst_pin = 1;
+        end
+        if (test_name != "core_reset") begin
+            cfg_rst_pin = 1;
+        end
+        repeat (2) @(negedge core_clk);
         core_rst_pin = 1;
+        cfg_rst_pin = 1;
         checking = 1;
         wait_reset_end();
     endtask
@@ -1303,6 +1501,7 @@ module nht_tb;
             fail($sformatf("PARAMS reads %08h", params));
         end
         model = new(num_banks);
+        banks = new(num_banks);
         $display("NUM_BANKS %0d", num_banks);
     endtask
 
@@ -1364,96 +1563,33 @@ module nht_tb;
     endtask
 
     // Worst-case bank conflict
-    // Replays the oldest-first service of one bank from the accept and ready times seen at
-    // the ports, with the reserved table slots where they were expected.
-    function automatic void infer_waits();
-        int served [$];
-        int waits [13];
-        int longest;
-        int pending;
-        longint first_edge;
-        longint last_edge;
-        longest = 0;
-        foreach (waits[w]) begin
-            waits[w] = 0;
-        end
-        if (conflict_requests.size() == 0) begin
-            return;
-        end
-        first_edge = conflict_requests[0].accept_edge + 1;
-        last_edge = conflict_requests[$].accept_edge + 40;
-        foreach (conflict_requests[i]) begin
-            served.push_back(0);
-        end
-        pending = conflict_requests.size();
-        for (longint t = first_edge; t <= last_edge && pending > 0; t++) begin
-            int best;
-            bit reserved;
-            reserved = 0;
-            foreach (conflict_slots[s]) begin
-                if (conflict_slots[s] == t) begin
-                    reserved = 1;
-                end
-            end
-            if (reserved) begin
-                continue;
-            end
-            best = -1;
-            foreach (conflict_requests[i]) begin
-                longint eligible;
-                if (served[i]) begin
-                    continue;
-                end
-                eligible = conflict_requests[i].ready_edge + 1;
-                if (eligible > t) begin
-                    continue;
-                end
-                if (best < 0 || conflict_requests[i].accept_edge < conflict_requests[best].accept_edge
-                    || (conflict_requests[i].accept_edge == conflict_requests[best].accept_edge
-                        && conflict_requests[i].pipe < conflict_requests[best].pipe)) begin
-                    best = i;
-                end
-            end
-            if (best >= 0) begin
-                int w;
-                served[best] = 1;
-                pending--;
-                w = int'(t - conflict_requests[best].accept_edge - 1);
-                if (w > longest) begin
-                    longest = w;
-                end
-                if (w >= 0 && w <= 12) begin
-                    waits[w]++;
-                end
-            end
-        end
-        $display("conflict: %0d requests to bank %0d, longest inferred wait %0d cycles", conflict_requests.size(),
-                 conflict_bank, longest);
-        $display("conflict: inferred waits of 10, 11 and 12 cycles: %0d, %0d, %0d", waits[10], waits[11], waits[12]);
-    endfunction
-
+    // All pipes keep one bank busy with distinct entries while a row write for that bank
+    // takes every reserved cycle it can, so that requests queue behind a table cycle.
     task automatic conflict_commands(int bank, int rows [$]);
+        stage_row(random_data(), random_data(), 0);
         while (commands_running) begin
             axi_result_t r;
             int row;
             row = rows[$urandom_range(rows.size() - 1)];
-            stage_row(random_data(), random_data(), 0);
             axi_write(ADDR_COMMAND, row_command(bank, row), r);
             if (!r.dropped && r.resp != OKAY) begin
                 fail($sformatf("row write bank %0d row %0d answered %b", bank, row, r.resp));
             end
-            // the slot that the command is expected to have taken
-            for (longint g = core_reset_end_edge + 1; g < r.done_edge; g += 32) begin
-                if (g >= r.request_edge + 2) begin
-                    conflict_slots.push_back(g);
-                    break;
-                end
+        end
+    endtask
+
+    task automatic conflict_traffic(int rounds);
+        for (int i = 0; i < rounds; i++) begin
+            for (int p = 0; p < PIPES; p++) begin
+                valid_percent[p] = (i % 3 == 0) ? 100 : 60 + $urandom_range(40);
             end
+            cycles(32 + $urandom_range(31));
         end
     endtask
 
     task automatic run_conflict();
         int rows [$];
+        int conflict_bank;
         bit [12:0] indexes [$];
         conflict_bank = $urandom_range(num_banks - 1);
         fill_rows(8, conflict_bank);
@@ -1472,28 +1608,80 @@ module nht_tb;
             end
             set_pool(p, mine, 100);
         end
-        conflict_tracking = 1;
-        cycles(300);
+        cycles(100);
         commands_running = 1;
         fork
             begin
-                cycles(1200);
+                conflict_traffic(40);
                 commands_running = 0;
             end
             conflict_commands(conflict_bank, rows);
         join
         quiesce();
-        conflict_tracking = 0;
-        infer_waits();
+
+        $display("conflict: bank %0d, %0d grants, longest wait %0d cycles", conflict_bank, banks.grants,
+                 banks.longest_wait);
+        $display("conflict: waits of 8, 9, 10, 11 and 12 cycles: %0d, %0d, %0d, %0d, %0d", banks.wait_histogram[8],
+                 banks.wait_histogram[9], banks.wait_histogram[10], banks.wait_histogram[11], banks.wait_histogram[12]);
+        if (banks.longest_wait > HOLD_LIMIT) begin
+            fail($sformatf("a request waited %0d cycles for its bank", banks.longest_wait));
+        end
+        if (banks.wait_histogram[10] == 0) begin
+            fail("no request waited 10 cycles behind a table cycle");
+        end
         check_counters("conflict");
-        begin
-            bit [31:0] waits;
-            read_value(ADDR_CNT_WAIT, waits);
-            $display("conflict: CNT_WAIT %0d, CNT_HOLD %0d", waits, saturated(hold_cycles));
-            if (waits == 0) begin
-                fail("CNT_WAIT stayed zero under a bank conflict");
+        if (banks.wait_events == 0) begin
+            fail("no queue head waited under a bank conflict");
+        end
+        foreach (known_rows[i]) begin
+            read_entry_check(known_rows[i].bank, known_rows[i].row, $urandom_range(1));
+        end
+
+        // every bank in turn, so that each pipe's queue in each bank fills up
+        fill_rows_in_every_bank(4);
+        bank_by_bank(48);
+
+        // then all of them at random, so that each data slot changes hands between banks
+        known_indexes(indexes);
+        for (int p = 0; p < PIPES; p++) begin
+            set_pool(p, indexes, 100);
+        end
+        cycles(1500);
+        quiesce();
+        check_counters("conflict, bank by bank");
+    endtask
+
+    task automatic fill_rows_in_every_bank(int count);
+        for (int b = 0; b < num_banks; b++) begin
+            fill_rows(count, b);
+        end
+    endtask
+
+    // All pipes on one bank at a time, two entries of their own and one shared by all, so
+    // that combined and separate reads meet in every queue. The second pass runs at half
+    // load, where arrivals often find their queue empty and meet other pipes' heads.
+    task automatic bank_by_bank(int cycles_per_bank);
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                one_bank_busy(b, pass == 0 ? 100 : 35, pass == 0 ? cycles_per_bank : 2 * cycles_per_bank);
             end
         end
+    endtask
+
+    task automatic one_bank_busy(int b, int percent, int cycles_per_bank);
+        bit [12:0] entries [$];
+        foreach (known_rows[i]) begin
+            if (known_rows[i].bank == b) begin
+                entries.push_back(model.index_of(b, known_rows[i].row, 0));
+                entries.push_back(model.index_of(b, known_rows[i].row, 1));
+            end
+        end
+        for (int p = 0; p < PIPES; p++) begin
+            bit [12:0] mine [$];
+            mine = '{entries[(2 * p) % entries.size()], entries[(2 * p + 1) % entries.size()], entries[$]};
+            set_pool(p, mine, percent);
+        end
+        cycles(cycles_per_bank);
     endtask
 
     // Row writes and entry reads during traffic
@@ -1586,6 +1774,25 @@ module nht_tb;
             write_row_ok(r.bank, r.row, '0, '1, 0);
             known_rows.push_back(r);
         end
+
+        // each codeword bit alone in entry 0, and with its neighbour in entry 1
+        stage_row(random_data(), random_data(), 0);
+        for (int k = 0; k < 128; k++) begin
+            row_t r;
+            axi_result_t command;
+            r.bank = k % num_banks;
+            r.row = 16 + k;
+            if (k < 64) begin
+                write_ok(ADDR_INJECT, inject_word(1, 1, k, 0, 0));
+            end else begin
+                write_ok(ADDR_INJECT, inject_word(2, 1, k - 64, 1, (k - 63) % 64));
+            end
+            axi_write(ADDR_COMMAND, row_command(r.bank, r.row), command);
+            if (command.resp != OKAY) begin
+                fail($sformatf("row write bank %0d row %0d answered %b", r.bank, r.row, command.resp));
+            end
+            known_rows.push_back(r);
+        end
         write_ok(ADDR_INJECT, 0);
         quiesce();
         clear_counters();
@@ -1615,9 +1822,9 @@ module nht_tb;
     // Reset sweeps against a table command
     task automatic reset_by_kind(reset_kind_t kind);
         case (kind)
-            RESET_CORE: core_reset_pulse(CORE_RESET_CYCLES);
-            RESET_CFG: cfg_reset_pulse(CFG_RESET_CYCLES);
-            default: both_reset_pulse();
+            RESET_CORE: core_reset_pulse();
+            RESET_CFG: cfg_reset_pulse();
+            default: both_reset_pulse(0);
         endcase
     endtask
 
@@ -1631,33 +1838,38 @@ module nht_tb;
         end
     endtask
 
-    // One command, hit by a reset a given number of cycles after its COMMAND handshake;
-    // a negative delay starts the reset before the command is presented.
-    task automatic command_under_reset(reset_kind_t kind, int delay, int phase, row_t target, output int duration);
+    int sweep_okay;
+    int sweep_error;
+    int sweep_dropped;
+
+    // One row write, with the synchronized reset asserting offset cfg cycles after the edge
+    // that accepts the COMMAND write (offset 0: at that very edge), or no reset for a
+    // negative offset. The pin falls as the write is presented, or offset cfg cycles later,
+    // and the accept and the reset take the same two cfg edges from there.
+    task automatic command_under_reset(reset_kind_t kind, int offset, int phase, row_t target, output int duration);
         axi_result_t command;
-        int start_aw;
         int start_core_resets;
-        bit [56:0] data0;
-        bit [56:0] data1;
-        data0 = random_data();
-        data1 = random_data();
-        stage_row(data0, data1, 0);
+        int start_cfg_resets;
+        longint reset_edge;
+        stage_row(random_data(), random_data(), 0);
         align_phase(phase);
-        start_aw = aw_count;
         start_core_resets = core_resets_seen;
+        start_cfg_resets = cfg_resets_seen;
         fork
             axi_write(ADDR_COMMAND, row_command(target.bank, target.row), command);
             begin
-                if (delay >= 0) begin
-                    while (aw_count == start_aw) begin
-                        cycles(1);
-                    end
-                    cycles(delay);
+                if (offset >= 0) begin
+                    cycles(2 * offset);
                     reset_by_kind(kind);
                 end
             end
         join
         duration = int'(command.done_edge - command.request_edge);
+        reset_edge = (kind == RESET_CFG) ? cfg_reset_start_edge : core_reset_start_edge;
+        if (offset >= 0 && reset_edge != command.request_edge + 2 * offset) begin
+            fail($sformatf("sweep: reset asserted at cycle %0d, COMMAND accepted at %0d, offset %0d",
+                           reset_edge, command.request_edge, offset));
+        end
         if (command.dropped) begin
             sweep_dropped++;
         end else if (command.resp == OKAY) begin
@@ -1665,53 +1877,67 @@ module nht_tb;
         end else begin
             sweep_error++;
         end
-        if (kind == RESET_CFG) begin
-            if (!command.dropped && command.resp != OKAY) begin
-                fail($sformatf("cfg reset %0d cycles into a command: response %b", delay, command.resp));
+
+        if (offset == 0) begin
+            // a COMMAND taken at the edge where the reset asserts is never run
+            if (kind == RESET_CORE && (command.dropped || command.resp != SLVERR)) begin
+                fail($sformatf("COMMAND accepted as the core reset asserts at cycle %0d: %s", reset_edge,
+                               command.dropped ? "no response" : $sformatf("response %b", command.resp)));
             end
-        end else if (core_resets_seen != start_core_resets && !command.dropped) begin
-            // a command cut off by a core reset ends with SLVERR, unless it finished first
-            // the response is due within a cfg_clk cycle of the cfg side seeing the reset
+            if (kind != RESET_CORE && !command.dropped) begin
+                fail($sformatf("COMMAND accepted as the cfg reset asserts at cycle %0d: response %b",
+                               reset_edge, command.resp));
+            end
+        end else if (kind == RESET_CFG || kind == RESET_BOTH) begin
+            if (!command.dropped && command.resp != OKAY) begin
+                fail($sformatf("cfg reset %0d cfg cycles into a command: response %b", offset, command.resp));
+            end
+        end
+        if (kind != RESET_CFG && core_resets_seen != start_core_resets && !command.dropped) begin
+            // an OKAY means the command finished before R; a cut command answers within a
+            // cfg cycle of the cfg side seeing the reset
+            if (command.resp == OKAY && command.done_edge > core_reset_start_edge + 2) begin
+                fail($sformatf("OKAY at cycle %0d for a command pending when the core reset asserted at %0d",
+                               command.done_edge, core_reset_start_edge));
+            end
             if (command.done_edge > core_reset_start_edge + 4 && command.done_edge < core_reset_end_edge + 40) begin
                 fail($sformatf("command ended %b at cycle %0d, core reset asserted at cycle %0d",
                                command.resp, command.done_edge, core_reset_start_edge));
             end
-        end else if (!command.dropped && command.resp != OKAY) begin
+        end else if (offset < 0 && (command.dropped || command.resp != OKAY)) begin
             fail($sformatf("command answered %b", command.resp));
         end
         wait_reset_end();
-
-        // new staging data, so that a repeated command would leave a visible trace
-        stage_row(random_data(), random_data(), 0);
+        if (offset == 0) begin
+            read_entry_check(target.bank, target.row, 0);
+            read_entry_check(target.bank, target.row, 1);
+        end
     endtask
 
-    int sweep_okay;
-    int sweep_error;
-    int sweep_dropped;
-
-    task automatic reset_sweep(reset_kind_t kind, int phase, int step, row_t target);
+    // The reset asserts once in every cfg cycle of a row write, from its accept to its response.
+    task automatic reset_sweep(reset_kind_t kind, int phase, row_t target);
         int duration;
         int last;
         sweep_okay = 0;
         sweep_error = 0;
         sweep_dropped = 0;
         command_under_reset(kind, -1, phase, target, duration);
-        last = duration + 2;
+        last = duration / 2 + 2;
         $display("reset sweep %s: command takes %0d cycles at phase %0d", kind.name(), duration, phase);
-        if (kind != RESET_CORE && step == 1) begin
-            step = 2;
-        end
-        for (int d = 0; d <= last; d += step) begin
+        for (int offset = 0; offset <= last; offset++) begin
             int ignored;
-            command_under_reset(kind, d, phase, target, ignored);
+            command_under_reset(kind, offset, phase, target, ignored);
         end
         $display("reset sweep %s: %0d commands ended OKAY, %0d SLVERR, %0d without a response",
                  kind.name(), sweep_okay - 1, sweep_error, sweep_dropped);
         if (kind == RESET_CORE && sweep_error == 0) begin
             fail("no command was cut off by the core reset sweep");
         end
-        if (kind == RESET_CFG && sweep_dropped == 0) begin
+        if (kind != RESET_CORE && sweep_dropped == 0) begin
             fail("no command was dropped by the cfg reset sweep");
+        end
+        if (sweep_okay < 2) begin
+            fail("no command of the sweep finished before its reset");
         end
     endtask
 
@@ -1728,45 +1954,76 @@ module nht_tb;
         read_expect(ADDR_STATUS, 0, "STATUS after cfg reset");
     endtask
 
-    // An access presented during a reset must be taken soon after the reset ends.
-    task automatic access_after_reset(reset_kind_t kind);
+    // A write and a read, offered while the reset is asserted or in the first cycle after it
+    // ends at cfg edge E, are both accepted at the second cfg edge after E.
+    task automatic access_after_reset(reset_kind_t kind, int stagger, bit during);
         axi_result_t w;
         axi_result_t r;
         longint end_edge;
-        longint first_edge;
         bit [31:0] value;
         value = $urandom;
         fork
-            reset_by_kind(kind);
+            if (kind == RESET_BOTH) begin
+                both_reset_pulse(stagger);
+            end else begin
+                reset_by_kind(kind);
+            end
             begin
-                cycles(3);
+                if (during) begin
+                    cycles(RESET_PIN_CYCLES);
+                end else begin
+                    cycles(2);
+                    while (core_reset_now || cfg_reset_now || !core_sync1 || !cfg_sync1
+                           || (edge_count != core_reset_end_edge && edge_count != cfg_reset_end_edge)) begin
+                        cycles(1);
+                    end
+                end
                 fork
                     axi_write(ADDR_WDATA0_LO, value, w);
                     axi_read(ADDR_ID, r);
                 join
             end
         join
+        end_edge = 0;
+        if (kind != RESET_CFG) begin
+            end_edge = core_reset_end_edge;
+        end
+        if (kind != RESET_CORE && cfg_reset_end_edge > end_edge) begin
+            end_edge = cfg_reset_end_edge;
+        end
+        if (w.request_edge != end_edge + 4 || r.request_edge != end_edge + 4) begin
+            fail($sformatf("%s reset ended at cycle %0d: write taken at %0d, read at %0d, expected at %0d",
+                           kind.name(), end_edge, w.request_edge, r.request_edge, end_edge + 4));
+        end
+        if (w.dropped || r.dropped || w.resp != OKAY || r.resp != OKAY || r.data != ID_VALUE) begin
+            fail("access after reset answered wrongly");
+        end
+        read_expect(ADDR_WDATA0_LO, value, "WDATA0_LO written after reset");
+    endtask
+
+    // A row write offered during the reset is taken at the second cfg edge after it ends,
+    // and runs.
+    task automatic command_after_reset(reset_kind_t kind, row_t target);
+        axi_result_t command;
+        longint end_edge;
+        stage_row(random_data(), random_data(), 0);
+        fork
+            reset_by_kind(kind);
+            begin
+                cycles(RESET_PIN_CYCLES);
+                axi_write(ADDR_COMMAND, row_command(target.bank, target.row), command);
+            end
+        join
         end_edge = (kind == RESET_CFG) ? cfg_reset_end_edge : core_reset_end_edge;
         if (kind == RESET_BOTH && cfg_reset_end_edge > end_edge) begin
             end_edge = cfg_reset_end_edge;
         end
-        // cfg_clk edges are the odd core_clk edges; after a core reset the cfg side may
-        // take one more of them
-        first_edge = end_edge + 1;
-        if (first_edge % 2 == 0) begin
-            first_edge++;
+        if (command.request_edge != end_edge + 4 || command.dropped || command.resp != OKAY) begin
+            fail($sformatf("COMMAND offered in the %s reset that ended at cycle %0d: taken at %0d, response %b",
+                           kind.name(), end_edge, command.request_edge, command.resp));
         end
-        if (kind != RESET_CFG && core_reset_end_edge + 1 + (core_reset_end_edge % 2) + 2 > first_edge) begin
-            first_edge = core_reset_end_edge + 1 + (core_reset_end_edge % 2) + 2;
-        end
-        if (w.request_edge > first_edge || r.request_edge > first_edge) begin
-            fail($sformatf("reset ended at cycle %0d: write taken at %0d, read at %0d, expected by %0d",
-                           end_edge, w.request_edge, r.request_edge, first_edge));
-        end
-        if (w.resp != OKAY || r.resp != OKAY || r.data != ID_VALUE) begin
-            fail("access after reset answered wrongly");
-        end
-        read_expect(ADDR_WDATA0_LO, value, "WDATA0_LO written after reset");
+        read_entry_check(target.bank, target.row, 0);
+        read_entry_check(target.bank, target.row, 1);
     endtask
 
     // Every pipe presents a lookup in the first cycle after the core reset ends.
@@ -1775,14 +2032,15 @@ module nht_tb;
         for (int p = 0; p < PIPES; p++) begin
             set_pool(p, indexes, 100);
         end
-        core_reset_pulse(CORE_RESET_CYCLES);
+        cycles(40);
+        core_reset_pulse();
         wait_reset_end();
         end_edge = core_reset_end_edge;
         cycles(2);
         for (int p = 0; p < PIPES; p++) begin
             bit found;
             found = 0;
-            foreach (outstanding[p][i]) begin
+            for (int i = 0; i < outstanding[p].size(); i++) begin
                 if (outstanding[p][i].accept_edge == end_edge + 1) begin
                     found = 1;
                 end
@@ -1827,7 +2085,7 @@ module nht_tb;
         read_value(ADDR_RDATA_HI, rdata_high);
         read_value(ADDR_STATUS, status);
         stage_row(random_data(), random_data(), 32'h0001_0605);
-        core_reset_pulse(CORE_RESET_CYCLES);
+        core_reset_pulse();
         wait_reset_end();
         read_expect(ADDR_CNT_CORRECTED, 0, "CNT_CORRECTED after core reset");
         read_expect(ADDR_CNT_HOLD, 0, "CNT_HOLD after core reset");
@@ -1844,11 +2102,13 @@ module nht_tb;
         for (int p = 0; p < PIPES; p++) begin
             set_pool(p, indexes, 80);
         end
-        access_after_reset(RESET_CORE);
+        access_after_reset(RESET_CORE, 0, 1);
+        access_after_reset(RESET_CORE, 0, 0);
+        command_after_reset(RESET_CORE, target);
 
         // mid-command
-        reset_sweep(RESET_CORE, 20, 1, target);
-        reset_sweep(RESET_CORE, 4, 5, target);
+        reset_sweep(RESET_CORE, 20, target);
+        reset_sweep(RESET_CORE, 4, target);
         quiesce();
         foreach (known_rows[i]) begin
             read_entry_check(known_rows[i].bank, known_rows[i].row, 0);
@@ -1859,7 +2119,7 @@ module nht_tb;
         bit [12:0] indexes [$];
         row_t target;
         setup_reset_rows(indexes, target);
-        write_row_ok(target.bank, 254, random_data(), random_data(), inject_word(2, 1, 60, 0, 0));
+        write_row_ok(target.bank, 254, random_data(), random_data(), inject_word(2, 1, 60, 1, 10));
         begin
             row_t extra;
             extra.bank = target.bank;
@@ -1878,14 +2138,16 @@ module nht_tb;
         stage_row(random_data(), random_data(), 32'h0002_4A0B);
         write_ok(ADDR_COMMAND, read_command(target.bank, 254, 1));
         stage_row(random_data(), random_data(), 32'h0003_7F7F);
-        cfg_reset_pulse(CFG_RESET_CYCLES);
+        cfg_reset_pulse();
         wait_reset_end();
         check_cfg_cleared();
-        access_after_reset(RESET_CFG);
+        access_after_reset(RESET_CFG, 0, 1);
+        access_after_reset(RESET_CFG, 0, 0);
+        command_after_reset(RESET_CFG, target);
 
         // mid-command
-        reset_sweep(RESET_CFG, 20, 1, target);
-        reset_sweep(RESET_CFG, 4, 5, target);
+        reset_sweep(RESET_CFG, 20, target);
+        reset_sweep(RESET_CFG, 4, target);
         quiesce();
         check_counters("cfg_reset");
         foreach (known_rows[i]) begin
@@ -1901,12 +2163,18 @@ module nht_tb;
             set_pool(p, indexes, 80);
         end
         stage_row(random_data(), random_data(), 32'h0001_0101);
-        both_reset_pulse();
+        both_reset_pulse(0);
         wait_reset_end();
         check_cfg_cleared();
-        access_after_reset(RESET_BOTH);
-        reset_sweep(RESET_BOTH, 20, 1, target);
-        reset_sweep(RESET_BOTH, 4, 5, target);
+
+        // together and overlapping
+        for (int stagger = -2; stagger <= 2; stagger++) begin
+            access_after_reset(RESET_BOTH, stagger, 1);
+            access_after_reset(RESET_BOTH, stagger, 0);
+        end
+        command_after_reset(RESET_BOTH, target);
+        reset_sweep(RESET_BOTH, 20, target);
+        reset_sweep(RESET_BOTH, 4, target);
         quiesce();
         foreach (known_rows[i]) begin
             read_entry_check(known_rows[i].bank, known_rows[i].row, 0);
@@ -2205,14 +2473,213 @@ module nht_tb;
             cycles(300);
             quiesce();
         end
+
+        // a late arrival against an older queue head, for every pair of pipes in every bank
+        fill_rows_in_every_bank(3);
+        quiesce();
+        clear_counters();
+        for (int b = 0; b < num_banks; b++) begin
+            for (int p = 0; p < PIPES; p++) begin
+                for (int q = p + 1; q < PIPES; q++) begin
+                    arrival_meets_head(b, p, q, 0);
+                    arrival_meets_head(b, p, q, 1);
+                end
+            end
+        end
+        for (int b = 0; b < num_banks; b++) begin
+            for (int p = 0; p < PIPES - 1; p++) begin
+                released_meets_head(b, p);
+            end
+        end
+        quiesce();
+        check_counters("arrival against a queue head");
     endtask
 
+    // Pipe 3 gets its first two requests served back to back, so that its held third one
+    // arrives at an empty queue, older than the queue head of pipe p. It must win.
+    task automatic released_meets_head(int b, int p);
+        bit [12:0] entries [$];
+        int others [$];
+        foreach (known_rows[i]) begin
+            if (known_rows[i].bank == b) begin
+                entries.push_back(model.index_of(b, known_rows[i].row, 0));
+                entries.push_back(model.index_of(b, known_rows[i].row, 1));
+            end
+        end
+        for (int r = 0; r < PIPES - 1; r++) begin
+            if (r != p) begin
+                others.push_back(r);
+            end
+        end
+        cycles(1);
+        send_now(others[0], entries[0]);
+        send_now(others[1], entries[1]);
+        send_now(3, entries[2]);
+        cycles(1);
+        send_now(3, entries[3]);
+        cycles(1);
+        send_now(3, entries[4]);
+        cycles(1);
+        send_now(p, entries[5]);
+        cycles(10);
+    endtask
+
+    // Presents a request on an idle pipe in the coming cycle.
+    task automatic send_now(int p, bit [12:0] index);
+        req_valid[p] = 1'b1;
+        req_index[13 * p +: 13] = index;
+    endtask
+
+    // Two other pipes make the request of pipe q wait one cycle, so that it is a queue head
+    // when a younger request of pipe p arrives at an empty queue, naming the same entry or
+    // another one. Pipe p then sends two more, the last of which is held only if p's first
+    // request was served after q's.
+    task automatic arrival_meets_head(int b, int p, int q, bit same);
+        bit [12:0] entries [$];
+        int others [$];
+        foreach (known_rows[i]) begin
+            if (known_rows[i].bank == b) begin
+                entries.push_back(model.index_of(b, known_rows[i].row, 0));
+                entries.push_back(model.index_of(b, known_rows[i].row, 1));
+            end
+        end
+        for (int r = 0; r < PIPES; r++) begin
+            if (r != p && r != q) begin
+                others.push_back(r);
+            end
+        end
+        cycles(1);
+        send_now(others[0], entries[0]);
+        send_now(others[1], entries[5]);
+        cycles(1);
+        send_now(q, entries[1]);
+        cycles(1);
+        send_now(p, same ? entries[1] : entries[2]);
+        cycles(1);
+        send_now(p, entries[3]);
+        cycles(1);
+        send_now(p, entries[4]);
+        cycles(8);
+    endtask
+
+
+    // Counter clears in mid-traffic
+    // A clear handshaken at edge h loses the events counted in cycles h and h + 1 and keeps
+    // those from h + 2 on.
+    function automatic longint events_from(ref int events [longint], input longint first);
+        longint total;
+        total = 0;
+        foreach (events[c]) begin
+            if (c >= first) begin
+                total += events[c];
+            end
+        end
+        return total;
+    endfunction
+
+    function automatic int events_at(int counter, longint cycle);
+        case (counter)
+            0: return corrected_at.exists(cycle) ? corrected_at[cycle] : 0;
+            1: return uncorrectable_at.exists(cycle) ? uncorrectable_at[cycle] : 0;
+            2: return hold_at.exists(cycle) ? hold_at[cycle] : 0;
+            3: return wait_at.exists(cycle) ? wait_at[cycle] : 0;
+            default: return range_at.exists(cycle) ? range_at[cycle] : 0;
+        endcase
+    endfunction
+
+    task automatic run_counter_clear();
+        row_t corrected_row;
+        row_t bad_row;
+        int busy_bank;
+        bit [12:0] busy [$];
+        bit [12:0] mixed [$];
+        bit [11:0] counters [5];
+        longint clear_edge [5];
+        longint expected [5];
+
+        busy_bank = $urandom_range(num_banks - 1);
+        fill_rows(8, busy_bank);
+        known_indexes(busy);
+        corrected_row.bank = (busy_bank + 1) % num_banks;
+        corrected_row.row = 7;
+        write_row_ok(corrected_row.bank, corrected_row.row, random_data(), random_data(), inject_word(3, 1, 12, 0, 0));
+        bad_row.bank = corrected_row.bank;
+        bad_row.row = 8;
+        write_row_ok(bad_row.bank, bad_row.row, random_data(), random_data(), inject_word(3, 1, 3, 1, 30));
+        write_ok(ADDR_INJECT, 0);
+        mixed = '{model.index_of(corrected_row.bank, corrected_row.row, 0),
+                  model.index_of(corrected_row.bank, corrected_row.row, 1),
+                  model.index_of(bad_row.bank, bad_row.row, 0)};
+        if (num_banks == 14) begin
+            mixed.push_back(13'h1C00 + 13'($urandom_range(1023)));
+            mixed.push_back(13'h1C00 + 13'($urandom_range(1023)));
+        end
+        quiesce();
+        clear_counters();
+
+        // three pipes keep one bank busy, the fourth brings ECC and range events
+        set_pool(0, busy, 100);
+        set_pool(1, busy, 100);
+        set_pool(2, busy, 100);
+        set_pool(3, mixed, 100);
+        event_log = 1;
+        cycles(60);
+
+        // For its own clear the fourth pipe sends only the kind that counter counts, for a
+        // full latency before the handshake, so that every cycle around the window holds events.
+        counters = '{ADDR_CNT_CORRECTED, ADDR_CNT_UNCORRECTABLE, ADDR_CNT_HOLD, ADDR_CNT_WAIT, ADDR_CNT_RANGE};
+        foreach (counters[i]) begin
+            axi_result_t r;
+            case (i)
+                0: set_fixed(3, mixed[0], 100);
+                1: set_fixed(3, mixed[2], 100);
+                4: set_fixed(3, mixed[mixed.size() - 1], 100);
+                default: set_pool(3, mixed, 100);
+            endcase
+            cycles(LATENCY + 4 + $urandom_range(5));
+            axi_write(counters[i], '1, r);
+            clear_edge[i] = r.request_edge;
+        end
+        cycles(40);
+        quiesce();
+        event_log = 0;
+
+        expected[0] = events_from(corrected_at, clear_edge[0] + 2);
+        expected[1] = events_from(uncorrectable_at, clear_edge[1] + 2);
+        expected[2] = events_from(hold_at, clear_edge[2] + 2);
+        expected[3] = events_from(wait_at, clear_edge[3] + 2);
+        expected[4] = events_from(range_at, clear_edge[4] + 2);
+        if (!counts_exact) begin
+            fail("counter clear: results came from unknown entries");
+        end
+        foreach (counters[i]) begin
+            bit [31:0] value;
+            string around;
+            around = "";
+            for (longint c = clear_edge[i] - 2; c <= clear_edge[i] + 3; c++) begin
+                around = {around, $sformatf(" %0d", events_at(i, c))};
+            end
+            read_value(counters[i], value);
+            $display("counter clear: %03h cleared at cycle %0d reads %0d, expected %0d, events counted in cycles %0d to %0d:%s",
+                     counters[i], clear_edge[i], value, expected[i], clear_edge[i] - 2, clear_edge[i] + 3, around);
+            if (value != expected[i]) begin
+                fail($sformatf("counter %03h cleared at cycle %0d reads %0d, expected %0d (events counted in cycles %0d and %0d lost)",
+                               counters[i], clear_edge[i], value, expected[i], clear_edge[i], clear_edge[i] + 1));
+            end
+
+            // a window shifted by one cycle shows only with events on both sides of its end
+            if ((i != 4 || num_banks == 14) && (events_at(i, clear_edge[i] + 1) == 0 || events_at(i, clear_edge[i] + 2) == 0)) begin
+                fail($sformatf("counter %03h cleared at cycle %0d: no events counted in cycle %0d or %0d",
+                               counters[i], clear_edge[i], clear_edge[i] + 1, clear_edge[i] + 2));
+            end
+        end
+    endtask
 
     // Each run is a process of its own, which keeps the generated code of any one small.
     event  run_start;
     bit    run_finished;
     bit    test_known;
-    string run_names [] = '{"workload", "repeat_one", "conflict", "table", "ecc", "core_reset", "cfg_reset", "both_resets", "saturate", "axi_errors", "hazards"};
+    string run_names [] = '{"workload", "repeat_one", "conflict", "table", "ecc", "core_reset", "cfg_reset", "both_resets", "saturate", "axi_errors", "hazards", "counter_clear"};
 
     initial begin
         @(run_start);
@@ -2298,6 +2765,14 @@ module nht_tb;
         @(run_start);
         if (test_name == "hazards") begin
             run_hazards();
+            run_finished = 1;
+        end
+    end
+
+    initial begin
+        @(run_start);
+        if (test_name == "counter_clear") begin
+            run_counter_clear();
             run_finished = 1;
         end
     end

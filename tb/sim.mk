@@ -3,7 +3,8 @@
 SIM_BUILD ?= build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.840
-SIM_TESTS := workload repeat_one conflict table ecc core_reset cfg_reset both_resets saturate axi_errors hazards
+SIM_TESTS := workload repeat_one conflict table ecc core_reset cfg_reset both_resets saturate axi_errors hazards \
+	counter_clear
 TEST ?= $(SIM_TESTS)
 SEED ?= 1
 SIM_SOURCES := $(shell grep -v '^\s*$$' tb/files.f)
