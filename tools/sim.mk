@@ -1,4 +1,5 @@
 # Testbench runs in Poppy: make poppy_sim, or make poppy_sim TEST=name SEED=n
+# Poppy's own closing lines start with "poppy: " and are left out of the verdict.
 
 ifndef SIM_TESTS
 include tb/sim.mk
@@ -16,7 +17,8 @@ poppy_sim:
 	  $(POPPY_CMD) sim -f tb/files.f --top nht_tb --cache $(POPPY_CACHE) --build-threads $(SIM_THREADS) \
 	    --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && $(call SIM_VERDICT,$$log); then echo "PASS $$test"; \
+	  grep -v '^poppy: ' $$log > $$log.bench; \
+	  if [ $$status -eq 0 ] && $(call SIM_VERDICT,$$log.bench); then echo "PASS $$test"; \
 	  else echo "FAIL $$test (exit $$status): $$(grep -m 1 -E 'ERROR|BENCH FAIL' $$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$(echo $(TEST) | wc -w) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
