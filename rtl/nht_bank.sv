@@ -185,18 +185,29 @@ module nht_bank #(
     return oldest;
   endfunction
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Arbitration checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tp_valid && (grant || serve != '0)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(tp_valid && (grant || serve != '0)))
     else $error("bank %0d grants a lookup in a table slot", BANK_ID);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       tp_valid || (serve & oldest_candidate(head_valid | arr_valid, head_valid, head_stamp, arr_stamp))
                   == oldest_candidate(head_valid | arr_valid, head_valid, head_stamp, arr_stamp))
     else $error("bank %0d leaves its oldest request unserved", BANK_ID);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant == (serve != '0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) grant == (serve != '0))
     else $error("bank %0d reads without serving a pipe", BANK_ID);
 
   for (genvar p = 0; p < 4; p++) begin : g_tag_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop[p] && read_tag[p] > 4'd13))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop[p] && read_tag[p] > 4'd13))
       else $error("bank %0d serves pipe %0d with slot tag %0d", BANK_ID, p, read_tag[p]);
   end
 

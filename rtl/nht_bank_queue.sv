@@ -87,12 +87,23 @@ module nht_bank_queue #(
     end
   end
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue bounds
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tail_valid && arrival_valid && !serve))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(tail_valid && arrival_valid && !serve))
     else $error("bank %0d queue of pipe %0d overflows", BANK_ID, PIPE_ID);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tail_valid && !head_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(tail_valid && !head_valid))
     else $error("bank %0d queue of pipe %0d has a tail without a head", BANK_ID, PIPE_ID);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(serve && !head_valid && !arrival_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(serve && !head_valid && !arrival_valid))
     else $error("bank %0d serves an empty pipe %0d", BANK_ID, PIPE_ID);
 
 endmodule

@@ -277,9 +277,20 @@ module nht_cfg #(
     end
   end
 
-  // Checks
-  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0) !(write_accept && (command_pending || axi_bvalid)));
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0) !(read_accept && axi_rvalid));
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Checks
+  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0 || !reset_seen) !(write_accept && (command_pending || axi_bvalid)));
+
+  assert property (@(posedge clk) disable iff (cfg_reset !== 1'b0 || !reset_seen) !(read_accept && axi_rvalid));
 
 endmodule

@@ -155,17 +155,28 @@ module nht_ingress #(
 
   assign range_pulse = acc_range;
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit bounds
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop_in[b] && !take[b] && credit_two[b]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop_in[b] && !take[b] && credit_two[b]))
       else $error("credit count above 2 at bank %0d", b);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take[b] && !pop_in[b] && !credit_one[b]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(take[b] && !pop_in[b] && !credit_one[b]))
       else $error("credit count below 0 at bank %0d", b);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_two[b] && !credit_one[b]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(credit_two[b] && !credit_one[b]))
       else $error("credit count not thermometer coded at bank %0d", b);
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (out_valid & (out_valid - 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (out_valid & (out_valid - 1'b1)) == '0)
     else $error("request sent to more than one bank");
 
 endmodule

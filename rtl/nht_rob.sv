@@ -165,27 +165,38 @@ module nht_rob #(
     check_rst_before <= rst;
   end
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLOT_COUNT; s++) begin : slot_check
     one_bank_per_slot: assert property (@(posedge clk)
-      (rst !== 1'b0) || ((slot_banks[s] & (slot_banks[s] - 1'b1)) == '0));
+      (rst !== 1'b0) || !reset_seen || ((slot_banks[s] & (slot_banks[s] - 1'b1)) == '0));
 
     one_write_per_owner: assert property (@(posedge clk)
-      (rst !== 1'b0) || !(slot_load[s] && check_slot_full[s]));
+      (rst !== 1'b0) || !reset_seen || !(slot_load[s] && check_slot_full[s]));
 
     no_write_at_release: assert property (@(posedge clk)
-      (rst !== 1'b0) || !(slot_load[s] && release_select[s]));
+      (rst !== 1'b0) || !reset_seen || !(slot_load[s] && release_select[s]));
 
     full_at_release_for_lookup: assert property (@(posedge clk)
-      (rst !== 1'b0) || !release_select[s] || (check_slot_full[s] == (accept_valid[STAGES-2] & ~accept_range[STAGES-2])));
+      (rst !== 1'b0) || !reset_seen || !release_select[s] || (check_slot_full[s] == (accept_valid[STAGES-2] & ~accept_range[STAGES-2])));
   end
 
   slot_counter_steps: assert property (@(posedge clk)
-    (rst !== 1'b0) || check_rst_before || (slot_now == ((check_slot_before == 4'(SLOT_COUNT - 1)) ? 4'd0 : check_slot_before + 4'd1)));
+    (rst !== 1'b0) || !reset_seen || check_rst_before || (slot_now == ((check_slot_before == 4'(SLOT_COUNT - 1)) ? 4'd0 : check_slot_before + 4'd1)));
 
   release_after_17_edges: assert property (@(posedge clk)
-    (rst !== 1'b0) || (rsp_valid == check_accepts[STAGES]));
+    (rst !== 1'b0) || !reset_seen || (rsp_valid == check_accepts[STAGES]));
 
   zero_between_results: assert property (@(posedge clk)
-    (rst !== 1'b0) || rsp_valid || (rsp_data == '0 && !rsp_uncorrectable && !cnt_corrected && !cnt_uncorrectable));
+    (rst !== 1'b0) || !reset_seen || rsp_valid || (rsp_data == '0 && !rsp_uncorrectable && !cnt_corrected && !cnt_uncorrectable));
 
 endmodule

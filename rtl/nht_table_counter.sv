@@ -46,7 +46,18 @@ module nht_table_counter #(
     end
   end
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(reset || clear) || value >= $past(value));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) $past(reset || clear) || value >= $past(value));
 
 endmodule

@@ -236,15 +236,26 @@ module nht_table_port #(
     .value (counter_value[4])
   );
 
+  // Reset seen
+  // The checks start after the first reset, because the state before it is arbitrary. The
+  // register feeds only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) $countones(tp_valid) <= 1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen) $countones(tp_valid) <= 1);
 
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) tp_valid == '0 || cycle_count == 5'd0);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen) tp_valid == '0 || cycle_count == 5'd0);
 
-  assert property (@(posedge clk) disable iff (either_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (either_reset !== 1'b0 || !reset_seen)
     !command_new || (!command_valid && !read_wait && tp_valid == '0));
 
-  assert property (@(posedge clk) disable iff (either_reset !== 1'b0)
-    !$past(tp_valid != '0 && !tp_write, 2) || res_table[command_bank]);
+  assert property (@(posedge clk) disable iff (either_reset !== 1'b0 || !reset_seen)
+    !$past(reset_seen && tp_valid != '0 && !tp_write, 2) || res_table[command_bank]);
 
 endmodule
