@@ -29,7 +29,6 @@ module nht_ingress #(
 
   localparam int BANK_BITS = 4;
 
-  logic [BANK_BITS-1:0] index_bank;
   logic [NUM_BANKS-1:0] index_onehot;
   logic [8:0]           index_offset;
   logic                 index_range;
@@ -43,7 +42,7 @@ module nht_ingress #(
   logic                 accept;
   logic                 pending;
   logic [NUM_BANKS-1:0] credit_avail;
-  logic [15:0]          credit_avail_wide;
+  logic                 index_avail;
   logic                 target_avail;
   logic [NUM_BANKS-1:0] target_onehot;
   logic [NUM_BANKS-1:0] take;
@@ -51,17 +50,47 @@ module nht_ingress #(
 
   // Bank hash
   if (NUM_BANKS == 16) begin : g_hash16
+    logic [BANK_BITS-1:0] index_bank;
+
     assign index_bank = req_index[3:0] ^ req_index[7:4] ^ req_index[11:8];
     assign index_offset = req_index[12:4];
     assign index_range = 1'b0;
+    assign index_avail = credit_avail[index_bank];
+
+    always_comb begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        index_onehot[b] = (index_bank == BANK_BITS'(b));
+      end
+    end
   end else if (NUM_BANKS == 14) begin : g_hash14
-    logic [3:0] sum;
-    logic [2:0] residue;
+    logic [6:0] high_onehot;
+    logic [6:0] low_onehot;
+    logic [6:0] pair_onehot;
 
     // bank = 2 * ((index[12:10] + index[3:1]) mod 7) + index[0]
-    assign sum = {1'b0, req_index[12:10]} + {1'b0, req_index[3:1]};
-    assign residue = (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
-    assign index_bank = {residue, req_index[0]};
+    // We rotate the one-hot of index[12:10] by index[3:1] instead of adding and reducing,
+    // because the sum and its residue sat in front of the credit select and missed the
+    // 400 ps that the input delay leaves. index[3:1] = 7 is the same residue as 0.
+    always_comb begin
+      for (int j = 0; j < 7; j++) begin
+        high_onehot[j] = (req_index[12:10] == 3'(j));
+        low_onehot[j] = (req_index[3:1] == 3'(j)) | ((j == 0) & (req_index[3:1] == 3'd7));
+      end
+
+      for (int k = 0; k < 7; k++) begin
+        pair_onehot[k] = 1'b0;
+        for (int j = 0; j < 7; j++) begin
+          pair_onehot[k] = pair_onehot[k] | (high_onehot[j] & low_onehot[(k - j + 7) % 7]);
+        end
+      end
+
+      for (int k = 0; k < 7; k++) begin
+        index_onehot[2 * k] = pair_onehot[k] & ~req_index[0];
+        index_onehot[2 * k + 1] = pair_onehot[k] & req_index[0];
+      end
+    end
+
+    assign index_avail = |(index_onehot & credit_avail);
     assign index_offset = req_index[9:1];
 
     // Indexes from 7168 up have no entry and go to no bank.
@@ -70,24 +99,16 @@ module nht_ingress #(
     $error("nht_ingress supports NUM_BANKS of 14 or 16 only");
   end
 
-  // Bank decode, in parallel with the credit select
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      index_onehot[b] = (index_bank == BANK_BITS'(b));
-    end
-  end
-
   // Credit check
   // The pop bits arrive late from banks up to 300 um away, so we put only one OR between them
   // and the select. A register on them would stretch the credit loop to three cycles.
   assign accept = req_valid & req_ready;
   assign credit_avail = credit_one | pop_in;
-  assign credit_avail_wide = 16'(credit_avail);
-  assign target_avail = hold ? |(held_onehot & credit_avail) : credit_avail_wide[index_bank];
+  assign target_onehot = hold ? held_onehot : index_onehot;
+  assign target_avail = hold ? |(held_onehot & credit_avail) : index_avail;
   assign pending = hold | (accept & ~index_range);
   assign hold_next = pending & ~target_avail;
 
-  assign target_onehot = hold ? held_onehot : index_onehot;
   assign take = target_onehot & credit_avail & {NUM_BANKS{pending}};
 
   // Hold and ready
