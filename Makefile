@@ -11,10 +11,12 @@ help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
 	@echo "make model                 protocol models (outside CI)"
 	@echo "make synth | floorplan | pdn | global_place | place | check"
+	@echo "make targets               targets of the specification that sign-off does not measure"
 	@echo "make ci                    what CI runs"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
 
 include flow/flow.mk
+include checks/targets.mk
 include tb/sim.mk
 include tools/sim.mk
 include model/model.mk

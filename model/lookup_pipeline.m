@@ -67,7 +67,7 @@ var
   pop: PopTable;
   pop_late: PopTable;
 
--- helpers
+-- functions
 
 function OfferOf(offers: 0..OFFER_SPACE - 1; p: Pipe): 0..OFFER_CHOICES - 1;
 var

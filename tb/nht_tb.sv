@@ -998,7 +998,7 @@ module nht_tb;
 
     bit                commands_running;
 
-    // Cycle helpers
+    // Cycle functions
     task automatic cycles(int n);
         repeat (n) @(cycle_done);
     endtask

@@ -1,0 +1,200 @@
+=============
+Target checks
+=============
+
+Sign-off times the layout, checks its electrical limits and runs the testbench, but
+several targets of the specification are not among its figures: the clock tree's
+insertion delay, skew and scheduled offsets, the hold buffer area, the SLVT share, the
+utilization and the uncontended path. It also traces no scan chain and runs no
+four-state reset simulation. We cover these with a few short scripts of our own, which
+``make targets`` runs on the final layout. The target fails when any check misses its
+limit or can't measure, for example because the layout, a section of the skew schedule or
+a log line is missing, or because a query finds no object.
+
+The block is one flat level, so no path crosses a hierarchy boundary and the flat timing
+check across a hierarchy does not apply. The constraints set no ``set_max_transition
+-clock_path``, so no own check of clock-path slew exists. If such a limit is added, the
+slew at every pin of the clock tree must be read at each corner and mode by a new script.
+
+Results
+=======
+
+The figures below come from ``make targets`` on the final layout of the flow,
+``build/nht/final/nht.def`` with SHA-256 ``620d825c69e7d53e...``, at 14 banks.
+
+=====================================  ==========================  ================  ======
+Target                                 Limit (specification)       Measured          Result
+=====================================  ==========================  ================  ======
+core_clk insertion delay, latest sink  350 ps                      413.4 ps          missed
+core_clk insertion delay, mean         (reported)                  370.5 ps
+cfg_clk mean against core_clk mean     80 ps                       -7.0 ps           met
+skew among unshifted core_clk flops    80 ps                       57.6 ps           met
+skew among cfg_clk flops               80 ps                       9.8 ps            met
+bank result registers, offset          -120 ps planned, 20 ps      -115.5 ps         met
+bank result registers, largest offset  150 ps                      135.2 ps          met
+hold buffer area                       under 10% of cell area      4.66%             met
+SLVT share                             25% of cells                6.68%             met
+utilization at the floorplan           46%                         46.3%             met
+utilization, final                     (reported)                  49.1%
+uncontended path                       10 cycles                   3 cycles          met
+control outputs after reset            never unknown               none unknown      met
+scan shift, 8 chains                   every chain shifts          9,461 flops       met
+=====================================  ==========================  ================  ======
+
+The insertion delay misses its limit. The latest sinks are unshifted flops of the bank
+queues, and the SRAM clock pins arrive at 372.9 to 404.4 ps.
+
+Clock tree
+==========
+
+``checks/clock_targets.tcl`` reads the layout with the slow libraries and the functional
+constraints, propagates the clocks and extracts the parasitics with the kit's rules. The
+latency of a sink is the late arrival of the clock's rising edge at its clock pin. We
+remove the constraints' 5% derates first, because they are margins of the timing checks
+and would stretch every latency and every offset by the same 5%. The sinks of a clock are
+its flops and the SRAM clock pins, and a clock gate's own clock pin is not one.
+
+* The insertion delay of core_clk is its latest sink, which must not exceed 350 ps. The
+  mean is reported.
+* cfg_clk matches core_clk when the two means of all sinks lie within 80 ps.
+* The skew of a clock is the spread of its flops that no entry of the skew schedule names.
+  The core port registers count among them, although the flow clocks them 20 ps early to
+  hold them on the mean.
+* An entry of the skew schedule has landed when the mean of its registers, less the mean
+  of the unshifted flops of its clock, lies within 20 ps of its planned offset, and no
+  register of the entry is more than 150 ps from that mean.
+
+The skew schedule is ``flow/skew_schedule.tcl``, which the clock tree and this check both
+read. Each entry gives the clock, the register patterns, the planned offset, the path and
+the reason. Its one entry clocks the result registers of all 14 banks (``*g_bank*u_bank*res_*``,
+1,694 flops) 120 ps early. The check writes the achieved arrivals by bank to
+``build/nht/checks/skew_schedule.txt``. On the final layout they were:
+
+============================  =========  ============  ============  ===============
+Bank result register          Registers  Arrival (ps)  Offset (ps)   Range (ps)
+============================  =========  ============  ============  ===============
+g_bank[0].u_bank              121        271.8         -120.0        -133.7/-109.6
+g_bank[1].u_bank              121        273.4         -118.3        -135.2/-109.0
+g_bank[2].u_bank              121        276.1         -115.6        -125.0/-101.2
+g_bank[3].u_bank              121        276.1         -115.6        -121.6/-109.8
+g_bank[4].u_bank              121        275.5         -116.2        -126.1/-109.7
+g_bank[5].u_bank              121        277.0         -114.7        -118.3/-110.4
+g_bank[6].u_bank              121        277.3         -114.4        -117.2/-111.3
+g_bank[7].u_bank              121        274.3         -117.4        -128.3/-106.4
+g_bank[8].u_bank              121        274.7         -117.0        -134.5/-108.2
+g_bank[9].u_bank              121        278.7         -113.0        -118.6/-106.4
+g_bank[10].u_bank             121        274.8         -116.9        -124.1/-107.5
+g_bank[11].u_bank             121        277.8         -114.0        -119.3/-108.2
+g_bank[12].u_bank             121        281.9         -109.8        -118.2/-104.4
+g_bank[13].u_bank             121        277.4         -114.3        -117.8/-106.0
+all                           1694       276.2         -115.5        -135.2/-101.2
+============================  =========  ============  ============  ===============
+
+The offsets count from 391.7 ps, the mean arrival of the 7,513 unshifted core_clk flops.
+
+Cells and utilization
+=====================
+
+``checks/cell_targets.tcl`` counts the instances of the layout. Standard cells are all
+cells but the SRAMs, fill, taps, end caps and decaps, so the clock tree, ties and repair
+buffers are included.
+
+* Hold buffers are the cells that hold repair inserted. The router names each of them
+  ``hold`` followed by a number, and the check takes those names. Their area must stay
+  under 10% of the standard-cell area. A layout without a single such cell can't be
+  measured, since the SRAM inputs alone need hold cells, and neither can one in which such
+  a cell is not a buffer or delay cell.
+* The SLVT share is the number of cells of ``*_SL`` masters over all standard cells, at
+  most 25%.
+* Utilization is the area of all placed cells (taps and end caps included, fill not) and
+  the SRAMs over the core area. The floorplan's figure must lie between 45.5% and 46.5%,
+  and the final figure is reported.
+
+Uncontended path
+================
+
+The uncontended path is measured in simulation of the RTL (``tb/uncontended_path_tb.sv``).
+After the resets, each pipe sends one lookup at a time into the idle design, for indexes
+0 to 15, which reach every bank. The ports can't show when a reorder-buffer slot loads, so
+the testbench reads the load enables of the slot clock gates in each reorder buffer and
+counts the rising edges from the accept (A0) to the slot write. All 64 lookups wrote their
+slot at A3, and their results were registered at the outputs at A17. The limit is 10
+cycles.
+
+Reset
+=====
+
+``tb/reset_xcheck_tb.sv`` runs in four states on the RTL and on the synthesized netlist.
+Every register and the SRAM output start unknown, all inputs are idle, and both reset pins
+are held low for their minimum length of 8 core_clk and 4 cfg_clk cycles. From the
+release of the pins, for 200 core_clk cycles, none of these outputs may be unknown at any
+falling edge of core_clk:
+
+==================  ========================================
+Group               Outputs
+==================  ========================================
+lookup              req_ready, rsp_valid, rsp_uncorrectable,
+                    rsp_data
+AXI4-Lite           axi_awready, axi_wready, axi_bvalid,
+                    axi_arready, axi_rvalid
+==================  ========================================
+
+With idle inputs no SRAM row is read, so the SRAM model's output stays unknown throughout,
+and rsp_data must still be zero outside a valid result. Both runs passed.
+
+Scan shift
+==========
+
+``checks/scan_chains.tcl`` writes the netlist of the final layout and walks each chain
+from ``scan_in[i]`` to ``scan_out[i]``, through the buffers, delay cells and inverters that
+repair put on the chain nets. It records the chain's length and whether its inverting
+stages are odd in number, and fails where the shift data reaches no or several scan
+inputs. Every scan flop drives QN, so each flop counts as one inversion. Fill, taps and
+end caps are left out of the netlist, since they hold no logic.
+
+``tb/scan_shift_tb.sv`` then holds scan_mode and scan_en high and clocks scan_clk at 5 ns
+into all eight chains at once with a random pattern of the longest chain's length plus 64
+bits. Every flop starts unknown, so a chain of N flops must show a known ``scan_out``
+after exactly N edges and not before, and from then on repeat the pattern N edges late,
+inverted where the chain inverts. The lengths of the chains must add up to the number of
+scan flops in the layout. On the final layout the chains held 1,501, 1,503, 1,501, 254,
+849, 1,501, 849 and 1,503 flops, 9,461 in all, and every one shifted correctly.
+
+The kit has Verilog models of its RVT cells only. The make include derives the LVT and
+SLVT models from them at run time by their cell names, outside the repository, and the
+netlists run without specify blocks. Each flop output gets a 10 ps clock-to-output delay,
+so that a flop on a deeper branch of the clock tree never takes the new value of the flop
+ahead of it in a zero-delay run. In our runs the chains shifted correctly without it as
+well.
+
+Seen to fail
+============
+
+Each check was run once on a bad input and failed as shown.
+
+=======================  ===============================================  =====================================================
+Check                    Bad input                                        Result
+=======================  ===============================================  =====================================================
+clock tree               the final layout itself                          insertion delay 413.4 ps over 350 ps
+clock tree               ``SKEW_LIMIT=50 OFFSET_TOLERANCE=2``             skew 57.6 ps over 50 ps, offset 4.5 ps from plan
+clock tree               the placed database                              no routed clock net to extract
+clock tree               a skew schedule naming ``*u_bank*result_*``      the entry matches no flop of core_clk
+clock tree               a layout path that does not exist                no layout
+cells                    ``HOLD_AREA_LIMIT=4 SLVT_LIMIT=5``               4.66% and 6.68% over the limits
+cells                    the floorplan database as final layout           no cell named like a hold buffer
+floorplan                ``FLOORPLAN_UTILIZATION="45.5 46.0"``            46.3% outside the range
+uncontended path         ``UNCONTENDED_LIMIT=2``                          3 cycles over 2
+reset, RTL and netlist   ``RESET_CORE_CYCLES=2 RESET_CFG_CYCLES=1``       rsp_valid, rsp_uncorrectable, rsp_data, axi_bvalid
+                                                                          and axi_rvalid unknown in the first cycle
+scan shift               netlist copy in which the SI of                  chain 5 known after 1,500 edges instead of 1,501,
+                         ``cycle_count[0]`` bypasses ``cycle_count[1]``   31 of 67 bits wrong
+=======================  ===============================================  =====================================================
+
+Running the checks
+==================
+
+``make targets`` runs every check and lists each as passed or failed. The layout is
+``TARGETS_LAYOUT``, by default the final DEF, and a database of the router works as well.
+``CLOCK_PARASITICS=placement`` lets the clock checks run on a layout before routing, with
+estimated wires, for trying them out only. Logs, the scan netlist and the schedule's
+arrivals go to ``build/nht/checks``. The whole run took about 20 s.

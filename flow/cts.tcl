@@ -1,0 +1,151 @@
+# Clock tree, skew schedule and hold repair of nht
+
+read_db $::env(INPUT_DB)
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5, which has 19.
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+source [file dirname [info script]]/clock_groups.tcl
+source [file dirname [info script]]/scan.tcl
+
+set block [ord::get_db_block]
+
+# Clock muxes and gates stay the kit's SLVT cells of the RTL
+set_dont_touch [get_cells {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux}]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers that drive their inputs. They leave the clock net here and hang on the register tree
+# below.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+
+# Skew schedule
+# The tree builds each latency below as skew from the clock's own, and then drops it.
+set schedule [scheduled_offsets]
+dict for {pin offset} $schedule {
+    set_clock_latency $offset [get_pins $pin]
+}
+puts "cts: [dict size $schedule] clock pins with a scheduled offset"
+
+# Tree
+# The router's own options of the tree builder stand in its hook.
+source $::env(CLOCK_TREE_HOOK)
+
+# SRAMs on the register tree
+# Each SRAM clock pin gets a buffer of its own, a sibling of the nearest buffer that clocks
+# unshifted registers directly: fed from the same net and placed beside the pin, so that it
+# arrives with those registers and adds little load to the net above. The tree builder's names
+# say little about the level, as some of its "leaf" buffers drive other buffers, and a buffer of
+# the cfg_clk tree may stand nearest, which would clock the SRAM at half rate.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} {
+        continue
+    }
+    set shifted 0
+    set registers 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[$load getMaster] getName]]} {
+            if {[clock_root $load] ne $::env(CORE_CLOCK_ROOT)} {
+                set shifted 1
+            }
+            incr registers
+        }
+        foreach pattern $::env(EARLY_GROUP) {
+            if {[string match $pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
+                set shifted 1
+            }
+        }
+    }
+    if {$registers && !$shifted} {
+        lappend leaves $inst
+    }
+}
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+foreach inst $srams {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    regexp {([0-9]+)} [$inst getName] -> bank
+    set name sram_clock_$bank
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Timing with the built tree
+# The SDC is read once the wires are estimated, because it places the port budgets at the mean
+# clock arrival that it measures.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# cfg_clk root delay
+# The short cfg_clk tree is brought to within CFG_CLOCK_LAG of core_clk by buffers at its root,
+# so that the timed crossings between the two see little skew.
+set root [$block findInst u_cfg_clock_mux.u_mux]
+set lag [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
+set added 0
+while {$lag > $::env(CFG_CLOCK_LAG)} {
+    set loads {}
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    insert_buffer -load_pins $loads -buffer_cell $::env(CFG_DELAY_BUFFER) \
+        -buffer_name cfg_clock_delay -net_name cfg_clock_delay
+    incr added
+    estimate_parasitics -placement
+    set lag [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
+}
+puts [format "cts: %d buffers at the cfg_clk root, core_clk leads by %.1f ps" $added $lag]
+
+# Setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+source [file dirname [info script]]/report_groups.tcl
+report_groups
+report_clock_tree $::env(RESULT_DIR)/clocks.txt
+report_cell_budget $::env(RESULT_DIR)/cells.txt
+
+write_db $::env(RESULT_DIR)/cts.odb
+write_def $::env(RESULT_DIR)/cts.def
+write_verilog $::env(RESULT_DIR)/cts.v

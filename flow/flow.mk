@@ -1,0 +1,223 @@
+# Layout flow of nht, from synthesis to GDS
+
+NHT_BUILD ?= build/nht
+NUM_BANKS ?= 14
+THREADS ?= 8
+
+# Design
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/nht_func.sdc
+SDC_SHIFT := constraints/nht_shift.sdc
+
+# Kit, slow corner
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_MASTER := fakeram_256x128
+MACRO_LEFS := $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
+
+# Kit, fast corner
+# The SRAM has one view, which serves both corners.
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(CELL_LIBS)) $(MACRO_LIBS)
+
+# Cells kept out of synthesis and repair
+# Flops without a scan twin (Q outputs, negative edge, set and clear) and latches stay out, so
+# that every flop can be swapped for SDFH after the floorplan.
+# The full adder FAx1 is slow at SS and sat twice on the hash of req_index, so adders are built
+# from plain gates.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL* FAx1*
+# Once swapped, the scan flops may take other sizes and threshold voltages in repair before the
+# clock tree. After it they keep their clock pins, whose loads the tree was built for.
+REPAIR_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+# Floorplan settings
+CORE_UTILIZATION := 46
+CORE_ASPECT := 1.6
+CORE_MARGIN := 2
+PLACE_SITE := asap7sc7p5t
+MACRO_HALO := 2
+MACRO_CHANNEL := 20
+INGRESS_WIDTH := 16
+MACRO_PIN_LAYER := M4
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+NORTH_PIN_SPAN := 60
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL := M5
+SCAN_ENABLE := scan_en
+
+# Placement settings
+SIGNAL_LAYERS := M2-M7
+# At 0.40 the crossbar leaves more room to the router than at 0.45, and the hash paths from
+# req_index came out 25 ps shorter on the global routes (runs/10_routed_layout.rst).
+PLACE_DENSITY := 0.40
+# Setup is repaired 20 ps past zero before routing, which lengthens the result buses.
+SETUP_MARGIN := 20
+PORT_BUFFER := BUFx4_ASAP7_75t_SL
+SCAN_CHAINS := 8
+SCAN_BAND := 5
+SCAN_OFFSET_GROUP = $(EARLY_GROUP)
+ASYNC_RESETS := core_rst_n cfg_rst_n
+
+# Clock tree settings
+CLOCK_LAYER := M5
+CLOCK_BUFFERS := $(foreach size,2 3 4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+CLOCK_MAX_SKEW := 40
+CLOCK_MAX_SLEW := 55
+# Skew schedule, in ps before the unshifted registers
+EARLY_GROUP := *u_bank.res_*
+EARLY_OFFSET := 120
+PORT_OFFSET := 20
+TIMED_PORTS := req_* rsp_* axi_* scan_in* scan_out*
+CFG_CLOCK_LAG := 40
+CFG_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
+SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+CORE_CLOCK_ROOT := u_core_clock_mux.u_mux
+# Hold is repaired 20 ps past zero: after extraction the scan input paths at FF came out 3 ps
+# short of a 15 ps margin.
+HOLD_MARGIN := 20
+
+# Routing settings
+CLOCK_LAYERS := M4-M7
+# Capacity kept back for detailed routing: more on M2 and M3, which carry the pin access of the
+# cells, less from M5 up, where the router had room to spare (runs/06_global_route_mouth.rst).
+ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.25 M5-M7 0.10
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Stream settings
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := $(MACRO_MASTER)
+
+export TOP NUM_BANKS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_MASTER MACRO_LEFS MACRO_LIBS LIB_FILES
+export DONT_USE_CELLS REPAIR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL
+export INGRESS_WIDTH
+export MACRO_PIN_LAYER TAP_CELL TAP_DISTANCE NORTH_PIN_SPAN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+export SCAN_ENABLE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAND SCAN_OFFSET_GROUP
+export ASYNC_RESETS PORT_BUFFER FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW EARLY_GROUP
+export EARLY_OFFSET PORT_OFFSET TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT HOLD_MARGIN
+export CLOCK_LAYERS ROUTE_ADJUSTMENTS FILL_CELLS
+
+SYNTH_SETTINGS := TOP NUM_BANKS DONT_USE_CELLS LIB_FILES
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL \
+    MACRO_PIN_LAYER TAP_CELL TAP_DISTANCE NORTH_PIN_SPAN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
+    SCAN_ENABLE NUM_BANKS INGRESS_WIDTH
+PDN_SETTINGS := MACRO_MASTER MACRO_HALO
+PLACE_SETTINGS := REPAIR_DONT_USE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
+    SCAN_OFFSET_GROUP ASYNC_RESETS EARLY_GROUP EARLY_OFFSET PORT_OFFSET TIMED_PORTS PORT_BUFFER
+CTS_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW \
+    CLOCK_MAX_SLEW EARLY_GROUP EARLY_OFFSET PORT_OFFSET TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER \
+    SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENTS \
+    SETUP_MARGIN HOLD_MARGIN
+FINAL_SETTINGS := FILL_CELLS
+
+# Stage outputs
+SYNTH_NETLIST := $(NHT_BUILD)/synth/nht_synth.v
+FLOORPLAN_DB := $(NHT_BUILD)/floorplan/floorplan.odb
+PDN_DB := $(NHT_BUILD)/pdn/pdn.odb
+GLOBAL_PLACE_DB := $(NHT_BUILD)/global_place/global_place.odb
+PLACE_DB := $(NHT_BUILD)/place/place.odb
+CTS_DB := $(NHT_BUILD)/cts/cts.odb
+ROUTE_DB := $(NHT_BUILD)/route/route.odb
+FINAL_DB := $(NHT_BUILD)/final/nht.odb
+FINAL_DEF := $(NHT_BUILD)/final/nht.def
+FINAL_GDS := $(NHT_BUILD)/final/nht.gds
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(NHT_BUILD)/timing/$(mode)_$(corner).txt))
+
+# Content stamps
+# A stage reruns when the sum of its inputs' contents, its settings or the tool versions change.
+# The stamp is rewritten only then, so make's dates follow content, not touches.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; $(foreach v,$(2),echo '$(v)=$($(v))';) sha256sum $(1); } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: synth floorplan pdn global_place place cts route final gds timing pictures check flow_ci FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+global_place: $(GLOBAL_PLACE_DB)
+place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+timing: $(TIMING_REPORTS) $(NHT_BUILD)/timing/clocks.txt
+
+$(NHT_BUILD)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
+
+$(NHT_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/report_units.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS))
+
+$(NHT_BUILD)/pdn/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call content_stamp,$(FLOORPLAN_DB) flow/pdn.tcl,$(PDN_SETTINGS))
+
+$(NHT_BUILD)/global_place/inputs.sha256: $(PDN_DB) FORCE
+	$(call content_stamp,$(PDN_DB) flow/global_place.tcl flow/scan.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(PLACE_SETTINGS))
+
+$(NHT_BUILD)/place/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
+	$(call content_stamp,$(GLOBAL_PLACE_DB) flow/place.tcl flow/report_groups.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(PLACE_SETTINGS))
+
+$(NHT_BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
+	$(call content_stamp,$(PLACE_DB) flow/cts.tcl flow/clock_groups.tcl flow/scan.tcl flow/report_groups.tcl $(PNR_HOOK) $(CLOCK_TREE_HOOK) $(SDC_FUNC),$(CTS_SETTINGS))
+
+$(NHT_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
+	$(call content_stamp,$(CTS_DB) flow/route.tcl flow/report_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(ROUTE_SETTINGS))
+
+$(NHT_BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(ROUTE_DB) flow/final.tcl,$(FINAL_SETTINGS))
+
+$(FINAL_DEF): $(FINAL_DB)
+
+# Stream
+# KLayout merges the kit's cell layouts into the final DEF; the SRAM has no layout and stays a
+# black box.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	$(call run_logged,klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_files="$(GDS_FILES)" \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd tech_file=$(GDS_TECH) \
+	    -rd out_file=$(@:.gds=.part.gds) -rd top=$(TOP) -rd allow_empty=$(GDS_ALLOW_EMPTY) \
+	    -r flow/gds_merge.py,$(@D)/gds.log)
+	mv $(@:.gds=.part.gds) $@
+
+# Pictures
+PICTURE_CMD ?= openroad -no_splash -exit
+pictures: $(NHT_BUILD)/floorplan/floorplan.png $(NHT_BUILD)/place/place.png $(NHT_BUILD)/final/nht.png
+
+$(NHT_BUILD)/%.png: $(NHT_BUILD)/%.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M4 M5" PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(@:.png=.picture.log) 2>&1
+
+$(NHT_BUILD)/floorplan/floorplan.def: $(FLOORPLAN_DB)
+$(NHT_BUILD)/place/place.def: $(PLACE_DB)
+
+$(NHT_BUILD)/final/nht.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl \
+	    > $(@:.png=.picture.log) 2>&1
+
+# Checks
+# flow_ci runs the flow through global placement, fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or a supply pin off the grid, and proves
+# the netlist of that stage equal to the RTL.
+flow_ci: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log \
+    $(NHT_BUILD)/equiv/equiv.log
+
+check: $(NHT_BUILD)/place/check.log
+	@tail -4 $<
+
+include tools/tools.mk
