@@ -1,0 +1,161 @@
+Runs
+====
+
+Figures are at SS unless a note says otherwise. WNS, TNS and hold come from the last timing of
+the stage reached: placement with ideal clocks, the clock tree stage with estimated wires, or
+extracted parasitics after routing. Overflow is in gcell edges at global route, cell area the
+standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Identifier
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Note
+   * - 01
+     - trial_synthesis
+     - synthesis
+     - -174.7
+     - -27,954
+     - -
+     - -
+     - -
+     - 9,731
+     - 16 banks, 66,042 cells; 14 banks gives 56,166
+   * - 02
+     - placement_16_banks
+     - placement, global route
+     - +16.5
+     - 0
+     - -
+     - 1,175
+     - -
+     - 11,576
+     - crossbar between the SRAM rows, overflow on M6
+   * - 03
+     - crossbar
+     - global route
+     - +26.0
+     - 0
+     - -
+     - 37
+     - -
+     - 10,262
+     - 14 banks packed west; fenced bands overflowed 54,322 edges
+   * - 04
+     - clock_tree_first
+     - clock tree
+     - -59.8
+     - -1,028
+     - -147
+     - -
+     - -
+     - 11,711
+     - SRAM clocks on a shared leaf; hold buffers 11.4%
+   * - 05
+     - clock_mux_and_sram_clocks
+     - clock tree
+     - -99.1
+     - -1,925
+     - failing
+     - -
+     - -
+     - 11,082
+     - clock mux sized to RVT; SDC read before wires
+   * - 06
+     - global_route_mouth
+     - detailed route
+     - -42.5
+     - -1,506
+     - +14.3
+     - 183
+     - 0
+     - 11,419
+     - overflow at the gap between the lone banks
+   * - 07
+     - final_layout
+     - GDS
+     - -68.9
+     - -4,984
+     - -13.7
+     - 22
+     - 0
+     - 10,949
+     - extracted; insertion delay 407 ps against 350
+   * - 08
+     - repair_settings
+     - detailed route
+     - -102.0
+     - -10,041
+     - +7.0
+     - 11
+     - 0
+     - 11,837
+     - flops resized after the tree; skew 144 ps, hold buffers 11.4%
+   * - 09
+     - sram_clock_buffers
+     - detailed route
+     - -31.8
+     - -524
+     - +15.0
+     - 1
+     - 0
+     - 11,057
+     - SRAM clocks on the nearest leaf; adders without FAx1
+   * - 10
+     - routed_layout
+     - GDS
+     - -23.0
+     - -279
+     - -2.2
+     - 1
+     - 0
+     - 11,188
+     - extracted; only req_index paths miss; density trial at 0.40
+   * - 11
+     - final_layout
+     - GDS
+     - -1.6
+     - -4
+     - +1.0
+     - 1
+     - 0
+     - 11,665
+     - extracted; density 0.40, hold margin 20 ps; insertion delay 386 ps
+   * - 12
+     - port_buffers
+     - GDS
+     - -13.2
+     - -113
+     - -0.9
+     - 1
+     - 0
+     - 11,668
+     - port buffers kept; one SRAM clocked 240 ps early
+   * - 13
+     - port_buffers_sram_fix
+     - GDS
+     - -9.6
+     - -68
+     - +2.0
+     - 4
+     - 0
+     - 11,652
+     - extracted; SRAM clocks on register-driving buffers
+   * - 14
+     - sram_clock_domain
+     - GDS
+     - -11.6
+     - -99
+     - +6.2
+     - 0 / 6
+     - 0
+     - 11,595
+     - every SRAM on core_clk; overflow first route / after repair
