@@ -1,0 +1,95 @@
+# Tool commands of the nht flow: gatesyn synthesizes, laypnr lays out, eqcheck proves
+
+SYNTH_CMD ?= gatesyn
+PNR_CMD ?= laypnr -threads $(THREADS) -no_splash -exit
+# --no-guess stops a run at a constraint that matches nothing (STA-0366 and kin); the gate
+# judges the unconstrained endpoints of check_setup (STA-9764) itself.
+PNR_STRICT_CMD ?= laypnr -threads $(THREADS) -no_splash --no-guess --allow STA-9764 -exit
+EQUIV_CMD ?= eqcheck
+# Commands of the router's own that the layout scripts source after reading a database
+PNR_HOOK := tools/pnr_hook.tcl
+CLOCK_TREE_HOOK := tools/clock_tree.tcl
+export PNR_HOOK CLOCK_TREE_HOOK
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# Run a stage and keep its log; show the tail if it fails.
+define run_logged
+	@mkdir -p $(@D)
+	$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+$(SYNTH_NETLIST): $(NHT_BUILD)/synth/inputs.sha256
+	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
+	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
+
+$(FLOORPLAN_DB): $(NHT_BUILD)/floorplan/inputs.sha256
+	$(call run_logged,NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(PDN_DB): $(NHT_BUILD)/pdn/inputs.sha256
+	$(call run_logged,INPUT_DB=$(FLOORPLAN_DB) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/pdn.tcl,$(@D)/pdn.log)
+
+$(GLOBAL_PLACE_DB): $(NHT_BUILD)/global_place/inputs.sha256
+	$(call run_logged,INPUT_DB=$(PDN_DB) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/global_place.tcl,$(@D)/global_place.log)
+
+$(PLACE_DB): $(NHT_BUILD)/place/inputs.sha256
+	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/place.tcl,$(@D)/place.log)
+
+$(CTS_DB): $(NHT_BUILD)/cts/inputs.sha256
+	$(call run_logged,INPUT_DB=$(PLACE_DB) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/cts.tcl,$(@D)/cts.log)
+
+$(ROUTE_DB): $(NHT_BUILD)/route/inputs.sha256
+	$(call run_logged,INPUT_DB=$(CTS_DB) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/route.tcl,$(@D)/route.log)
+
+$(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
+	$(call run_logged,INPUT_DB=$(ROUTE_DB) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
+
+# Timing of the final layout, one session for each mode and corner
+$(NHT_BUILD)/timing/%.txt: $(FINAL_DB) flow/report_timing.tcl flow/report_groups.tcl constraints/nht_func.sdc constraints/nht_shift.sdc
+	$(call run_logged,INPUT_DB=$(FINAL_DB) SDC_FILE=constraints/nht_$(word 1,$(subst _, ,$*)).sdc SPEF_FILE=$(@:.txt=.spef) \
+	    CORNER_LIB_FILES="$(if $(filter fast,$(word 2,$(subst _, ,$*))),$(FAST_LIB_FILES),$(LIB_FILES))" \
+	    $(PNR_CMD) flow/report_timing.tcl,$@.part)
+	mv $@.part $@
+
+# Clock tree and cell budget of the final layout, on the slow corner's extraction
+$(NHT_BUILD)/timing/clocks.txt: $(NHT_BUILD)/timing/func_slow.txt flow/report_clocks.tcl flow/clock_groups.tcl
+	@mkdir -p $(@D)/clock_report
+	$(call run_logged,INPUT_DB=$(FINAL_DB) SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(NHT_BUILD)/timing/func_slow.spef \
+	    RESULT_DIR=$(@D)/clock_report $(PNR_CMD) flow/report_clocks.tcl,$(@D)/clocks.log)
+	cat $(@D)/clock_report/clocks.txt $(@D)/clock_report/cells.txt > $@
+
+# Gate of the flow through global placement, once for each mode
+$(NHT_BUILD)/global_place/gate_%.log: $(GLOBAL_PLACE_DB) checks/gate.tcl constraints/nht_%.sdc
+	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=constraints/nht_$*.sdc \
+	    GATE_HOOK=tools/gate_hook.tcl $(PNR_STRICT_CMD) checks/gate.tcl,$@.part)
+	mv $@.part $@
+
+# Floorplan and scan check of the placed design
+$(NHT_BUILD)/place/check.log: $(PLACE_DB) checks/floorplan_check.tcl flow/flow.mk
+	$(call run_logged,CHECK_DB=$(PLACE_DB) $(PNR_CMD) checks/floorplan_check.tcl,$@.part)
+	mv $@.part $@
+
+# Equivalence of the netlist after global placement with the RTL
+# eqcheck refuses paths through links and inputs in its own folder: it runs in the real
+# folder, with its inputs one level below.
+EQUIV_DIR = $(realpath $(NHT_BUILD))/equiv
+comma := ,
+space := $(subst ,, )
+$(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) tools/equiv.yaml tools/equiv_netlist.tcl
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(NHT_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call run_logged,$(SYNTH_CMD) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) \
+	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES),$(EQUIV_DIR)/ref.log)
+	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(PNR_CMD) tools/equiv_netlist.tcl,$(EQUIV_DIR)/net.log)
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
+	    > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
+	    || { tail -30 equiv.part; exit 1; }
+	mv $(EQUIV_DIR)/equiv.part $@
