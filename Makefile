@@ -5,17 +5,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/nht.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci_function ci_flow ci_early signoff signoff_scripts
+.PHONY: help ci ci_function ci_flow ci_early signoff tools_present
 
 help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
 	@echo "make model                 protocol models (outside CI)"
 	@echo "make synth | floorplan | pdn | global_place | place | check"
+	@echo "make views                 hand-off views for chip integration"
 	@echo "make targets               targets of the specification that sign-off does not measure"
 	@echo "make ci                    what CI runs"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
 
 include flow/flow.mk
+include flow/views.mk
 include checks/targets.mk
 include tb/sim.mk
 include tools/sim.mk
@@ -27,12 +29,20 @@ include model/model.mk
 ci: ci_function ci_flow ci_early
 
 ci_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/ci_function
 
 ci_flow: flow_ci check
 
 ci_early: ci_flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
+
+# Sign-off
+# Every stage from a clean checkout to GDS, the whole sign-off, then the own target checks.
+# The sign-off verdict is its last line; open items stand in signoff/pending.
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/nht
+	$(MAKE) targets
 
 # Every program that the flow, the simulation and the sign-off call
 tools_present:

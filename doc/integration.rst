@@ -22,17 +22,22 @@ Views
      - merged with the kit's cells and the SRAM layout
    * - LEF
      - ``make views``
-     - abstract with pins on M4 and M5, supply pins on M8 and M9
+     - abstract with signal pins on M4 and M5 and supply pins on M9
    * - Liberty, one file per corner (SS, TT, FF)
      - ``make views``
      - each corner written in a session of its own, so that the fast view
-       does not take the slow clock-to-output
+       does not take the slow clock-to-output. The arcs include the block's
+       clock tree (about 250 ps at SS) and the 5% derates, so the chip must
+       not derate the block again. They cover func mode only, with
+       ``scan_en`` and ``scan_mode`` held low. The SRAM has one timing view,
+       used at every corner.
    * - netlist
      - ``make views``
      - the routed netlist, with scan stitched
    * - SPEF, one file per corner
      - ``make views``
-     - extracted from the final layout
+     - extracted from the final layout. ASAP7 has one set of RC rules, so
+       the three files are the same extraction.
    * - SDC, one file per mode
      - ``constraints/``
      - ``func`` and ``shift``
@@ -95,9 +100,9 @@ Floorplan and pins
 The outline is a rectangle 1.6 times wider than tall. Requests and
 ``req_ready`` are on the west edge and results on the east edge, pipe 0
 northmost on both. AXI, clocks, resets and scan pins are on the north edge
-around its middle. Signal routing inside the block uses M1 to M7, so the
-chip can route over the block on M8 and M9 between the block's supply
-straps.
+around its middle. Signal routing inside the block uses M1 to M7, and the
+supply straps take M8 and M9. The LEF abstract marks every layer as occupied
+over the whole block, so the chip routes around it.
 
 Power
 =====
