@@ -51,10 +51,16 @@ proc filter_ports {ports direction} {
 # The bank result registers are clocked early for the long stage across the die into the
 # reorder-buffer slots. They pull the mean arrival of core_clk down by about a fifth of their
 # offset, so the core port registers are clocked early by that much to sit on the mean.
+# The ingress credit registers keep no offset. They end the req_index hash, the longest input
+# stage, and start only paths with 400 ps to spare, so they are clocked with the unshifted
+# registers, about the port offset after the mean.
 proc scheduled_offsets {} {
     set offsets {}
+    set late [matching_clock_pins $::env(CREDIT_GROUP)]
     foreach pin [port_register_pins core_clk] {
-        dict set offsets $pin [expr {-$::env(PORT_OFFSET)}]
+        if {$pin ni $late} {
+            dict set offsets $pin [expr {-$::env(PORT_OFFSET)}]
+        }
     }
     foreach pin [matching_clock_pins $::env(EARLY_GROUP)] {
         dict set offsets $pin [expr {-$::env(EARLY_OFFSET)}]

@@ -94,9 +94,10 @@ foreach inst $srams {
         }
     }
     regexp {([0-9]+)} [$inst getName] -> bank
-    set name sram_clock_$bank
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # The buffer and its net need different names, or a netlist reader sees a cell and a wire
+    # of one name.
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$bank]
+    set net [odb::dbNet_create $block sram_clock_$bank]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net

@@ -159,3 +159,43 @@ standard cells without fill.
      - 0
      - 11,595
      - every SRAM on core_clk; overflow first route / after repair
+   * - 15
+     - one_hot_credit_select
+     - GDS
+     - -8.5
+     - -8
+     - +7.8
+     - 1 / 6
+     - 0
+     - 11,856
+     - extracted; one req_index path misses; hold buffers 10.0%
+   * - 16
+     - credit_registers_unshifted
+     - GDS
+     - +10.1
+     - 0
+     - +4.9
+     - 1 / 1
+     - 0
+     - 11,418
+     - extracted; credit registers without port offset; latest clock pin 438 ps
+   * - 17
+     - smaller_early_offset
+     - GDS
+     - -5.1
+     - -39
+     - +3.5
+     - 0 / 5
+     - 0
+     - 11,339
+     - extracted; trial at a 70 ps offset; latest clock pin 429 ps
+   * - 18
+     - bank_result_branch
+     - clock tree
+     - -17.1
+     - -178
+     - -138.5
+     - -
+     - -
+     - 11,887
+     - trial, stopped; insertion delay 491 ps
