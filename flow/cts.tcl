@@ -77,7 +77,26 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    if {$registers && !$shifted} {
+    # A buffer below a clock gate would give the SRAM a gated clock, which stops its reads.
+    set gated 0
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB|ICG)} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+            set gated 1
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$registers && !$shifted && !$gated} {
         lappend leaves $inst
     }
 }
