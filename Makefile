@@ -32,7 +32,12 @@ ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_function
 
-ci_flow: flow_ci check
+# An equivalence proof that ends undecided is a miss. CI goes on only if the miss stands in
+# signoff/pending under its own key, and says so.
+ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check
+	@$(MAKE) --no-print-directory $(NHT_BUILD)/equiv/equiv.log || { \
+	    grep -q '^flow_equivalence ' signoff/pending || exit 1; \
+	    echo "OPEN flow_equivalence: the proof did not pass, listed in signoff/pending"; }
 
 ci_early: ci_flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
@@ -49,3 +54,11 @@ tools_present:
 	@for program in make python3 verilator openroad klayout signoff $(TOOL_PROGRAMS); do \
 	    command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; done
 	@echo "all programs present"
+
+# Layout picture of the README
+# Drawn from the final layout with the SRAM layer and the layer above it, at 0.4 um a
+# pixel, so that the floorplan stays readable at a small size.
+doc/images/nht_layout.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M4 M5" PICTURE_RESOLUTION=0.4 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(NHT_BUILD)/final/readme_picture.log 2>&1

@@ -155,7 +155,8 @@ if {[lindex [split $::env(SIGNAL_LAYERS) -] 1] ne "M7"} {
 }
 
 # Scan chains
-# Repair puts buffers and inverter pairs on the chain nets, which the walk passes through.
+# Repair puts buffers, hold buffers and inverters of any kind (CKINVDC among them) on the
+# chain nets. The walk passes through every cell with one signal input and one output.
 # Every flop is a scan flop on exactly one chain from scan_in[i] to scan_out[i], a chain keeps
 # to one clock root, and a synchronizer's first stage is followed by its second stage.
 set flops {}
@@ -168,6 +169,27 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] 0
     }
 }
+proc through_buffer {iterm} {
+    if {![$iterm isInputSignal]} {
+        return ""
+    }
+    set inputs 0
+    set outputs {}
+    foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$pin isInputSignal]} {
+            incr inputs
+        } elseif {[$pin isOutputSignal]} {
+            lappend outputs $pin
+        }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+        return ""
+    }
+    return [[lindex $outputs 0] getNet]
+}
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -175,9 +197,9 @@ proc next_flop {net} {
         }
     }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set flop [next_flop [[$inst findITerm Y] getNet]]
+        set beyond [through_buffer $iterm]
+        if {$beyond ne ""} {
+            set flop [next_flop $beyond]
             if {$flop ne ""} {
                 return $flop
             }
@@ -190,11 +212,9 @@ proc chain_end {net output} {
         return 1
     }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            if {[chain_end [[$inst findITerm Y] getNet] $output]} {
-                return 1
-            }
+        set beyond [through_buffer $iterm]
+        if {$beyond ne "" && [chain_end $beyond $output]} {
+            return 1
         }
     }
     return 0

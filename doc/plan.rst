@@ -329,11 +329,15 @@ reduces the whole 13-bit index by 7, a chain of carry-propagate additions
 that would replace the three-input XOR in front of the credit select and is
 far deeper. Moving ``index / 14`` past the ingress register does not help
 either, because the offset feeds the combining compare in the bank loop,
-which has no room for it. The mapping above needs
-only a 3-bit addition and one correction. Each one-hot bank select depends
-on seven index bits, against twelve for the XOR hash and its decode, and we
-expect the cone to be no deeper at 14 banks. This is an estimate until the
-synthesized path from ``req_index`` to the hold register has been timed.
+which has no room for it. The mapping above needs no addition at all in
+the RTL: the one-hot of ``index[12:10]`` is rotated by ``index[3:1]``, and
+``index[0]`` picks the bank of the pair. Each one-hot bank select then depends
+on seven index bits, against twelve for the XOR hash and its decode. A first
+version added the two fields and reduced the sum modulo 7, and its routed
+layout missed setup on this path by 8.5 ps (runs 14 and 15). With the
+rotation and the credit registers clocked without the port offset, the path
+has +10.1 ps at SS in the flow's extracted timing and +14.3 ps in sign-off's
+timing of run 16.
 
 Bank count
 ==========
@@ -347,37 +351,46 @@ whichever of them comes nearer. Our estimate from the Liberty areas is about
 reorder buffers, and about 64,000 cells at 14 banks. The trial is therefore
 likely to set 14 banks and a table of 7,168 entries.
 
-The trial synthesis at 16 banks has not been run yet. Its cell count, the
-name of the run and the bank count it selects will be entered in this
-paragraph, and the run table in runs/ records them. Until then
-``NUM_BANKS`` is 16 and the figures of this section are estimates.
+The trial synthesis at 16 banks (run 01) gave 66,042 cells, 10,090 flops
+and 9,731 um2 of standard cells, and the same RTL at 14 banks 56,166 cells
+and 9,461 flops. Fourteen banks come nearer 50,000 cells, so ``NUM_BANKS``
+is 14 and the table has 7,168 entries. The frozen RTL synthesizes to 56,504
+cells (8,587 um2 of cells before scan), of which the four reorder buffers
+take 33,755 and the fourteen banks 16,897.
 
 Floorplan
 =========
 
 Utilization counts standard cells plus macros over the core area, as the
-sign-off placement figure does. The SRAMs take 16 x 16.72 x 84 um =
-22,472 um2. With the estimated 8,600 um2 of cells including scan, 46%
-utilization needs a core of about 67,500 um2, which at 1.6 to 1 is about
-330 x 205 um. These figures are estimates. The outline is fixed at RTL freeze
-from the synthesized area, and 46% is the starting point because the return
-crossbar is wire-bound.
+sign-off placement figure does. The 14 SRAMs take 14 x 16.72 x 84 um =
+19,663 um2. The floorplan script derives the outline from the synthesized
+area at its scan-flop size, so that cells and macros fill 46% of the core,
+in a rectangle 1.6 times wider than tall, and 46% is the starting point
+because the return crossbar is wire-bound.
 
-The SRAMs stand in two rows of eight, banks 0 to 7 in the north row. All 267
+The outline was fixed at RTL freeze from the frozen netlist: a die of
+321.462 x 201.960 um (64,922 um2) and a core of 317.466 x 198.180 um inside a
+2 um margin. The width-to-height ratio is 1.59 rather than 1.60 because both
+sides snap to the placement rows and the M4 track pitch. The routed layout of
+run 16 ends at 49.7% utilization after scan, clock tree and repair.
+
+The SRAMs stand in two rows of seven, banks 0 to 6 in the north row. All 267
 signal pins of ``fakeram_256x128`` are on one 84 um side, on M4 at x = 0, so
 east-west neighbours are mirrored to face each other across a shared channel.
 North-south pairs cannot share pins this way. Each channel holds the queues,
-arbiter and result register of its two banks. Two rows of 84 um use 168 um of
-the 205 um core height. The rest is the channel between the rows, which
-holds the table port, and the margins at the north and south edges. With 14 banks each row holds seven
-SRAMs, three mirrored pairs and one SRAM at the east end whose pins face the
-reorder buffers.
+arbiter and result register of its two banks. Each row holds three mirrored
+pairs, packed back to back from a 16 um ingress strip at the west edge, and
+one SRAM at its east end whose pins face east, so that its result bus crosses
+no SRAM. Two rows of 84 um use 168 um of the 198 um core height, and the
+channel between the rows holds the table port.
 
-The ingress strip runs along the west edge and the four reorder buffers are
-stacked along the east edge in pipe order, pipe 0 northmost on both sides,
-with the output registers at the pins. The table port sits between the two
-SRAM rows near the middle, where its write data reaches all banks over
-similar wire. The AXI slave, the clock muxes and the reset synchronizers are placed
+The east 100 um of the core are left to the return crossbar. The four
+reorder buffers were first fenced in four bands stacked in pipe order, which
+overflowed 54,322 edges at global routing. Left to the placer, they settle
+in the east strip by themselves with pipe 0 north and 37 edges of overflow
+(run 03), so the flow places them without fences, with a soft blockage over
+the gap between the two lone banks. The output registers sit at the east
+pins. The AXI slave, the clock muxes and the reset synchronizers are placed
 at the middle of the north edge next to their pins. The SRAMs block M1 to M4,
 so the result buses cross them eastward on M6. Signals route on M1 to M7.
 
@@ -433,13 +446,19 @@ Clock tree
 
 Both clocks enter at the middle of the north edge. At each root a clock mux
 selects scan_clk when ``scan_mode`` is high. The core_clk tree is a trunk to
-the die centre with balanced branches to the eight bank channels, the ingress
-strip and the reorder buffers.
+the die centre with balanced branches to the six bank channels, the two lone
+banks, the ingress strip and the reorder buffers.
 
 Insertion delay must stay within 350 ps at SS. A tree of RVT buffers and
 gates for about 8,650 flops at a 60 ps clock slew reaches about 420 ps
 (estimate). The clock muxes, buffers and gates of both trees are therefore
-SLVT, and we plan 290 ps. These cells count in the SLVT share. The cfg_clk tree is
+SLVT, and we plan 290 ps. These cells count in the SLVT share. The routed
+layout misses this target: without the offset below a balanced tree reached
+331 ps, but the bank result registers cannot be clocked earlier than about
+290 ps, so with their 120 ps offset the other registers land at 399 ps mean
+and the latest sink at 438 ps (run 16). A smaller offset and an early branch
+for the bank result registers were tried and did not close it (runs 17 and
+18). The miss is listed as open. The cfg_clk tree is
 short and gets delay at its root to land within 80 ps of core_clk, and we
 plan 40 ps. The match matters because the crossings are timed on aligned
 edges, where a hold check between the domains is a same-edge check.
@@ -468,21 +487,26 @@ planned value at SS.
      - Planned at SS
      - Achieved at SS
      - Run
-   * - the 16 bank result registers (codeword, slot selects, valid, table
-       flag)
+   * - the 14 bank result registers (codeword, slot selects, table flag)
      - early
      - bank result register across the die into the reorder-buffer slots,
        about 940 ps with margins
      - SRAM read to bank result register, about 356 ps with margins, so
        about 480 ps of slack
      - -120 ps
-     - not built yet
-     -
+     - -114.7 ps (mean of 1,694 registers)
+     - 16
 
 The reason for this offset is the stage into the reorder buffers. It carries
 420 um of wire, the 16-to-1 select and the fan-out of the slot enables,
 and it does not fit in 840 ps. Clocking the bank result registers 120 ps
 early gives it 960 ps, and the SRAM read stage pays from its slack.
+
+The port registers (ingress request and ready registers, output registers)
+are clocked 20 ps early, so that they stay within 35 ps of the core_clk mean,
+which the early bank result registers pull down. The ingress credit registers
+are left out of that group: they launch paths with over 400 ps of slack and
+capture the path from ``req_index``, which needs the 20 ps (run 16).
 
 The SRAM clock pins get no offset. Delaying them would help no critical path
 and would add hold buffers on 2,208 SRAM inputs (about 450 um2, estimate).

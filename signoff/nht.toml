@@ -76,3 +76,9 @@ input_ns = [0.0, 0.760]
 output_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# AXI4-Lite inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_wstrb"]
+reason = "the slave ignores the protection types, and every accepted write writes the whole register, so the write strobes are not read"
