@@ -88,7 +88,7 @@ $(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) tools/equiv.ya
 	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES),$(EQUIV_DIR)/ref.log)
 	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
 	    $(PNR_CMD) tools/equiv_netlist.tcl,$(EQUIV_DIR)/net.log)
-	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
 	    > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
 	    || { tail -30 equiv.part; exit 1; }
