@@ -93,3 +93,6 @@ $(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) tools/equiv.ya
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
 	    || { tail -30 equiv.part; exit 1; }
 	mv $(EQUIV_DIR)/equiv.part $@
+
+# Programs that the rules above call
+TOOL_PROGRAMS := gatesyn laypnr eqcheck poppy
