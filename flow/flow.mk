@@ -188,7 +188,7 @@ $(FINAL_DEF): $(FINAL_DB)
 # Stream
 # KLayout merges the kit's cell layouts into the final DEF; the SRAM has no layout and stays a
 # black box.
-$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/gds_merge.py
 	$(call run_logged,klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_files="$(GDS_FILES)" \
 	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd tech_file=$(GDS_TECH) \
 	    -rd out_file=$(@:.gds=.part.gds) -rd top=$(TOP) -rd allow_empty=$(GDS_ALLOW_EMPTY) \
