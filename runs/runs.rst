@@ -199,3 +199,13 @@ standard cells without fill.
      - -
      - 11,887
      - trial, stopped; insertion delay 491 ps
+   * - 19
+     - sram_clocks_ungated
+     - GDS, sign-off
+     - +12.8
+     - 0
+     - -0.9
+     - 3
+     - 0
+     - 11,659
+     - extracted; SRAM clocks off gated branches; the layout signed off
