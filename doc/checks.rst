@@ -20,29 +20,30 @@ Results
 =======
 
 The figures below come from ``make targets`` on the final layout of the flow,
-``build/nht/final/nht.def`` with SHA-256 ``620d825c69e7d53e...``, at 14 banks.
+``build/nht/final/nht.def`` of run 19 with SHA-256 ``30ba7ceae016f505...``, at 14 banks.
 
 =====================================  ==========================  ================  ======
 Target                                 Limit (specification)       Measured          Result
 =====================================  ==========================  ================  ======
-core_clk insertion delay, latest sink  350 ps                      413.4 ps          missed
-core_clk insertion delay, mean         (reported)                  370.5 ps
-cfg_clk mean against core_clk mean     80 ps                       -7.0 ps           met
-skew among unshifted core_clk flops    80 ps                       57.6 ps           met
-skew among cfg_clk flops               80 ps                       9.8 ps            met
-bank result registers, offset          -120 ps planned, 20 ps      -115.5 ps         met
-bank result registers, largest offset  150 ps                      135.2 ps          met
-hold buffer area                       under 10% of cell area      4.66%             met
-SLVT share                             25% of cells                6.68%             met
+core_clk insertion delay, latest sink  350 ps                      438.5 ps          missed
+core_clk insertion delay, mean         (reported)                  400.0 ps
+cfg_clk mean against core_clk mean     80 ps                       -6.1 ps           met
+skew among unshifted core_clk flops    80 ps                       53.3 ps           met
+skew among cfg_clk flops               80 ps                       5.3 ps            met
+bank result registers, offset          -120 ps planned, 20 ps      -114.4 ps         met
+bank result registers, largest offset  150 ps                      129.6 ps          met
+hold buffer area                       under 10% of cell area      7.95%             met
+SLVT share                             25% of cells                8.60%             met
 utilization at the floorplan           46%                         46.3%             met
-utilization, final                     (reported)                  49.1%
+utilization, final                     (reported)                  49.8%
 uncontended path                       10 cycles                   3 cycles          met
 control outputs after reset            never unknown               none unknown      met
 scan shift, 8 chains                   every chain shifts          9,461 flops       met
 =====================================  ==========================  ================  ======
 
-The insertion delay misses its limit. The latest sinks are unshifted flops of the bank
-queues, and the SRAM clock pins arrive at 372.9 to 404.4 ps.
+The insertion delay misses its limit. The bank result registers arrive from 291 ps, and with
+their 120 ps offset the other sinks reach 438.5 ps (the plan, Clock tree). The SRAM clock
+pins arrive at 395.7 to 430.6 ps.
 
 Clock tree
 ==========
@@ -170,7 +171,9 @@ well.
 Seen to fail
 ============
 
-Each check was run once on a bad input and failed as shown.
+Each check was run once on a bad input and failed as shown. These runs used the final layout
+of an earlier run (SHA-256 ``620d825c69e7d53e...``), so their figures differ from the
+results above.
 
 =======================  ===============================================  =====================================================
 Check                    Bad input                                        Result

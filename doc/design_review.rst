@@ -150,9 +150,13 @@ for bank counts other than 16.
      - high
      - The division-free mapping ``bank = 2 * ((i[12:10] + i[3:1]) mod 7) +
        i[0]``, offset ``i[9:1]``, one to one below 7,168.
-     - the index-mapping unit check at 14 and 16 banks, the testbench runs
-       at 14 banks if that count is chosen, and STA on the synthesized path
-       from ``req_index`` to the hold register
+     - the testbench at 14 banks, which checks every result against the
+       reference model's mapping, out-of-range indexes included, and the
+       routed timing of the path group from ``req_index`` to the hold and
+       credit registers (run 19: +12.8 ps at SS in the flow's extraction,
+       sign-off setup +14.8 ps). The first form, a 3-bit addition and a
+       reduction modulo 7, missed this path by 8.5 ps, and the bank select
+       now rotates one-hots instead (the plan, Index mapping)
    * - S2
      - Found by the ``core_reset`` and ``cfg_reset`` runs. The AXI ready
        outputs were registers loaded before the edge at which a reset
