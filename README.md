@@ -11,6 +11,9 @@ cells after synthesis.
 
 ![Routed layout](doc/images/nht_layout.png)
 
+The picture (SRAMs in grey, M4 and M5 wiring) is generated from the final layout by
+`make doc/images/nht_layout.png`: the SRAM pairs stand west, the return crossbar fills the east.
+
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst); [doc/integration.rst](doc/integration.rst) has the notes
 for chip integration, [doc/design_review.rst](doc/design_review.rst) the plan review,
