@@ -209,3 +209,13 @@ standard cells without fill.
      - 0
      - 11,659
      - extracted; SRAM clocks off gated branches; the layout signed off
+   * - 20
+     - make_signoff
+     - whole sign-off
+     - +14.8
+     - 0
+     - +6.9
+     - 3
+     - 0
+     - 11,450
+     - clean checkout; SIGNOFF PASS; insertion delay target missed
