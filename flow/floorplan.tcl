@@ -41,30 +41,27 @@ set macro_area [expr {$macro_area / double($dbu * $dbu)}]
 puts [format "floorplan: cells with scan %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
 # Outline
-# Core of (cells + macros) / utilization, width over height as given, on whole rows and sites.
-foreach lib [$db getLibs] {
-    if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-        set site [$lib findSite $::env(PLACE_SITE)]
-    }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $dbu * $dbu}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin_x [expr {round($::env(CORE_MARGIN) * $dbu / $site_width) * $site_width}]
-set margin_y [expr {round($::env(CORE_MARGIN) * $dbu / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# The die and core are fixed at RTL freeze (doc/plan.rst, Outline); the utilization that they
+# give this netlist is reported for the floorplan check.
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 proc microns {value} {
     return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
-    -core_area [list [microns $margin_x] [microns $margin_y] \
-                    [microns [expr {$margin_x + $core_width}]] [microns [expr {$margin_y + $core_height}]]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts "floorplan: die [microns $die_width] x [microns $die_height] um, core [microns $core_width] x [microns $core_height] um"
+set core [$block getCoreArea]
+set margin_x [$core xMin]
+set margin_y [$core yMin]
+set core_width [$core dx]
+set core_height [$core dy]
+foreach lib [$db getLibs] {
+    if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+        set site_width [[$lib findSite $::env(PLACE_SITE)] getWidth]
+    }
+}
+set die [$block getDieArea]
+puts [format "floorplan: die %s x %s um, core %s x %s um, utilization %.1f%%" \
+    [microns [$die dx]] [microns [$die dy]] [microns $core_width] [microns $core_height] \
+    [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / ($core_width * double($core_height))}]]
 
 # SRAM banks
 # Banks 0 to N/2-1 form the north row, west to east, the rest the south row. All signal pins of

@@ -93,3 +93,10 @@ min = 3.98
 figure = "bench_latency_cycles"
 min = 18
 max = 18
+
+# Outline fixed at RTL freeze: die 321.462 x 201.960 um, 1.6 times wider than tall,
+# from 46% utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 64922
+max = 64923
