@@ -168,6 +168,104 @@ so that a flop on a deeper branch of the clock tree never takes the new value of
 ahead of it in a zero-delay run. In our runs the chains shifted correctly without it as
 well.
 
+Hand-off views
+==============
+
+``make views`` writes the views for chip integration from the final layout and reads the
+abstract and the timing models back before ``make views_commit`` copies them into
+``views/``. These checks are not targets of the specification, but they keep the committed
+views true to the layout. Each fails, like the checks above, on a missing file, a line that
+it can't parse or a query that finds nothing.
+
+The abstract check (``flow/views_check_lef.tcl``) reads the LEF into the router with the
+kit's technology LEF and holds it to the rules by which the floorplan script places the
+pins, taking the core and the north span from the floorplan's own settings:
+
+* The outline equals the die of the final layout.
+* Every signal pin lies inside the outline, touches exactly one edge and has all its shapes
+  on that edge's layer. The requests and ``req_ready`` stand on the west edge and the
+  results on the east edge, both on M4, each pin within the quarter of the core's height
+  that belongs to its pipe, pipe 0 at the top. Every other signal pin stands on the north
+  edge on M5, within 30 um of the core's middle.
+* VDD and VSS have shapes on M8 and M9 and on no other layer.
+* Each of M1 to M7 is closed by one obstruction over the whole outline, and M8 and M9 carry
+  no obstruction.
+
+The model check (``flow/views_check_lib.tcl``) reads the SS, TT and FF models into OpenSTA
+as three corners, behind a wrapper with one port for each of the block's. Their pins must
+equal the ports of the netlist and the pins of the abstract. Every output must have a
+clock-to-output arc, each clock pin its insertion delay, and every input a setup and a hold
+check. Func mode leaves some inputs untimed, and they need no check: the AXI protection types
+and write strobes, which the slave never reads, and ``scan_en``, ``scan_mode`` and
+``scan_clk``. The two resets need no hold check. The arcs are then compared with the
+layout's own timing at the same corner, which ``flow/views_reference.tcl`` takes in the
+router, one session per corner, with that corner's libraries, the extraction of the views
+and the functional constraints without port budgets. The ports switch at the clock edge with
+no slew, the clocks are propagated and the uncertainty is zero, so each arc follows from the
+slack of the port's worst path:
+
+=======================  ==============================  ===========================
+Arc                      Ports, clock                    From the slack
+=======================  ==============================  ===========================
+setup time               req_index (core_clk),           period less slack
+                         axi_wdata (cfg_clk)
+hold time                req_index (core_clk)            negative hold slack
+late clock-to-output     rsp_data (core_clk),            period less slack
+                         axi_rdata (cfg_clk)
+early clock-to-output    rsp_data (core_clk)             hold slack
+=======================  ==============================  ===========================
+
+The wrapper times the models in the same way, with the cell derates and the output load of
+the functional constraints, because the models' clock-to-output arcs carry no derate while
+their setup and hold times do. Each of the 624 arcs at each corner must agree with the
+layout within 8 ps, and the latest clock-to-output of rsp_data must fall from SS to TT to
+FF. A fast model written with the slow corner's values fails both.
+
+On the final layout of run 19 both checks passed. The abstract has 431 signal pins:
+
+=============  =====  ======  ======================
+Edge           Pins   Layer   Centres (um)
+=============  =====  ======  ======================
+west, pipe 0   15     M4      150.540 to 151.884
+west, pipe 1   15     M4      105.324 to 111.276
+west, pipe 2   15     M4      99.564 to 100.908
+west, pipe 3   15     M4      50.028 to 51.372
+east, pipe 0   59     M4      150.540 to 156.108
+east, pipe 1   59     M4      101.004 to 121.836
+east, pipe 2   59     M4      51.468 to 87.468
+east, pipe 3   59     M4      45.804 to 51.372
+north          135    M5      130.764 to 190.668
+=============  =====  ======  ======================
+
+The worst arc of each kind, in the model and in the layout, and the largest difference
+between the two for any port:
+
+==============================  ======  ==========  ===========  ============================
+Arc                             Corner  Model (ps)  Layout (ps)  Largest difference (ps)
+==============================  ======  ==========  ===========  ============================
+req_index setup to core_clk     SS      9.5         9.5          +0.2 (req_index[37])
+req_index setup to core_clk     TT      -18.2       -18.3        +0.1 (req_index[37])
+req_index setup to core_clk     FF      -30.1       -30.1        +0.1 (req_index[38])
+req_index hold to core_clk      SS      292.8       292.8        +4.9 (req_index[42])
+req_index hold to core_clk      TT      231.6       231.6        +3.4 (req_index[42])
+req_index hold to core_clk      FF      199.4       199.4        +2.9 (req_index[51])
+axi_wdata setup to cfg_clk      SS      250.2       250.2        0.0 (axi_wdata[11])
+axi_wdata setup to cfg_clk      TT      128.1       128.1        0.0 (axi_wdata[0])
+axi_wdata setup to cfg_clk      FF      59.9        59.9         0.0 (axi_wdata[11])
+core_clk to rsp_data, late      SS      657.7       656.7        +1.1 (rsp_data[159])
+core_clk to rsp_data, late      TT      479.5       478.9        +0.6 (rsp_data[159])
+core_clk to rsp_data, late      FF      384.4       383.8        +0.5 (rsp_data[159])
+core_clk to rsp_data, early     SS      478.1       478.4        -0.5 (rsp_data[159])
+core_clk to rsp_data, early     TT      361.0       361.3        -0.3 (rsp_data[159])
+core_clk to rsp_data, early     FF      298.0       298.2        -0.2 (rsp_data[159])
+cfg_clk to axi_rdata, late      SS      765.8       764.7        +1.2 (axi_rdata[9])
+cfg_clk to axi_rdata, late      TT      542.2       541.6        +0.7 (axi_rdata[2])
+cfg_clk to axi_rdata, late      FF      418.4       417.8        +0.6 (axi_rdata[8])
+==============================  ======  ==========  ===========  ============================
+
+The hold times of a few req_index bits are the only arcs more than 1.2 ps from the layout.
+The models give them longer than the layout, which is on the safe side for the chip.
+
 Seen to fail
 ============
 
@@ -193,6 +291,30 @@ scan shift               netlist copy in which the SI of                  chain 
                          ``cycle_count[0]`` bypasses ``cycle_count[1]``   31 of 67 bits wrong
 =======================  ===============================================  =====================================================
 
+The checks of the hand-off views were run on bad inputs on the final layout of run 19, with
+``make views_check_copy`` and a damaged copy of a view in ``CHECKED_LEF`` or
+``CHECKED_LIBS``, or with a damaged file of the layout's timing under ``make views``.
+
+=======================  ===============================================  =====================================================
+Check                    Bad input                                        Result
+=======================  ===============================================  =====================================================
+abstract                 LEF copy with rsp_data[0] moved to the west      rsp_data[0] touches the west edge, the floorplan
+                         edge (x from 0 to 0.084 um)                      places it on the east edge
+abstract                 LEF copy with req_valid[0] moved down to         req_valid[0] at 10.020 um, the floorplan places it
+                         y = 10.02 um on the west edge                    between 150.525 and 200.070 um
+abstract                 LEF copy without the M5 obstruction              M5 is not closed over the outline
+abstract                 LEF copy with VDD's M8 shapes on M7              VDD is on M7 and M9, the grid puts it on M8 and M9
+abstract                 a LEF path that does not exist                   the router stops, the file does not exist
+models                   SS model copy with the setup tables of           req_index[37] setup at SS: model 49.0 ps, layout
+                         req_index[37] raised by 40 ps                    8.8 ps
+models                   FF model copy in which the hold check of         the FF model has no hold arc at req_valid[0]
+                         req_valid[0] reads as a second setup check
+models                   FF model written with the SS libraries           613 arcs off, rsp_data late 657.7 ps against
+                                                                          383.8 ps, FF clock-to-output not below TT
+models                   TT layout timing with one value read ``n/a``     unparsed line, the check stops
+models                   an FF model path that does not exist             OpenSTA cannot read the file
+=======================  ===============================================  =====================================================
+
 Running the checks
 ==================
 
@@ -201,3 +323,8 @@ Running the checks
 ``CLOCK_PARASITICS=placement`` lets the clock checks run on a layout before routing, with
 estimated wires, for trying them out only. Logs, the scan netlist and the schedule's
 arrivals go to ``build/nht/checks``. The whole run took about 20 s.
+
+``make views`` builds the hand-off views and runs their two checks, whose log is
+``build/nht/views/run/check.log``. The checks alone took about 2 s, and all views from the
+final layout, with the layout's timing at three corners, about 55 s. ``make views_check_copy`` runs the same checks
+on other files given in ``CHECKED_LEF`` and ``CHECKED_LIBS``.

@@ -21,16 +21,15 @@ Views
      - ``make views``
      - merged with the kit's cells and the SRAM layout
    * - LEF
-     - ``make views``
-     - abstract with signal pins on M4 and M5 and supply pins on M9
+     - ``make views``, committed in ``views/``
+     - abstract with signal pins on M4 (west and east) and M5 (north) and
+       supply pins on M8 and M9
    * - Liberty, one file per corner (SS, TT, FF)
-     - ``make views``
+     - ``make views``, committed in ``views/``
      - each corner written in a session of its own, so that the fast view
-       does not take the slow clock-to-output. The arcs include the block's
-       clock tree (about 250 ps at SS) and the 5% derates, so the chip must
-       not derate the block again. They cover func mode only, with
-       ``scan_en`` and ``scan_mode`` held low. The SRAM has one timing view,
-       used at every corner.
+       does not take the slow clock-to-output. They cover func mode only,
+       with ``scan_en`` and ``scan_mode`` held low. The SRAM has one timing
+       view, used at every corner.
    * - netlist
      - ``make views``
      - the routed netlist, with scan stitched
@@ -39,8 +38,43 @@ Views
      - extracted from the final layout. ASAP7 has one set of RC rules, so
        the three files are the same extraction.
    * - SDC, one file per mode
-     - ``constraints/``
-     - ``func`` and ``shift``
+     - ``make views``
+     - ``func`` and ``shift``, written flat from ``constraints/`` with the
+       port budgets resolved on the final layout
+
+The committed LEF and Liberty files must equal the ones that ``make views``
+builds from the final layout, and sign-off compares the two.
+``make views_commit`` renews the committed copies once the views have passed
+their checks (Target checks, Hand-off views).
+
+Timing model
+============
+
+The models are extracted from the routed block with its parasitics, so their
+arcs include the block's clock tree. The setup and hold times at the inputs
+also include the block's 5% derates. The clock-to-output arcs carry no
+derate, so the chip must time the block with the same cell-delay derates as
+its own cells (``set_timing_derate -cell_delay``, 0.95 early and 1.05 late),
+which the block's SDC also sets. With those derates, the models agree with the
+block's own timing within 8 ps at every corner. On the final layout of run 19
+the largest difference was 4.9 ps, a hold time of ``req_index`` that the
+model gives longer than the layout, and every setup time and clock-to-output
+agreed within 1.2 ps.
+
+The clock pins carry the block's insertion delay as clock-tree arcs. For the
+final layout of run 19, at an ideal clock edge, they are:
+
+=======  ===================  ===================
+Corner   core_clk (ps)        cfg_clk (ps)
+=======  ===================  ===================
+SS       265.2 to 419.0       371.5 to 385.6
+TT       205.2 to 328.4       285.2 to 296.4
+FF       171.2 to 281.8       237.4 to 247.3
+=======  ===================  ===================
+
+The area of the models is the Liberty area of the block's cells and SRAMs
+(30,713 um2), not its outline, which the LEF gives. The models give no
+leakage.
 
 Clocks
 ======
@@ -101,8 +135,10 @@ The outline is a rectangle 1.6 times wider than tall. Requests and
 ``req_ready`` are on the west edge and results on the east edge, pipe 0
 northmost on both. AXI, clocks, resets and scan pins are on the north edge
 around its middle. Signal routing inside the block uses M1 to M7, and the
-supply straps take M8 and M9. The LEF abstract marks every layer as occupied
-over the whole block, so the chip routes around it.
+supply straps take M8 and M9. The LEF abstract closes M1 to M7 over the
+whole block, so the chip routes around it on those layers. M8 and M9 carry
+only the supply pins and are left open around them, so that the chip's grid
+can reach the pins and its wires can cross the block between them.
 
 Power
 =====

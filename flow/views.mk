@@ -11,13 +11,35 @@ VIEW_LIBS_ss := $(LIB_FILES)
 VIEW_LIBS_tt := $(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
 VIEW_LIBS_ff := $(FAST_LIB_FILES)
 
-VIEW_FILES := $(VIEWS_DIR)/nht.gds $(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).lib $(VIEWS_DIR)/nht_$(corner).spef) \
+VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/nht.gds $(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEW_LIB_FILES) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nht_$(mode).sdc)
+
+# Layers of the abstract
+# Signals route on M1 to M7, which the abstract closes over the whole block. The power grid's
+# straps on M8 and M9 are the supply pins, and those layers stay open around them.
+OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+SUPPLY_PIN_LAYERS := M8 M9
+
+# Agreement of the models' arcs with the layout's own timing, in ps
+# The models' hold times for a few req_index bits came out up to 5 ps above the layout's, and
+# every other arc within 1.2 ps. A model without parasitics or derates misses by 25 ps and more.
+ARC_TOLERANCE := 8
+
+# Inputs that func mode leaves untimed: the protection types and write strobes that the AXI
+# slave never reads, the scan controls under case analysis and the scan clock. The resets have
+# no hold check, since they are asynchronous.
+UNCHECKED_INPUTS := axi_awprot axi_arprot axi_wstrb scan_en scan_mode scan_clk
+NO_HOLD_INPUTS := core_rst_n cfg_rst_n
 
 LIBERTY_CHECK_CMD ?= sta -no_splash -exit
 
-.PHONY: views
+# Committed copies for chip integration
+VIEWS_COMMITTED := views
+COMMITTED_VIEWS := nht.lef $(foreach corner,$(VIEW_CORNERS),nht_$(corner).lib)
+
+.PHONY: views views_commit views_check_copy
 
 views: $(VIEW_FILES) $(VIEWS_RUN)/check.log
 	@grep -vE '^(read |generated-by|\[(INFO|WARNING))' $(VIEWS_RUN)/check.log
@@ -31,7 +53,7 @@ $(VIEWS_DIR)/nht.gds: $(FINAL_GDS)
 $(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEWS_DIR)/nht_ss.spef &: $(FINAL_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_RUN)
 	$(call run_logged,INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
-	    $(PNR_CMD) flow/views.tcl,$(VIEWS_RUN)/views.log)
+	    SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" $(PNR_CMD) flow/views.tcl,$(VIEWS_RUN)/views.log)
 
 # ASAP7 has one set of extraction rules, so one extraction serves every corner. The TT and FF
 # files are hard links to the SS one.
@@ -41,7 +63,8 @@ $(VIEWS_DIR)/nht_tt.spef $(VIEWS_DIR)/nht_ff.spef: $(VIEWS_DIR)/nht_ss.spef
 # Timing models
 # OpenROAD's write_timing_model counts the driving cell of the clock port into the arcs (9 to
 # 15 ps on this block), which the chip then counts a second time behind its own clock driver. The
-# models are written from a copy of the functional constraints without set_driving_cell.
+# models are written from a copy of the functional constraints without set_driving_cell. The
+# router's writer gave the same SS model with and without it.
 $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	{ echo "# $< without set_driving_cell, for write_timing_model"; \
@@ -51,8 +74,20 @@ $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
 # takes values of the slow corner (OpenROAD the clock-to-output, the router the minimum period).
 $(VIEWS_DIR)/nht_%.lib: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
 	$(call run_logged,INPUT_DB=$(FINAL_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
-	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(TOP)_$* MODEL_FILE=$@ \
+	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(TOP)_$* MODEL_CORNER=$* MODEL_FILE=$@ \
 	    $(PNR_CMD) flow/views_model.tcl,$(VIEWS_RUN)/model_$*.log)
+
+# The layout's own timing at the ports, one session for each corner, for the check of the
+# models. Its SDC drops the port budgets, which the script sets at the clock edge.
+$(VIEWS_RUN)/reference_func.sdc: $(VIEWS_RUN)/model_func.sdc
+	{ echo "# $< without port budgets, for the check of the timing models"; \
+	    grep -vE '^[[:space:]]*set_(input|output)_delay' $<; } > $@
+
+$(VIEWS_RUN)/reference_%.txt: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/reference_func.sdc \
+    flow/views_reference.tcl
+	$(call run_logged,INPUT_DB=$(FINAL_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
+	    SDC_FILE=$(VIEWS_RUN)/reference_func.sdc REFERENCE_FILE=$@ \
+	    $(PNR_CMD) flow/views_reference.tcl,$(VIEWS_RUN)/reference_$*.log)
 
 # Constraints, written out flat with the port budgets resolved on this layout
 $(VIEWS_DIR)/nht_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
@@ -60,14 +95,38 @@ $(VIEWS_DIR)/nht_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef constraints/nht_%.s
 	    VIEW_SDC=$@ $(PNR_CMD) flow/views_sdc.tcl,$(VIEWS_RUN)/sdc_$*.log)
 
 # Read-back checks
-# The router reads the abstract back, and OpenSTA the models, whose ports must match the netlist
-# and the abstract.
-$(VIEWS_RUN)/check.log: $(VIEW_FILES) flow/views_check_lef.tcl flow/views_check_lib.tcl
-	@rm -f $@ $@.part $@.lib
-	$(call run_logged,VIEW_LEF=$(VIEWS_DIR)/nht.lef DIE_DEF=$(FINAL_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
-	    $(PNR_CMD) flow/views_check_lef.tcl,$@.part)
+# The router reads the abstract back against the floorplan's pin rules, and OpenSTA the models,
+# whose ports must match the netlist and the abstract, and whose arcs the layout's own timing.
+VIEW_REFERENCES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN)/reference_$(corner).txt)
+CHECK_INPUTS := $(VIEW_FILES) $(VIEW_REFERENCES) $(VIEWS_RUN)/model_func.sdc \
+    flow/views_check_lef.tcl flow/views_check_lib.tcl
+
+define check_views
+	@rm -f $(3) $(3).part $(3).lib
+	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(FINAL_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
+	    OBSTRUCTED_LAYERS="$(OBSTRUCTED_LAYERS)" SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" \
+	    $(PNR_CMD) flow/views_check_lef.tcl,$(3).part)
 	$(call run_logged,VIEW_NETLIST=$(VIEWS_DIR)/nht.v PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
-	    VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).lib)" \
-	    CHECK_DIR=$(VIEWS_RUN) $(LIBERTY_CHECK_CMD) flow/views_check_lib.tcl,$@.lib)
-	cat $@.lib >> $@.part && rm $@.lib
-	mv $@.part $@
+	    VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS="$(2)" VIEW_REFERENCES="$(VIEW_REFERENCES)" \
+	    MODEL_SDC=$(VIEWS_RUN)/model_func.sdc ARC_TOLERANCE=$(ARC_TOLERANCE) CHECK_DIR=$(VIEWS_RUN) \
+	    UNCHECKED_INPUTS="$(UNCHECKED_INPUTS)" NO_HOLD_INPUTS="$(NO_HOLD_INPUTS)" \
+	    $(LIBERTY_CHECK_CMD) flow/views_check_lib.tcl,$(3).lib)
+	cat $(3).lib >> $(3).part && rm $(3).lib
+	mv $(3).part $(3)
+endef
+
+$(VIEWS_RUN)/check.log: $(CHECK_INPUTS)
+	$(call check_views,$(VIEWS_DIR)/nht.lef,$(VIEW_LIB_FILES),$@)
+
+# The same checks on other files, such as a damaged copy of a view, to see them fail:
+# make views_check_copy CHECKED_LEF=FILE or CHECKED_LIBS="SS TT FF"
+CHECKED_LEF ?= $(VIEWS_DIR)/nht.lef
+CHECKED_LIBS ?= $(VIEW_LIB_FILES)
+views_check_copy: $(CHECK_INPUTS)
+	$(call check_views,$(CHECKED_LEF),$(CHECKED_LIBS),$(VIEWS_RUN)/check_copy.log)
+	@grep -vE '^(read |generated-by|\[(INFO|WARNING))' $(VIEWS_RUN)/check_copy.log
+
+# Committed copies
+# Only checked views are copied. Sign-off compares the copies with the views just built.
+views_commit: $(VIEWS_RUN)/check.log
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/

@@ -1,83 +1,166 @@
-# Read-back of the abstract: outline, pins and their edges
+# Read-back of the abstract: outline, pin edges and layers, supply pins, obstructions
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEW_LEF)
 set master [[ord::get_db] findMaster $::env(TOP)]
 if {$master eq "NULL"} {
-    puts "FAIL no macro $::env(TOP) in $::env(VIEW_LEF)"
-    exit 1
+    error "no macro $::env(TOP) in $::env(VIEW_LEF)"
 }
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set failures 0
+proc fail {message} {
+    puts "FAIL $message"
+    incr ::failures
+}
+proc microns {value} {
+    return [format %.3f [expr {double($value) / $::units}]]
+}
 
-# Outline against the die of the final layout
+# Die of the final layout
 set def [open $::env(DIE_DEF)]
 while {[gets $def line] >= 0} {
-    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} break
+    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_units
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x0 die_y0 die_x1 die_y1]} break
 }
 close $def
-set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+if {![info exists def_units] || ![info exists die_x1]} {
+    error "no units or die area in $::env(DIE_DEF)"
+}
+if {$def_units != $units} {
+    error "$::env(DIE_DEF) counts $def_units units a micron, the LEF $units"
+}
 set width [$master getWidth]
 set height [$master getHeight]
-set die_width [expr {double($x1 - $x0) / $def_units}]
-set die_height [expr {double($y1 - $y0) / $def_units}]
-puts [format "outline %.3f x %.3f um, die %.3f x %.3f um" \
-    [expr {double($width) / $units}] [expr {double($height) / $units}] $die_width $die_height]
-if {abs(double($width) / $units - $die_width) > 0.001 || abs(double($height) / $units - $die_height) > 0.001} {
-    puts "FAIL outline differs from the die"
-    incr failures
+puts "outline [microns $width] x [microns $height] um, die [microns [expr {$die_x1 - $die_x0}]] x [microns [expr {$die_y1 - $die_y0}]] um"
+if {$width != $die_x1 - $die_x0 || $height != $die_y1 - $die_y0} {
+    fail "outline differs from the die"
+}
+if {[llength $::env(CORE_AREA)] != 4} {
+    error "CORE_AREA is not a box: $::env(CORE_AREA)"
+}
+lassign [lmap value $::env(CORE_AREA) {expr {round($value * $units)}}] core_x0 core_y0 core_x1 core_y1
+set core_x0 [expr {$core_x0 - $die_x0}]
+set core_x1 [expr {$core_x1 - $die_x0}]
+set core_y0 [expr {$core_y0 - $die_y0}]
+set core_y1 [expr {$core_y1 - $die_y0}]
+
+# Edge, layer and span of each signal pin, as the floorplan places them in its core
+# Each pipe has a quarter of the core's height on the west and east edges, pipe 0 northmost.
+# The other pins stand on the north edge within the span around the core's middle.
+set pipes 4
+set band [expr {($core_y1 - $core_y0) / $pipes}]
+set middle [expr {$core_x0 + ($core_x1 - $core_x0) / 2}]
+set span [expr {round($::env(NORTH_PIN_SPAN) * $units)}]
+set bits {}
+foreach term [$master getMTerms] {
+    if {[regexp {^(req_index|rsp_data)\[(\d+)\]$} [$term getName] -> bus bit]} {
+        dict set bits $bus [expr {[dict exists $bits $bus] ? max([dict get $bits $bus], $bit + 1) : $bit + 1}]
+    }
+}
+if {[dict size $bits] != 2} {
+    error "no req_index or rsp_data pins in $::env(VIEW_LEF)"
+}
+proc expected {name} {
+    global bits pipes core_y1 band middle span
+    if {[regexp {^req_(valid|ready)\[(\d+)\]$} $name -> - pipe]} {
+        set edge west
+    } elseif {[regexp {^req_index\[(\d+)\]$} $name -> bit]} {
+        set edge west
+        set pipe [expr {$bit / ([dict get $bits req_index] / $pipes)}]
+    } elseif {[regexp {^rsp_(valid|uncorrectable)\[(\d+)\]$} $name -> - pipe]} {
+        set edge east
+    } elseif {[regexp {^rsp_data\[(\d+)\]$} $name -> bit]} {
+        set edge east
+        set pipe [expr {$bit / ([dict get $bits rsp_data] / $pipes)}]
+    } else {
+        return [list north $::env(PIN_LAYER_VERTICAL) [expr {$middle - $span / 2}] [expr {$middle + $span / 2}] north]
+    }
+    set top [expr {$core_y1 - $pipe * $band}]
+    return [list $edge $::env(PIN_LAYER_HORIZONTAL) [expr {$top - $band}] $top "$edge, pipe $pipe"]
 }
 
-# Signal pins
-# A pin counts for an edge where one of its shapes touches it; the chip's router reaches it there.
 set names {}
-set supplies {}
-array set edge_count {west 0 east 0 south 0 north 0}
+set groups {}
 foreach term [$master getMTerms] {
     set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND}} {
-        lappend supplies $name
-        continue
-    }
+    if {[$term getSigType] in {POWER GROUND}} continue
     lappend names $name
-    set edges {}
-    set layers {}
-    foreach pin [$term getMPins] {
-        foreach box [$pin getGeometry] {
-            lappend layers [[$box getTechLayer] getName]
-            if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
-                puts "FAIL $name reaches outside the outline"
-                incr failures
-            }
-            if {[$box xMin] == 0} { lappend edges west }
-            if {[$box xMax] == $width} { lappend edges east }
-            if {[$box yMin] == 0} { lappend edges south }
-            if {[$box yMax] == $height} { lappend edges north }
-        }
-    }
-    set edges [lsort -unique $edges]
-    if {[llength $edges] != 1} {
-        puts "FAIL $name touches [llength $edges] edges ([join $edges {, }]) on [lsort -unique $layers]"
-        incr failures
+    lassign [expected $name] edge layer low high group
+    set boxes [concat {*}[lmap pin [$term getMPins] {$pin getGeometry}]]
+    if {![llength $boxes]} {
+        fail "$name has no shape"
         continue
     }
-    incr edge_count($edges)
-    lappend edge_layers($edges) {*}$layers
+    set touched {}
+    foreach box $boxes {
+        set box_layer [[$box getTechLayer] getName]
+        if {$box_layer ne $layer} {
+            fail "$name has a shape on $box_layer, the floorplan places it on $layer"
+        }
+        if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+            fail "$name reaches outside the outline"
+        }
+        if {[$box xMin] == 0} { lappend touched west }
+        if {[$box xMax] == $width} { lappend touched east }
+        if {[$box yMin] == 0} { lappend touched south }
+        if {[$box yMax] == $height} { lappend touched north }
+        set centre [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        if {$centre < $low || $centre > $high} {
+            fail "$name at [microns $centre] um, the floorplan places it between [microns $low] and [microns $high] um on the $edge edge"
+        }
+        dict lappend groups $group [list $name $box_layer $centre]
+    }
+    set touched [lsort -unique $touched]
+    if {$touched ne $edge} {
+        fail "$name touches the edges {$touched}, the floorplan places it on the $edge edge"
+    }
 }
+
+# Pins by edge and pipe, with the layers and the span of their centres
 puts "signal pins [llength $names]"
-foreach edge {west east south north} {
-    set layers [expr {[info exists edge_layers($edge)] ? [lsort -unique $edge_layers($edge)] : {}}]
-    puts [format "  %-6s %4d  %s" $edge $edge_count($edge) [join $layers " "]]
+foreach group [lsort [dict keys $groups]] {
+    set shapes [dict get $groups $group]
+    set along [lmap shape $shapes {lindex $shape 2}]
+    puts [format "  %-13s %4d  %s  %s to %s um" $group [llength [lsort -unique [lmap shape $shapes {lindex $shape 0}]]] \
+        [lsort -unique [lmap shape $shapes {lindex $shape 1}]] \
+        [microns [tcl::mathfunc::min {*}$along]] [microns [tcl::mathfunc::max {*}$along]]]
 }
 
 # Supply pins
-puts "supply pins [lsort $supplies]"
+set supply_layers $::env(SUPPLY_PIN_LAYERS)
 foreach supply {VDD VSS} {
-    if {$supply ni $supplies} {
-        puts "FAIL no supply pin $supply"
-        incr failures
+    set term [$master findMTerm $supply]
+    if {$term eq "NULL" || [$term getSigType] ni {POWER GROUND}} {
+        fail "no supply pin $supply"
+        continue
+    }
+    set layers [lsort -unique [lmap box [concat {*}[lmap pin [$term getMPins] {$pin getGeometry}]] {
+        [$box getTechLayer] getName
+    }]]
+    puts "supply pin $supply on $layers"
+    if {$layers ne [lsort $supply_layers]} {
+        fail "$supply is on {$layers}, the power grid puts it on {$supply_layers}"
     }
 }
+
+# Obstructions
+# Each signal layer must be closed over the whole outline, and no supply layer closed at all.
+set closed {}
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $supply_layers} {
+        fail "obstruction on the supply layer $layer"
+    }
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+        lappend closed $layer
+    }
+}
+foreach layer $::env(OBSTRUCTED_LAYERS) {
+    if {$layer ni $closed} {
+        fail "$layer is not closed over the outline"
+    }
+}
+puts "closed over the outline: [lsort -unique $closed]"
 
 # Pin names for the check of the timing models
 set list [open $::env(PIN_LIST) w]
