@@ -77,20 +77,22 @@ $(NHT_BUILD)/place/check.log: $(PLACE_DB) checks/floorplan_check.tcl flow/flow.m
 
 # Equivalence of the netlist after global placement with the RTL
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real
-# folder, with its inputs one level below.
+# folder, with its inputs one level below. Only exit 0 with an EQUIVALENT verdict passes.
 EQUIV_DIR = $(realpath $(NHT_BUILD))/equiv
 comma := ,
 space := $(subst ,, )
-$(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) tools/equiv.yaml tools/equiv_netlist.tcl
+$(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.tcl
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(NHT_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call run_logged,$(SYNTH_CMD) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) \
-	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES),$(EQUIV_DIR)/ref.log)
+	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out --findings $(EQUIV_DIR)/ref_findings.txt \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES),$(EQUIV_DIR)/ref.log)
 	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
 	    $(PNR_CMD) tools/equiv_netlist.tcl,$(EQUIV_DIR)/net.log)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
 	    > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
+	    && grep -q 'Verdict: EQUIVALENT (exit 0)' equiv.part \
 	    || { tail -30 equiv.part; exit 1; }
 	mv $(EQUIV_DIR)/equiv.part $@
 
