@@ -32,12 +32,9 @@ ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_function
 
-# An equivalence proof that ends undecided is a miss. CI goes on only if the miss stands in
-# signoff/pending under its own key, and says so.
-ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check
-	@$(MAKE) --no-print-directory $(NHT_BUILD)/equiv/equiv.log || { \
-	    grep -q '^flow_equivalence ' signoff/pending || exit 1; \
-	    echo "OPEN flow_equivalence: the proof did not pass, listed in signoff/pending"; }
+# The equivalence proof fails CI when it does not end EQUIVALENT.
+ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check \
+    $(NHT_BUILD)/equiv/equiv.log
 
 ci_early: ci_flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early

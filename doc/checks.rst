@@ -289,6 +289,8 @@ reset, RTL and netlist   ``RESET_CORE_CYCLES=2 RESET_CFG_CYCLES=1``       rsp_va
                                                                           and axi_rvalid unknown in the first cycle
 scan shift               netlist copy in which the SI of                  chain 5 known after 1,500 edges instead of 1,501,
                          ``cycle_count[0]`` bypasses ``cycle_count[1]``   31 of 67 bits wrong
+equivalence proof        netlist copy after global placement of run 19    difference found at write data bit 63 of the bank 0
+                         with the XOR2 cell ``_065376_`` made an XNOR2    SRAM after 78 s, the rule stops with an error
 =======================  ===============================================  =====================================================
 
 The checks of the hand-off views were run on bad inputs on the final layout of run 19, with
