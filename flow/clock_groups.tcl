@@ -48,22 +48,11 @@ proc filter_ports {ports direction} {
 }
 
 # Planned latency of each shifted clock pin, in ps from the clock's own
-# The bank result registers are clocked early for the long stage across the die into the
-# reorder-buffer slots. They pull the mean arrival of core_clk down by about a fifth of their
-# offset, so the core port registers are clocked early by that much to sit on the mean.
-# The ingress credit registers keep no offset. They end the req_index hash, the longest input
-# stage, and start only paths with 400 ps to spare, so they are clocked with the unshifted
-# registers, about the port offset after the mean.
+# The credit registers end the req_index hash, the longest input stage, and are clocked late.
 proc scheduled_offsets {} {
     set offsets {}
-    set late [matching_clock_pins $::env(CREDIT_GROUP)]
-    foreach pin [port_register_pins core_clk] {
-        if {$pin ni $late} {
-            dict set offsets $pin [expr {-$::env(PORT_OFFSET)}]
-        }
-    }
-    foreach pin [matching_clock_pins $::env(EARLY_GROUP)] {
-        dict set offsets $pin [expr {-$::env(EARLY_OFFSET)}]
+    foreach pin [matching_clock_pins $::env(CREDIT_GROUP)] {
+        dict set offsets $pin $::env(CREDIT_OFFSET)
     }
     return $offsets
 }
@@ -109,7 +98,7 @@ proc mean_latency {clock {corner slow}} {
 # Insertion delay, skew, offsets and port registers at each corner
 proc report_clock_tree {file} {
     set out [open $file w]
-    set early [matching_clock_pins $::env(EARLY_GROUP)]
+    set late [matching_clock_pins $::env(CREDIT_GROUP)]
     set core_ports [port_register_pins core_clk]
     set cfg_ports [port_register_pins cfg_clk]
     foreach corner {slow fast} {
@@ -119,12 +108,13 @@ proc report_clock_tree {file} {
         set shifted {}
         set ports {}
         dict for {pin latency} $core {
-            if {$pin in $early} {
+            if {$pin in $late} {
                 lappend shifted $latency
-            } elseif {$pin in $core_ports} {
-                lappend ports $latency
             } else {
                 lappend plain $latency
+                if {$pin in $core_ports} {
+                    lappend ports $latency
+                }
             }
         }
         set core_mean [mean_of [dict values $core]]
@@ -137,7 +127,7 @@ proc report_clock_tree {file} {
             [tcl::mathfunc::min {*}$plain] [tcl::mathfunc::max {*}$plain]]
         puts $out [format "  skew, unshifted registers      %8.1f ps" \
             [expr {[tcl::mathfunc::max {*}$plain] - [tcl::mathfunc::min {*}$plain]}]]
-        puts $out [format "  bank result registers          %8.1f ps from the unshifted mean, %.1f to %.1f (%d)" \
+        puts $out [format "  credit registers               %8.1f ps from the unshifted mean, %.1f to %.1f (%d)" \
             [expr {[mean_of $shifted] - $plain_mean}] [expr {[tcl::mathfunc::min {*}$shifted] - $plain_mean}] \
             [expr {[tcl::mathfunc::max {*}$shifted] - $plain_mean}] [llength $shifted]]
         puts $out [format "  core port registers            %8.1f ps from the unshifted mean" \

@@ -22,7 +22,7 @@ source [file dirname [info script]]/scan.tcl
 
 set block [ord::get_db_block]
 
-# Clock muxes and gates stay the kit's SLVT cells of the RTL
+# Clock muxes and gates are held against repair; the gates are sized once below.
 set_dont_touch [get_cells {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux}]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
@@ -38,17 +38,71 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Skew schedule
-# The tree builds each latency below as skew from the clock's own, and then drops it.
-set schedule [scheduled_offsets]
-dict for {pin offset} $schedule {
-    set_clock_latency $offset [get_pins $pin]
+# Clock gates
+# The RTL's gates are two-drive cells, which took 35 to 46 ps into the trees below them. They are
+# sized up before the tree is built, and held against repair again after.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+unset_dont_touch $gates
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
 }
-puts "cts: [dict size $schedule] clock pins with a scheduled offset"
+set_dont_touch $gates
 
 # Tree
-# The router's own options of the tree builder stand in its hook.
+# The builder balances every register, with no latency on any pin; the router's own options of
+# the builder stand in its hook.
 source $::env(CLOCK_TREE_HOOK)
+
+# Late credit registers
+# The credit registers end the req_index hash, the longest input stage, and start only paths
+# with over 300 ps to spare. On each leaf net of the tree their clock pins get delay buffers of
+# their own, which clock them about CREDIT_OFFSET after the other registers. A buffer clocks at
+# most CREDIT_FANOUT registers, the nearest together, so that its delay does not follow the size
+# of the group that a leaf happens to hold.
+set credit_nets {}
+foreach pin [matching_clock_pins $::env(CREDIT_GROUP)] {
+    dict lappend credit_nets [get_name [get_nets -of_objects [get_pins $pin]]] $pin
+}
+set count 0
+dict for {net pins} $credit_nets {
+    set located {}
+    foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        lappend located [list $pin {*}[$inst getLocation]]
+    }
+    set located [lsort -real -index 2 [lsort -real -index 1 $located]]
+    for {set first 0} {$first < [llength $located]} {incr first $::env(CREDIT_FANOUT)} {
+        set chunk [lrange $located $first [expr {$first + $::env(CREDIT_FANOUT) - 1}]]
+        incr count
+        insert_buffer -load_pins [get_pins [lmap entry $chunk {lindex $entry 0}]] \
+            -buffer_cell $::env(CREDIT_DELAY_CELL) -buffer_name credit_clock_delay_$count \
+            -net_name credit_clock_delay_$count
+    }
+}
+
+# Each buffer stands at the middle of the pins that it clocks.
+foreach buffer [$block getInsts] {
+    if {![string match credit_clock_delay_* [$buffer getName]]} {
+        continue
+    }
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr loads
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    $buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+}
+detailed_placement
+puts "cts: $count delay buffers before [llength [matching_clock_pins $::env(CREDIT_GROUP)]] credit registers"
 
 # SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own, a sibling of the nearest buffer that clocks
@@ -71,7 +125,7 @@ foreach inst [$block getInsts] {
             }
             incr registers
         }
-        foreach pattern $::env(EARLY_GROUP) {
+        foreach pattern $::env(CREDIT_GROUP) {
             if {[string match $pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
                 set shifted 1
             }

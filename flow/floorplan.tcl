@@ -126,7 +126,10 @@ proc on_track {y origin pitch centre} {
 
 set core_middle [expr {$margin_x + $core_width / 2}]
 set north_y [on_track [expr {$margin_y + $core_height - $macro_height}] $track_origin $track_pitch $pin_centre]
-set south_y [on_track [expr {$margin_y + $track_pitch - 1}] $track_origin $track_pitch $pin_centre]
+# The south row stands MACRO_EDGE_GAP above the core's edge: flush with it, the wires to its
+# lowest pins had only the die margin below, and global routing overflowed there.
+set south_y [on_track [expr {$margin_y + round($::env(MACRO_EDGE_GAP) * $dbu) + $track_pitch - 1}] \
+    $track_origin $track_pitch $pin_centre]
 dict for {bank inst} $banks {
     set column [expr {$bank % $columns}]
     set y [expr {$bank < $columns ? $north_y : $south_y}]
@@ -147,6 +150,15 @@ if {$columns % 2} {
         [expr {$south_y + $macro_height + $halo}] [expr {$lone_x + $macro_width + $channel}] \
         [expr {$north_y - $halo}]]
     $blockage setSoft
+
+    # The pins of the lone banks face the crossbar, and the wires into them meet the buses leaving
+    # the mouth at the banks' inner corners. A strip along each pin face is kept free as well.
+    set face [expr {round($::env(LONE_FACE_WIDTH) * $dbu)}]
+    foreach y [list $south_y $north_y] {
+        set strip [odb::dbBlockage_create $block [expr {$lone_x + $macro_width}] $y \
+            [expr {$lone_x + $macro_width + $halo + $face}] [expr {$y + $macro_height}]]
+        $strip setSoft
+    }
 }
 
 # Rows and taps

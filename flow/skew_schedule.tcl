@@ -1,10 +1,10 @@
 # Skew schedule of nht, in ps from the mean arrival of the unshifted registers of the clock
-# The flow builds these offsets with EARLY_GROUP and EARLY_OFFSET of flow/flow.mk, which must
-# agree with this table.
+# The flow builds this offset with CREDIT_GROUP, CREDIT_OFFSET, CREDIT_DELAY_CELL and
+# CREDIT_FANOUT of flow/flow.mk, which must agree with this table.
 set skew_schedule [dict create \
-    bank_result [dict create \
+    credit [dict create \
         clock core_clk \
-        registers {*u_bank.res_*} \
-        offset -120 \
-        path "bank result register to reorder-buffer data slot" \
-        reason "the stage crosses the die into the crossbar and needs about 940 ps, while the SRAM read stage into these registers has slack to give"]]
+        registers {*u_ingress.credit_*} \
+        offset 30 \
+        path "req_index port through the bank hash to the ingress credit registers" \
+        reason "the input stage gets 380 ps of the period outside the block and is the longest, while the paths that start at these registers have over 300 ps to spare"]]
