@@ -1,10 +1,8 @@
 # Clock tree of nht with laypnr's tree builder
-# -latency_as_skew turns the latencies set on register pins into the scheduled skew, bounded by
-# -max_skew, which the builder would otherwise spend on data paths. Gate copies would put a
-# second clock mux beside the kit's cell at each root.
+# Gates may be copied where the builder can prove the copy; the clock muxes are held by
+# dont_touch. The slew aim follows sign-off's clock-pin limit at TT (doc/plan.rst, Clock tree).
 clock_tree_synthesis \
     -buf_list $::env(CLOCK_BUFFERS) \
     -max_skew $::env(CLOCK_MAX_SKEW) \
     -max_slew $::env(CLOCK_MAX_SLEW) \
-    -no_gate_clones \
-    -latency_as_skew
+    -clone_clock_gates
