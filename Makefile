@@ -11,13 +11,15 @@ help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
 	@echo "make model                 protocol models (outside CI)"
 	@echo "make synth | floorplan | pdn | global_place | place | check"
-	@echo "make views                 hand-off views for chip integration"
+	@echo "make views | views_commit  hand-off views; copy the checked LEF and Liberty into views/"
+	@echo "make doc/skew_schedule.rst doc/images/nht_layout.png   documents drawn from the final layout"
 	@echo "make targets               targets of the specification that sign-off does not measure"
 	@echo "make ci                    what CI runs"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
 
 include flow/flow.mk
 include flow/views.mk
+include flow/skew.mk
 include checks/targets.mk
 include tb/sim.mk
 include tools/sim.mk
@@ -42,7 +44,7 @@ ci_early: ci_flow
 # Sign-off
 # Every stage from a clean checkout to GDS, the whole sign-off, then the own target checks.
 # The sign-off verdict is its last line; open items stand in signoff/pending.
-signoff: gds
+signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/nht
 	$(MAKE) targets
 
@@ -53,9 +55,8 @@ tools_present:
 	@echo "all programs present"
 
 # Layout picture of the README
-# Drawn from the final layout with the SRAM layer and the layer above it, at 0.4 um a
-# pixel, so that the floorplan stays readable at a small size.
+# Cells by unit, the SRAMs with their bank numbers and the upper levels of the clock trees
 doc/images/nht_layout.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M4 M5" PICTURE_RESOLUTION=0.4 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(NHT_BUILD)/final/readme_picture.log 2>&1

@@ -207,16 +207,14 @@ PICTURE_CMD ?= openroad -no_splash -exit
 pictures: $(NHT_BUILD)/floorplan/floorplan.png $(NHT_BUILD)/place/place.png $(NHT_BUILD)/final/nht.png
 
 $(NHT_BUILD)/%.png: $(NHT_BUILD)/%.def flow/picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M4 M5" PICTURE_RESOLUTION=0.25 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(@:.png=.picture.log) 2>&1
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(@:.png=.picture.log) 2>&1
 
 $(NHT_BUILD)/floorplan/floorplan.def: $(FLOORPLAN_DB)
 $(NHT_BUILD)/place/place.def: $(PLACE_DB)
 
 $(NHT_BUILD)/final/nht.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
-	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl \
-	    > $(@:.png=.picture.log) 2>&1
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(@:.png=.picture.log) 2>&1
 
 # Checks
 # flow_ci runs the flow through global placement, fails on an unconstrained endpoint, a
