@@ -82,3 +82,17 @@ load_ff = 5.0
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_wstrb"]
 reason = "the slave ignores the protection types, and every accepted write writes the whole register, so the write strobes are not read"
+
+# Scheduled offset of the skew schedule (doc/skew_schedule.rst)
+[[timing.offset]]
+name = ["*u_ingress.credit_*"]
+reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
+
+# Hand-off views, committed in views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/nht.lef"
+built = "build/nht/views/nht.lef"
+
+[[rebuilt]]
+committed = "views/nht_*.lib"
+built = "build/nht/views/nht_*.lib"
