@@ -19,31 +19,31 @@ slew at every pin of the clock tree must be read at each corner and mode by a ne
 Results
 =======
 
-The figures below come from ``make targets`` on the final layout of the flow,
-``build/nht/final/nht.def`` of run 19 with SHA-256 ``30ba7ceae016f505...``, at 14 banks.
+The figures below come from ``make targets`` on the final layout of run 23,
+``build/nht/final/nht.def``, at 14 banks. ``make signoff`` on a fresh clone rebuilt the same
+layout and gave the same figures (run 24).
 
 =====================================  ==========================  ================  ======
 Target                                 Limit (specification)       Measured          Result
 =====================================  ==========================  ================  ======
-core_clk insertion delay, latest sink  350 ps                      438.5 ps          missed
-core_clk insertion delay, mean         (reported)                  400.0 ps
-cfg_clk mean against core_clk mean     80 ps                       -6.1 ps           met
-skew among unshifted core_clk flops    80 ps                       53.3 ps           met
-skew among cfg_clk flops               80 ps                       5.3 ps            met
-bank result registers, offset          -120 ps planned, 20 ps      -114.4 ps         met
-bank result registers, largest offset  150 ps                      129.6 ps          met
-hold buffer area                       under 10% of cell area      7.95%             met
-SLVT share                             25% of cells                8.60%             met
+core_clk insertion delay, latest sink  350 ps                      349.6 ps          met
+core_clk insertion delay, mean         (reported)                  310.7 ps
+cfg_clk mean against core_clk mean     80 ps                       -14.7 ps          met
+skew among unshifted core_clk flops    80 ps                       46.2 ps           met
+skew among cfg_clk flops               80 ps                       4.3 ps            met
+credit registers, offset               +30 ps planned, 20 ps       +25.8 ps          met
+credit registers, largest offset       150 ps                      39.2 ps           met
+hold buffer area                       under 10% of cell area      4.99%             met
+SLVT share                             25% of cells                8.18%             met
 utilization at the floorplan           46%                         46.3%             met
-utilization, final                     (reported)                  49.8%
+utilization, final                     (reported)                  49.1%
 uncontended path                       10 cycles                   3 cycles          met
 control outputs after reset            never unknown               none unknown      met
 scan shift, 8 chains                   every chain shifts          9,461 flops       met
 =====================================  ==========================  ================  ======
 
-The insertion delay misses its limit. The bank result registers arrive from 291 ps, and with
-their 120 ps offset the other sinks reach 438.5 ps (the plan, Clock tree). The SRAM clock
-pins arrive at 395.7 to 430.6 ps.
+The latest sink is a credit register, 0.4 ps inside the limit. The SRAM clock pins arrive
+at 300.7 to 324.6 ps.
 
 Clock tree
 ==========
@@ -59,39 +59,30 @@ its flops and the SRAM clock pins, and a clock gate's own clock pin is not one.
   mean is reported.
 * cfg_clk matches core_clk when the two means of all sinks lie within 80 ps.
 * The skew of a clock is the spread of its flops that no entry of the skew schedule names.
-  The core port registers count among them, although the flow clocks them 20 ps early to
-  hold them on the mean.
+  The core port registers count among them.
 * An entry of the skew schedule has landed when the mean of its registers, less the mean
   of the unshifted flops of its clock, lies within 20 ps of its planned offset, and no
   register of the entry is more than 150 ps from that mean.
 
 The skew schedule is ``flow/skew_schedule.tcl``, which the clock tree and this check both
 read. Each entry gives the clock, the register patterns, the planned offset, the path and
-the reason. Its one entry clocks the result registers of all 14 banks (``*g_bank*u_bank*res_*``,
-1,694 flops) 120 ps early. The check writes the achieved arrivals by bank to
+the reason. Its one entry clocks the ingress credit registers (``*u_ingress.credit_*``, 112
+flops) 30 ps late. The check writes the achieved arrivals by unit to
 ``build/nht/checks/skew_schedule.txt``. On the final layout they were:
 
 ============================  =========  ============  ============  ===============
-Bank result register          Registers  Arrival (ps)  Offset (ps)   Range (ps)
+Credit registers              Registers  Arrival (ps)  Offset (ps)   Range (ps)
 ============================  =========  ============  ============  ===============
-g_bank[0].u_bank              121        271.8         -120.0        -133.7/-109.6
-g_bank[1].u_bank              121        273.4         -118.3        -135.2/-109.0
-g_bank[2].u_bank              121        276.1         -115.6        -125.0/-101.2
-g_bank[3].u_bank              121        276.1         -115.6        -121.6/-109.8
-g_bank[4].u_bank              121        275.5         -116.2        -126.1/-109.7
-g_bank[5].u_bank              121        277.0         -114.7        -118.3/-110.4
-g_bank[6].u_bank              121        277.3         -114.4        -117.2/-111.3
-g_bank[7].u_bank              121        274.3         -117.4        -128.3/-106.4
-g_bank[8].u_bank              121        274.7         -117.0        -134.5/-108.2
-g_bank[9].u_bank              121        278.7         -113.0        -118.6/-106.4
-g_bank[10].u_bank             121        274.8         -116.9        -124.1/-107.5
-g_bank[11].u_bank             121        277.8         -114.0        -119.3/-108.2
-g_bank[12].u_bank             121        281.9         -109.8        -118.2/-104.4
-g_bank[13].u_bank             121        277.4         -114.3        -117.8/-106.0
-all                           1694       276.2         -115.5        -135.2/-101.2
+g_ingress[0].u_ingress        28         333.8         +23.4         +18.6/+35.0
+g_ingress[1].u_ingress        28         339.0         +28.6         +22.6/+33.4
+g_ingress[2].u_ingress        28         332.3         +21.9         +16.3/+31.3
+g_ingress[3].u_ingress        28         339.9         +29.5         +25.0/+39.2
+all                           112        336.3         +25.8         +16.3/+39.2
 ============================  =========  ============  ============  ===============
 
-The offsets count from 391.7 ps, the mean arrival of the 7,513 unshifted core_clk flops.
+The offsets count from 310.4 ps, the mean arrival of the 9,095 unshifted core_clk flops.
+The generated skew schedule (doc/skew_schedule.rst) gives the same group from the flow's
+own extraction of the database, whose arrivals come out a few picoseconds earlier.
 
 Cells and utilization
 =====================
@@ -221,18 +212,18 @@ their setup and hold times do. Each of the 624 arcs at each corner must agree wi
 layout within 8 ps, and the latest clock-to-output of rsp_data must fall from SS to TT to
 FF. A fast model written with the slow corner's values fails both.
 
-On the final layout of run 19 both checks passed. The abstract has 431 signal pins:
+On the final layout of run 23 both checks passed. The abstract has 431 signal pins:
 
 =============  =====  ======  ======================
 Edge           Pins   Layer   Centres (um)
 =============  =====  ======  ======================
 west, pipe 0   15     M4      150.540 to 151.884
-west, pipe 1   15     M4      105.324 to 111.276
-west, pipe 2   15     M4      99.564 to 100.908
+west, pipe 1   15     M4      101.004 to 106.092
+west, pipe 2   15     M4      78.060 to 99.084
 west, pipe 3   15     M4      50.028 to 51.372
 east, pipe 0   59     M4      150.540 to 156.108
-east, pipe 1   59     M4      101.004 to 121.836
-east, pipe 2   59     M4      51.468 to 87.468
+east, pipe 1   59     M4      101.004 to 110.892
+east, pipe 2   59     M4      51.468 to 83.820
 east, pipe 3   59     M4      45.804 to 51.372
 north          135    M5      130.764 to 190.668
 =============  =====  ======  ======================
@@ -243,28 +234,28 @@ between the two for any port:
 ==============================  ======  ==========  ===========  ============================
 Arc                             Corner  Model (ps)  Layout (ps)  Largest difference (ps)
 ==============================  ======  ==========  ===========  ============================
-req_index setup to core_clk     SS      9.5         9.5          +0.2 (req_index[37])
-req_index setup to core_clk     TT      -18.2       -18.3        +0.1 (req_index[37])
-req_index setup to core_clk     FF      -30.1       -30.1        +0.1 (req_index[38])
-req_index hold to core_clk      SS      292.8       292.8        +4.9 (req_index[42])
-req_index hold to core_clk      TT      231.6       231.6        +3.4 (req_index[42])
-req_index hold to core_clk      FF      199.4       199.4        +2.9 (req_index[51])
-axi_wdata setup to cfg_clk      SS      250.2       250.2        0.0 (axi_wdata[11])
-axi_wdata setup to cfg_clk      TT      128.1       128.1        0.0 (axi_wdata[0])
-axi_wdata setup to cfg_clk      FF      59.9        59.9         0.0 (axi_wdata[11])
-core_clk to rsp_data, late      SS      657.7       656.7        +1.1 (rsp_data[159])
-core_clk to rsp_data, late      TT      479.5       478.9        +0.6 (rsp_data[159])
-core_clk to rsp_data, late      FF      384.4       383.8        +0.5 (rsp_data[159])
-core_clk to rsp_data, early     SS      478.1       478.4        -0.5 (rsp_data[159])
-core_clk to rsp_data, early     TT      361.0       361.3        -0.3 (rsp_data[159])
-core_clk to rsp_data, early     FF      298.0       298.2        -0.2 (rsp_data[159])
-cfg_clk to axi_rdata, late      SS      765.8       764.7        +1.2 (axi_rdata[9])
-cfg_clk to axi_rdata, late      TT      542.2       541.6        +0.7 (axi_rdata[2])
-cfg_clk to axi_rdata, late      FF      418.4       417.8        +0.6 (axi_rdata[8])
+req_index setup to core_clk     SS      93.3        93.3         +0.2 (req_index[1])
+req_index setup to core_clk     TT      52.5        52.5         +0.2 (req_index[1])
+req_index setup to core_clk     FF      33.2        33.2         +0.1 (req_index[3])
+req_index hold to core_clk      SS      217.3       217.3        +2.2 (req_index[15])
+req_index hold to core_clk      TT      174.7       174.7        +1.1 (req_index[14])
+req_index hold to core_clk      FF      154.9       154.9        0.0 (req_index[12])
+axi_wdata setup to cfg_clk      SS      265.6       265.6        0.0 (axi_wdata[10])
+axi_wdata setup to cfg_clk      TT      153.0       153.0        0.0 (axi_wdata[11])
+axi_wdata setup to cfg_clk      FF      93.2        93.2         0.0 (axi_wdata[9])
+core_clk to rsp_data, late      SS      523.0       522.5        +0.5 (rsp_data[135])
+core_clk to rsp_data, late      TT      374.8       374.3        +0.5 (rsp_data[26])
+core_clk to rsp_data, late      FF      294.2       293.9        +0.5 (rsp_data[26])
+core_clk to rsp_data, early     SS      394.0       394.0        -0.4 (rsp_data[198])
+core_clk to rsp_data, early     TT      291.8       291.8        -0.3 (rsp_data[223])
+core_clk to rsp_data, early     FF      235.6       235.8        -0.3 (rsp_data[212])
+cfg_clk to axi_rdata, late      SS      652.6       652.1        +0.9 (axi_rdata[1])
+cfg_clk to axi_rdata, late      TT      454.5       454.2        +0.5 (axi_rdata[19])
+cfg_clk to axi_rdata, late      FF      344.2       344.0        +0.5 (axi_rdata[19])
 ==============================  ======  ==========  ===========  ============================
 
-The hold times of a few req_index bits are the only arcs more than 1.2 ps from the layout.
-The models give them longer than the layout, which is on the safe side for the chip.
+The hold times of a few req_index bits are the arcs furthest from the layout. The models
+give them longer than the layout, which is on the safe side for the chip.
 
 Seen to fail
 ============

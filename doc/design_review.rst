@@ -7,7 +7,9 @@ and had only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. Every finding below was
 fixed in the plan, and each has a test or a run that covers it. R1 to R11
 come from that review. S1 comes from the second review, of the index mapping
-for bank counts other than 16.
+for bank counts other than 16. C1 to C7 come from a third review, of the
+clock plan as closure changed it (one balanced tree, no early offsets, the
+credit registers late); where a finding needed no change, the row says why.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,8 @@ for bank counts other than 16.
      - The bank result registers are clocked about 120 ps early, the slot
        selects are one-hot from the bank result register, and the release
        has its own register at A16 and an LVT correction with a shorter
-       syndrome tree.
+       syndrome tree. Closure removed the offset, because the routed stage
+       takes 674 ps and has 85 ps to spare without it (run 23).
      - placed STA at SS, path groups bank result register to data slot,
        data slot to release register, and release register to output
        register
@@ -171,3 +174,59 @@ for bank counts other than 16.
        resets.
      - ``core_reset``, ``cfg_reset``, ``both_resets``, and STA in func mode
        on the paths from the synchronized resets to ``axi_*ready``
+   * - C1
+     - The slew aim of 80 ps at SS lies 20 ps over a 60 ps limit if that
+       limit applies at SS.
+     - high
+     - None to the tree. Sign-off's 60 ps limit holds the clock pins at TT,
+       and the constraints set no clock-path slew limit. The plan now says
+       so, and that 80 ps keeps about 5% below the 84 ps at SS that 60 ps at
+       TT means on this tree.
+     - sign-off's clocks check, clock-pin slew at TT; run 23 measured
+       68.7 ps at SS and 49.1 ps at TT at the worst register clock pin
+   * - C2
+     - A 30 ps late offset, derated by 5%, recovers 28.5 ps of the 50 ps
+       miss of the input stage that it was added for.
+     - high
+     - None. The 50 ps miss was at the clock tree stage of a trial, before
+       repair on the global and detailed routes.
+     - the routed timing of ``index_to_hold`` (run 23: +8.1 ps at SS in the
+       flow's extraction) and sign-off setup in func mode at SS
+   * - C3
+     - The schedule accepts +10 to +50 ps, but the insertion delay limit
+       and the 42 ps port-register window leave only about +10 to +39 ps.
+     - high
+     - The plan states the usable window. Both limits stay checked on every
+       layout.
+     - ``make targets`` (insertion delay at every sink, run 23: 349.6 ps at
+       a credit register) and sign-off's clocks check (port registers
+       within 5% of the period of the mean)
+   * - C4
+     - At 14 banks the SRAMs have 1,932 inputs, not 2,208, so the hold
+       buffer estimate for delayed SRAM clocks is about 394 um2.
+     - low
+     - Figures corrected in the plan.
+     - the hold buffer share of ``make targets``
+   * - C5
+     - Paths that end at the credit registers lose hold margin by the
+       offset, and the schedule named only setup on paths that start there.
+     - medium
+     - The plan names hold into the credit registers as a path that pays.
+     - the hold slack at FF of paths into the group in the skew schedule,
+       and sign-off hold in both modes at FF
+   * - C6
+     - If each SRAM clock pin hangs below a leaf of the register tree, it
+       arrives one buffer late, an offset that the schedule does not list.
+     - low
+     - None. The SRAM's buffer is fed from the same net as the nearest
+       ungated leaf, beside it rather than below it.
+     - the SRAM clock pin arrivals of the skew schedule (run 23: -9.6 to
+       +12.7 ps from the unshifted mean at SS)
+   * - C7
+     - If cfg_clk is aimed 40 ps after core_clk, the gap is skew between
+       the trees in shift mode and hold exposure on same-edge crossings.
+     - low
+     - The plan now says that 40 ps is the most that the flow lets cfg_clk
+       lag, not an aim.
+     - ``make targets`` (run 23: cfg_clk -14.7 ps from core_clk), sign-off
+       hold in both modes at FF

@@ -5,9 +5,11 @@ Biberach-NHT
 Biberach-NHT is the next-hop table that the four pipes of the switch share.
 Each pipe offers one lookup per cycle with a 13-bit index and gets back 57
 bits of next-hop data and an uncorrectable flag exactly 18 cycles after the
-accept, in request order. The table holds 8,192 entries of 64-bit SEC-DED
-codewords in sixteen 256x128 SRAM banks, two entries to a row. The block runs
-at 1,190.4 MHz on ASAP7 and is signed off flat as one level, ``nht``.
+accept, in request order. The table holds 7,168 entries of 64-bit SEC-DED
+codewords in fourteen 256x128 SRAM banks, two entries to a row. The
+specification plans sixteen banks and accepts 14 to 20 after a trial
+synthesis, and the trial set fourteen (Bank count). The block runs at
+1,190.4 MHz on ASAP7 and is signed off flat as one level, ``nht``.
 
 A lookup only has to wait when its bank is busy, and we build the block as a
 small input-queued switch. Each pipe keeps a separate queue for each bank,
@@ -34,7 +36,7 @@ arrives.
 
 The SRAM returns a 128-bit row, the bank picks the 64-bit half, and the bank
 result register holds the codeword together with a 14-bit one-hot slot select
-for each pipe. Sixteen 64-bit result buses run east across the block, and
+for each pipe. Fourteen 64-bit result buses run east across the block, and
 each reorder buffer sees all of them. The reorder buffer of a pipe writes the
 codeword into the data slot that its select names, reads the slot 16 cycles
 after the accept, corrects the codeword and drives the result to the east
@@ -72,7 +74,7 @@ We count core_clk edges from A0, the edge at which a pipe's ``req_valid`` and
    * - A2
      - bank channel
      - half-selected codeword and a one-hot slot select per pipe in the bank result
-       register, which is clocked about 120 ps early
+       register
    * - A3
      - reorder buffer (east)
      - codeword into the data slot of each selected pipe
@@ -194,7 +196,7 @@ select the wrong bus. Instead the slot tag travels with the request through
 the bank, and the bank result register turns it into a one-hot select per
 pipe. Slot s of pipe p loads the codeword of bank b when that bank's select
 for (p, s) is set, and at most one bank sets it in a cycle. The return
-crossbar is thus 16 buses of 64 bits into each pipe, 3,584 sixteen-to-one
+crossbar is thus 14 buses of 64 bits into each pipe, 3,584 fourteen-to-one
 bit selects in all. It is the wire-bound part of the block and holds most of
 its cells.
 
@@ -335,9 +337,8 @@ the RTL: the one-hot of ``index[12:10]`` is rotated by ``index[3:1]``, and
 on seven index bits, against twelve for the XOR hash and its decode. A first
 version added the two fields and reduced the sum modulo 7, and its routed
 layout missed setup on this path by 8.5 ps (runs 14 and 15). With the
-rotation and the credit registers clocked without the port offset, the path
-has +10.1 ps at SS in the flow's extracted timing and +14.3 ps in sign-off's
-timing of run 16.
+rotation and the credit registers clocked about 30 ps late (Skew schedule),
+the path has +8.1 ps at SS in the flow's extracted timing of run 23.
 
 Bank count
 ==========
@@ -366,13 +367,15 @@ sign-off placement figure does. The 14 SRAMs take 14 x 16.72 x 84 um =
 19,663 um2. The floorplan script derives the outline from the synthesized
 area at its scan-flop size, so that cells and macros fill 46% of the core,
 in a rectangle 1.6 times wider than tall, and 46% is the starting point
-because the return crossbar is wire-bound.
+because the return crossbar is wire-bound. That derivation gave the frozen
+outline below, which the floorplan stage now takes as fixed settings
+(``DIE_AREA`` and ``CORE_AREA``), so that no later netlist change moves it.
 
 The outline was fixed at RTL freeze from the frozen netlist: a die of
 321.462 x 201.960 um (64,922 um2) and a core of 317.466 x 198.180 um inside a
 2 um margin. The width-to-height ratio is 1.59 rather than 1.60 because both
 sides snap to the placement rows and the M4 track pitch. The routed layout of
-run 16 ends at 49.7% utilization after scan, clock tree and repair.
+run 23 ends at 49.1% utilization after scan, clock tree and repair.
 
 The SRAMs stand in two rows of seven, banks 0 to 6 in the north row. All 267
 signal pins of ``fakeram_256x128`` are on one 84 um side, on M4 at x = 0, so
@@ -382,7 +385,10 @@ arbiter and result register of its two banks. Each row holds three mirrored
 pairs, packed back to back from a 16 um ingress strip at the west edge, and
 one SRAM at its east end whose pins face east, so that its result bus crosses
 no SRAM. Two rows of 84 um use 168 um of the 198 um core height, and the
-channel between the rows holds the table port.
+channel between the rows holds the table port. The south row stands 1.5 um
+above the core edge, which leaves the wires to its lowest pins room below
+it, and a 4 um strip along the pin face of each lone bank is kept free of
+cells where those wires meet the buses leaving the channel (run 23).
 
 The east 100 um of the core are left to the return crossbar. The four
 reorder buffers were first fenced in four bands stacked in pipe order, which
@@ -445,76 +451,96 @@ Clock tree
 ----------
 
 Both clocks enter at the middle of the north edge. At each root a clock mux
-selects scan_clk when ``scan_mode`` is high. The core_clk tree is a trunk to
-the die centre with balanced branches to the six bank channels, the two lone
-banks, the ingress strip and the reorder buffers.
+selects scan_clk when ``scan_mode`` is high. The tree builder balances every
+core_clk register, gated or not, and the flow then adds the one scheduled
+offset below. The SRAM clock pins leave the clock net before the tree is
+built, because the builder would give them a tree of their own, clocked
+well before the registers that drive their inputs. Each then hangs on a
+buffer of its own beside the nearest ungated leaf of the register tree.
 
-Insertion delay must stay within 350 ps at SS. A tree of RVT buffers and
-gates for about 8,650 flops at a 60 ps clock slew reaches about 420 ps
-(estimate). The clock muxes, buffers and gates of both trees are therefore
-SLVT, and we plan 290 ps. These cells count in the SLVT share. The routed
-layout misses this target: without the offset below a balanced tree reached
-331 ps, but the bank result registers cannot be clocked earlier than about
-290 ps, so with their 120 ps offset the other registers land at 399 ps mean
-and the latest sink at 438 ps (run 16). A smaller offset and an early branch
-for the bank result registers were tried and did not close it (runs 17 and
-18). The miss is listed as open. The cfg_clk tree is
-short and gets delay at its root to land within 80 ps of core_clk, and we
-plan 40 ps. The match matters because the crossings are timed on aligned
-edges, where a hold check between the domains is a same-edge check.
+Insertion delay must stay within 350 ps at SS at every sink, SRAM clock pins
+included. The clock muxes, buffers and gates of both trees are SLVT, and
+they count in the SLVT share. Three choices keep the tree short:
+
+* No early offset. Every picosecond that a group is clocked early is a
+  picosecond of delay that the builder adds in front of all the other
+  registers (run 21 took the old tree apart).
+* A slew aim of 80 ps at SS. Sign-off limits the clock-pin slew to 60 ps
+  at TT, and on this tree the slew at TT is 0.715 times that at SS, so the
+  limit is 84 ps at SS and 80 ps keeps about 5% in hand. At 55 ps the
+  builder used more levels than needed. The constraints set no clock-path
+  slew limit, so the SS figure itself is not a limit.
+* Clock gates sized up. The RTL instantiates two-drive gates, which took 35
+  to 46 ps into the tree below them; the flow swaps them for ``ICGx4``
+  before the tree is built.
+
+A designed top with its own taps and a trunk to the quarters of the core
+were tried and did worse (runs 21 and 22): the bank result registers that a
+gate clocks lie spread over up to 130 x 195 um, and without the builder's
+balance across the gates the gated registers came up to 200 ps late. The
+routed tree of run 23 reaches 310.7 ps on average and 349.6 ps at its
+latest sink, a credit register. The cfg_clk tree is short and gets delay at
+its root to land within 80 ps of core_clk, and the flow adds buffers there
+until cfg_clk lags by no more than 40 ps. The match
+matters because the crossings are timed on aligned edges, where a hold
+check between the domains is a same-edge check.
 
 Skew among flops without a scheduled offset is at most 80 ps. Registers on
 port paths must also lie within 5% of the period from their clock's mean
 arrival at each corner, which is 42 ps for core_clk and 84 ps for cfg_clk.
-We balance the ingress and output registers to within 35 ps of the core_clk
-mean and the AXI registers to within 70 ps of the cfg_clk mean. The 7 ps and
-14 ps in hand cover the mean moving as the other branches are balanced.
 
 Skew schedule
 -------------
 
 A scheduled offset is at most 150 ps and must land within 20 ps of its
-planned value at SS.
+planned value at SS. The schedule has one group. Its achieved arrivals at SS
+and FF, with the slack of the paths that gain and pay, are in the generated
+skew schedule (doc/skew_schedule.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 22 22 10 10 10
+   :widths: 20 10 30 30 10
 
    * - Registers
      - Offset
      - Path that gains
      - Path that pays
      - Planned at SS
-     - Achieved at SS
-     - Run
-   * - the 14 bank result registers (codeword, slot selects, table flag)
-     - early
-     - bank result register across the die into the reorder-buffer slots,
-       about 940 ps with margins
-     - SRAM read to bank result register, about 356 ps with margins, so
-       about 480 ps of slack
-     - -120 ps
-     - -114.7 ps (mean of 1,694 registers)
-     - 16
+   * - ingress credit registers (``*u_ingress.credit_*``, 112)
+     - late
+     - ``req_index`` through the bank hash into the credit registers, the
+       longest input stage
+     - paths that start at the credit registers, which have over 300 ps to
+       spare, and hold on paths that end at them
+     - +30 ps
 
-The reason for this offset is the stage into the reorder buffers. It carries
-420 um of wire, the 16-to-1 select and the fan-out of the slot enables,
-and it does not fit in 840 ps. Clocking the bank result registers 120 ps
-early gives it 960 ps, and the SRAM read stage pays from its slack.
+The input stage gets 380 ps of the period outside the block, its budget
+counts from the late mean arrival of the clock, and its capture from the
+early arrival of the credit registers. Without the offset it missed by up
+to 50 ps at the clock tree stage. The flow clocks the credit registers late
+by delay buffers on their clock pins, each driving at most four registers
+that lie together, so that the delay does not depend on how many credit
+registers a leaf of the tree happens to hold. The credit registers are also
+port registers, so their latest arrival must stay within the 42 ps of the
+mean that sign-off allows; it is listed as a scheduled offset for that check.
+With the insertion delay limit as well, only offsets from about +10 to
++39 ps are usable, narrower than the 20 ps band around the plan, and both
+limits are checked on every layout.
 
-The port registers (ingress request and ready registers, output registers)
-are clocked 20 ps early, so that they stay within 35 ps of the core_clk mean,
-which the early bank result registers pull down. The ingress credit registers
-are left out of that group: they launch paths with over 400 ps of slack and
-capture the path from ``req_index``, which needs the 20 ps (run 16).
+The first plan had two more groups, which closure removed (run 23). The 14
+bank result registers were clocked 120 ps early for the stage into the
+reorder-buffer slots, estimated at 940 ps. Routed without the offset, that
+stage takes 674 ps and has 85 ps to spare, and the offset had pushed every
+other register 120 ps later. The port registers were clocked 20 ps early
+only to stay on the clock mean that the early bank result registers pulled
+down, and went with them.
 
 The SRAM clock pins get no offset. Delaying them would help no critical path
-and would add hold buffers on 2,208 SRAM inputs (about 450 um2, estimate).
+and would add hold buffers on 1,932 SRAM inputs (about 394 um2, estimate).
 The SRAM inputs need 50 ps of hold at all corners, which sets most of the
-hold buffer budget of 10% of standard-cell area. Paths out of the early group
-lose 120 ps of hold margin. The long paths into the reorder buffers do not
-mind, and the scan chains keep registers of one offset together so that
-shift paths out of the group need no hold buffers.
+hold buffer budget of 10% of standard-cell area. The scan chains keep the
+credit registers together, so that shift paths into and out of the late
+group need few hold buffers.
 
 Resets
 ======
@@ -597,10 +623,11 @@ run for each measured figure.
      - RVT
    * - SRAM read (218 ps access), half select, bank result register
      - about 356 ps
-     - pays the early offset
+     - RVT
    * - bank result register to reorder-buffer slot
      - about 940 ps
-     - 120 ps early offset, one-hot slot selects from the bank
+     - one-hot slot selects from the bank; routed, the stage takes 674 ps
+       and needs no offset (run 23)
    * - slot read and correction to the output register
      - about 890 ps in one stage
      - split by the release register at A16, correction in LVT with a

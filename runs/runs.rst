@@ -219,3 +219,33 @@ standard cells without fill.
      - 0
      - 11,450
      - clean checkout; SIGNOFF PASS; insertion delay target missed
+   * - 21
+     - designed_clock_top
+     - clock tree
+     - -31.1
+     - -840
+     - -37.4
+     - -
+     - -
+     - 11,959
+     - trial, stopped; own taps and leaves, taps balanced; insertion delay 586 ps mean
+   * - 22
+     - quarter_trunk
+     - GDS
+     - -76.0
+     - -5,729
+     - +0.1
+     - 5
+     - 0
+     - 11,749
+     - extracted; trunk to four quarters, gated branches 200 ps late
+   * - 23
+     - balanced_tree_late_credits
+     - GDS
+     - +8.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 11,043
+     - extracted; no early offsets, credit registers late; latest clock pin 349.6 ps
