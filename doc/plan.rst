@@ -645,10 +645,12 @@ the logic, M5 straps over each SRAM that reach its M4 supply stripes, and M8
 and M9 straps that carry the block's supply pins. M6 stays free over the
 SRAMs for the result buses, and M7 is left to signals.
 
-Static IR drop is analysed at SS with 4 mW for each SRAM (64 mW for 16
+Static IR drop is analysed at SS with 4 mW for each SRAM (56 mW for 14
 banks) and the logic's power from the activity of the ``workload`` run. It
-must stay within 3% of 0.63 V, 18.9 mV, on each rail. The block is one level,
-so the whole 3% belongs to it.
+must stay within 3% of 0.63 V, 18.9 mV, on each rail. Signed off as one
+level, the block is held to the whole 3%. In the chip the limit is shared
+with the grid above the block, and the integration notes give the block's
+own drop for that budget.
 
 SLVT cells stay at or below 25% of all cells, clock tree included. The
 planned SLVT cells are the clock muxes, buffers and gates (a few hundred) and

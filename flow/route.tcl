@@ -33,9 +33,10 @@ report_groups
 
 # Repair on global routes
 # The routes of the result buses are longer than the placement estimated, so setup and then hold
-# are repaired once more, and the touched nets routed again.
+# are repaired once more, and the touched nets routed again. Slew keeps a margin, because
+# sign-off's extraction read four pins 0.6 ps over a 320 ps limit that the flow's met (run 24).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -23,8 +23,8 @@ OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 SUPPLY_PIN_LAYERS := M8 M9
 
 # Agreement of the models' arcs with the layout's own timing, in ps
-# The models' hold times for a few req_index bits came out up to 5 ps above the layout's, and
-# every other arc within 1.2 ps. A model without parasitics or derates misses by 25 ps and more.
+# The models' hold times for a few req_index bits came out a few ps above the layout's, and
+# every other arc within about 1 ps. A model without parasitics or derates misses by 25 ps and more.
 ARC_TOLERANCE := 8
 
 # Inputs that func mode leaves untimed: the protection types and write strobes that the AXI
@@ -61,8 +61,8 @@ $(VIEWS_DIR)/nht_tt.spef $(VIEWS_DIR)/nht_ff.spef: $(VIEWS_DIR)/nht_ss.spef
 	ln -f $< $@
 
 # Timing models
-# OpenROAD's write_timing_model counts the driving cell of the clock port into the arcs (9 to
-# 15 ps on this block), which the chip then counts a second time behind its own clock driver. The
+# OpenROAD's write_timing_model counts the driving cell of the clock port into the arcs (about
+# 8 ps on this block), which the chip then counts a second time behind its own clock driver. The
 # models are written from a copy of the functional constraints without set_driving_cell. The
 # router's writer gave the same SS model with and without it.
 $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
