@@ -19,22 +19,22 @@ slew at every pin of the clock tree must be read at each corner and mode by a ne
 Results
 =======
 
-The figures below come from ``make targets`` on the final layout of run 23,
-``build/nht/final/nht.def``, at 14 banks. ``make signoff`` on a fresh clone rebuilt the same
-layout and gave the same figures (run 24).
+The figures below come from ``make targets`` on the final layout of run 25,
+``build/nht/final/nht.def``, at 14 banks. The whole sign-off of run 25 ran on a fresh clone that
+built the same DEF byte for byte.
 
 =====================================  ==========================  ================  ======
 Target                                 Limit (specification)       Measured          Result
 =====================================  ==========================  ================  ======
 core_clk insertion delay, latest sink  350 ps                      349.6 ps          met
-core_clk insertion delay, mean         (reported)                  310.7 ps
-cfg_clk mean against core_clk mean     80 ps                       -14.7 ps          met
-skew among unshifted core_clk flops    80 ps                       46.2 ps           met
-skew among cfg_clk flops               80 ps                       4.3 ps            met
-credit registers, offset               +30 ps planned, 20 ps       +25.8 ps          met
-credit registers, largest offset       150 ps                      39.2 ps           met
+core_clk insertion delay, mean         (reported)                  310.5 ps
+cfg_clk mean against core_clk mean     80 ps                       -15.7 ps          met
+skew among unshifted core_clk flops    80 ps                       45.8 ps           met
+skew among cfg_clk flops               80 ps                       4.1 ps            met
+credit registers, offset               +30 ps planned, 20 ps       +26.2 ps          met
+credit registers, largest offset       150 ps                      39.5 ps           met
 hold buffer area                       under 10% of cell area      4.99%             met
-SLVT share                             25% of cells                8.18%             met
+SLVT share                             25% of cells                8.17%             met
 utilization at the floorplan           46%                         46.3%             met
 utilization, final                     (reported)                  49.1%
 uncontended path                       10 cycles                   3 cycles          met
@@ -43,7 +43,7 @@ scan shift, 8 chains                   every chain shifts          9,461 flops  
 =====================================  ==========================  ================  ======
 
 The latest sink is a credit register, 0.4 ps inside the limit. The SRAM clock pins arrive
-at 300.7 to 324.6 ps.
+at 300.7 to 324.3 ps.
 
 Clock tree
 ==========
@@ -73,14 +73,14 @@ flops) 30 ps late. The check writes the achieved arrivals by unit to
 ============================  =========  ============  ============  ===============
 Credit registers              Registers  Arrival (ps)  Offset (ps)   Range (ps)
 ============================  =========  ============  ============  ===============
-g_ingress[0].u_ingress        28         333.8         +23.4         +18.6/+35.0
-g_ingress[1].u_ingress        28         339.0         +28.6         +22.6/+33.4
-g_ingress[2].u_ingress        28         332.3         +21.9         +16.3/+31.3
-g_ingress[3].u_ingress        28         339.9         +29.5         +25.0/+39.2
-all                           112        336.3         +25.8         +16.3/+39.2
+g_ingress[0].u_ingress        28         333.8         +23.6         +18.8/+35.2
+g_ingress[1].u_ingress        28         339.1         +29.0         +23.3/+33.8
+g_ingress[2].u_ingress        28         332.4         +22.2         +16.5/+31.7
+g_ingress[3].u_ingress        28         340.2         +30.0         +25.4/+39.5
+all                           112        336.4         +26.2         +16.5/+39.5
 ============================  =========  ============  ============  ===============
 
-The offsets count from 310.4 ps, the mean arrival of the 9,095 unshifted core_clk flops.
+The offsets count from 310.2 ps, the mean arrival of the 9,095 unshifted core_clk flops.
 The generated skew schedule (doc/skew_schedule.rst) gives the same group from the flow's
 own extraction of the database, whose arrivals come out a few picoseconds earlier.
 
@@ -149,8 +149,9 @@ into all eight chains at once with a random pattern of the longest chain's lengt
 bits. Every flop starts unknown, so a chain of N flops must show a known ``scan_out``
 after exactly N edges and not before, and from then on repeat the pattern N edges late,
 inverted where the chain inverts. The lengths of the chains must add up to the number of
-scan flops in the layout. On the final layout the chains held 1,501, 1,503, 1,501, 254,
-849, 1,501, 849 and 1,503 flops, 9,461 in all, and every one shifted correctly.
+scan flops in the layout. On the final layout of run 25 the chains held 1,515, 1,516,
+1,516, 254, 1,516, 1,516, 1,514 and 114 flops, 9,461 in all, and every one shifted
+correctly.
 
 The kit has Verilog models of its RVT cells only. The make include derives the LVT and
 SLVT models from them at run time by their cell names, outside the repository, and the
@@ -212,7 +213,7 @@ their setup and hold times do. Each of the 624 arcs at each corner must agree wi
 layout within 8 ps, and the latest clock-to-output of rsp_data must fall from SS to TT to
 FF. A fast model written with the slow corner's values fails both.
 
-On the final layout of run 23 both checks passed. The abstract has 431 signal pins:
+On the final layout of run 25 both checks passed. The abstract has 431 signal pins:
 
 =============  =====  ======  ======================
 Edge           Pins   Layer   Centres (um)
@@ -234,24 +235,24 @@ between the two for any port:
 ==============================  ======  ==========  ===========  ============================
 Arc                             Corner  Model (ps)  Layout (ps)  Largest difference (ps)
 ==============================  ======  ==========  ===========  ============================
-req_index setup to core_clk     SS      93.3        93.3         +0.2 (req_index[1])
-req_index setup to core_clk     TT      52.5        52.5         +0.2 (req_index[1])
-req_index setup to core_clk     FF      33.2        33.2         +0.1 (req_index[3])
-req_index hold to core_clk      SS      217.3       217.3        +2.2 (req_index[15])
-req_index hold to core_clk      TT      174.7       174.7        +1.1 (req_index[14])
-req_index hold to core_clk      FF      154.9       154.9        0.0 (req_index[12])
-axi_wdata setup to cfg_clk      SS      265.6       265.6        0.0 (axi_wdata[10])
-axi_wdata setup to cfg_clk      TT      153.0       153.0        0.0 (axi_wdata[11])
-axi_wdata setup to cfg_clk      FF      93.2        93.2         0.0 (axi_wdata[9])
-core_clk to rsp_data, late      SS      523.0       522.5        +0.5 (rsp_data[135])
-core_clk to rsp_data, late      TT      374.8       374.3        +0.5 (rsp_data[26])
-core_clk to rsp_data, late      FF      294.2       293.9        +0.5 (rsp_data[26])
-core_clk to rsp_data, early     SS      394.0       394.0        -0.4 (rsp_data[198])
-core_clk to rsp_data, early     TT      291.8       291.8        -0.3 (rsp_data[223])
-core_clk to rsp_data, early     FF      235.6       235.8        -0.3 (rsp_data[212])
-cfg_clk to axi_rdata, late      SS      652.6       652.1        +0.9 (axi_rdata[1])
-cfg_clk to axi_rdata, late      TT      454.5       454.2        +0.5 (axi_rdata[19])
-cfg_clk to axi_rdata, late      FF      344.2       344.0        +0.5 (axi_rdata[19])
+req_index setup to core_clk     SS      92.9        92.9         +0.2 (req_index[3])
+req_index setup to core_clk     TT      52.3        52.3         +0.2 (req_index[1])
+req_index setup to core_clk     FF      33.1        33.0         +0.1 (req_index[3])
+req_index hold to core_clk      SS      216.9       216.9        +2.6 (req_index[14])
+req_index hold to core_clk      TT      175.0       175.0        +1.4 (req_index[14])
+req_index hold to core_clk      FF      155.1       155.1        0.0 (req_index[10])
+axi_wdata setup to cfg_clk      SS      269.0       269.0        0.0 (axi_wdata[11])
+axi_wdata setup to cfg_clk      TT      155.3       155.3        0.0 (axi_wdata[10])
+axi_wdata setup to cfg_clk      FF      94.9        94.9         0.0 (axi_wdata[11])
+core_clk to rsp_data, late      SS      523.3       522.8        +0.5 (rsp_data[146])
+core_clk to rsp_data, late      TT      375.0       374.5        +0.5 (rsp_data[26])
+core_clk to rsp_data, late      FF      294.2       293.7        +0.5 (rsp_data[26])
+core_clk to rsp_data, early     SS      393.2       393.2        -0.4 (rsp_data[183])
+core_clk to rsp_data, early     TT      291.1       291.2        -0.3 (rsp_data[208])
+core_clk to rsp_data, early     FF      235.0       235.3        -0.3 (rsp_data[182])
+cfg_clk to axi_rdata, late      SS      636.9       636.5        +0.9 (axi_rdata[1])
+cfg_clk to axi_rdata, late      TT      443.8       443.6        +0.6 (axi_rdata[21])
+cfg_clk to axi_rdata, late      FF      336.6       336.4        +0.5 (axi_rdata[1])
 ==============================  ======  ==========  ===========  ============================
 
 The hold times of a few req_index bits are the arcs furthest from the layout. The models

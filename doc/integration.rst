@@ -3,10 +3,11 @@ Integration notes
 =================
 
 Biberach-NHT is delivered as one hard block, ``nht_top``, with 14 SRAM banks
-and 7,168 table entries. The chip sees it through the ports of
-the interface specification (``interface.rst``) and the views that ``make views`` writes from the final
-layout. This page lists what the chip top must provide and what it can
-expect.
+and 7,168 table entries. The chip sees it through the ports that Biberach-NHT
+ports and registers specifies and through the views that ``make views``
+writes from the final layout. The release layout is the closing layout of
+run 25, and every figure on this page comes from it. This page lists what the
+chip top must provide and what it can expect.
 
 Views
 =====
@@ -19,62 +20,32 @@ Views
      - Notes
    * - GDS
      - ``make views``
-     - merged with the kit's cells and the SRAM layout
+     - the final layout merged with the kit's cell layouts, with the SRAM as
+       a black box (Limits of the views)
    * - LEF
      - ``make views``, committed in ``views/``
      - abstract with signal pins on M4 (west and east) and M5 (north) and
        supply pins on M8 and M9
    * - Liberty, one file per corner (SS, TT, FF)
      - ``make views``, committed in ``views/``
-     - each corner written in a session of its own, so that the fast view
-       does not take the slow clock-to-output. They cover func mode only,
-       with ``scan_en`` and ``scan_mode`` held low. The SRAM has one timing
-       view, used at every corner.
+     - timing models of func mode, each corner written in a session of its
+       own, so that the fast model does not take slow delays
    * - netlist
      - ``make views``
-     - the routed netlist, with scan stitched
+     - the routed netlist, with the scan chains stitched
    * - SPEF, one file per corner
      - ``make views``
      - extracted from the final layout. ASAP7 has one set of RC rules, so
        the three files are the same extraction.
    * - SDC, one file per mode
      - ``make views``
-     - ``func`` and ``shift``, written flat from ``constraints/`` with the
-       port budgets resolved on the final layout
+     - ``func`` and ``shift``, written flat from the block's constraints with
+       the port budgets resolved on the final layout
 
 The committed LEF and Liberty files must equal the ones that ``make views``
 builds from the final layout, and sign-off compares the two.
 ``make views_commit`` renews the committed copies once the views have passed
-their checks (Target checks, Hand-off views).
-
-Timing model
-============
-
-The models are extracted from the routed block with its parasitics, so their
-arcs include the block's clock tree. The setup and hold times at the inputs
-also include the block's 5% derates. The clock-to-output arcs carry no
-derate, so the chip must time the block with the same cell-delay derates as
-its own cells (``set_timing_derate -cell_delay``, 0.95 early and 1.05 late),
-which the block's SDC also sets. With those derates, the models agree with the
-block's own timing within 8 ps at every corner. On the final layout of run 19
-the largest difference was 4.9 ps, a hold time of ``req_index`` that the
-model gives longer than the layout, and every setup time and clock-to-output
-agreed within 1.2 ps.
-
-The clock pins carry the block's insertion delay as clock-tree arcs. For the
-final layout of run 19, at an ideal clock edge, they are:
-
-=======  ===================  ===================
-Corner   core_clk (ps)        cfg_clk (ps)
-=======  ===================  ===================
-SS       265.2 to 419.0       371.5 to 385.6
-TT       205.2 to 328.4       285.2 to 296.4
-FF       171.2 to 281.8       237.4 to 247.3
-=======  ===================  ===================
-
-The area of the models is the Liberty area of the block's cells and SRAMs
-(30,713 um2), not its outline, which the LEF gives. The models give no
-leakage.
+their checks (Target checks, section Hand-off views).
 
 Clocks
 ======
@@ -83,29 +54,260 @@ Clocks
 ``core_clk`` divided by two beside the PLL with its rising edges aligned to
 ``core_clk`` rising edges, because paths between the two are timed as
 synchronous one-cycle paths and there is no synchronizer between them.
-``scan_clk`` is only used in shift mode. The three clocks enter on the north
-edge near its middle.
+``scan_clk`` (200 MHz) is only used in shift mode. The three clocks enter on
+the north edge about 10 um west of its middle.
 
-Inside the block both functional clocks pass a clock mux (``scan_mode``
-selects ``scan_clk``) and a tree of SLVT buffers. The insertion delay of
-``core_clk`` is given in the README with the run that measured it, and the
-chip's clock tree must balance the block's clock pins to it. The bank result
-registers are clocked about 120 ps before the other registers, as the skew
-schedule in ``flow/skew_schedule.tcl`` lists, so paths from them are not
-balanced with the rest.
+Inside the block each functional clock passes a clock mux, which selects
+``scan_clk`` when ``scan_mode`` is high, and then a tree of SLVT buffers and
+clock gates. The tree balances every register and SRAM clock pin of a clock
+to one arrival, apart from the credit registers of the skew schedule below.
+
+Insertion delay
+---------------
+
+The timing models carry the insertion delay of ``core_clk`` and ``cfg_clk``
+as clock-tree arcs at their clock pins. The earliest and latest columns below
+are those arcs at a clock edge with no slew. They grow with the slew at the
+pin, by about 8 ps at SS for a 40 ps slew. The mean columns and all figures
+of ``scan_clk`` are in no view. We measured them on the netlist and extraction
+of the views in OpenSTA, one corner per session, ``scan_clk`` with
+``scan_mode`` high and the clock gates open. The same sessions gave the
+models' arcs back within 0.3 ps and without derates, so the arcs carry none.
+
+.. list-table:: Clock insertion delay at an ideal edge, rising, no derates (run 25)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean of the flops (ps)
+     - Latest (ps)
+   * - ``core_clk``
+     - SS
+     - 260.9
+     - 289.5
+     - 335.3
+   * - ``core_clk``
+     - TT
+     - 200.8
+     - 222.9
+     - 255.4
+   * - ``core_clk``
+     - FF
+     - 167.9
+     - 187.9
+     - 212.4
+   * - ``cfg_clk``
+     - SS
+     - 274.8
+     - 280.7
+     - 286.1
+   * - ``cfg_clk``
+     - TT
+     - 208.2
+     - 212.9
+     - 217.5
+   * - ``cfg_clk``
+     - FF
+     - 171.0
+     - 175.0
+     - 179.9
+   * - ``scan_clk``, shift mode
+     - SS
+     - 288.0
+     - 316.7
+     - 363.3
+   * - ``scan_clk``, shift mode
+     - TT
+     - 219.6
+     - 241.7
+     - 274.7
+   * - ``scan_clk``, shift mode
+     - FF
+     - 182.4
+     - 202.0
+     - 227.0
+
+The earliest figure is the early arrival at the earliest sink, and the latest
+is the late arrival at the latest sink. The latest sink of ``core_clk`` and of
+``scan_clk`` is a credit register. The mean takes each flop midway between its
+early and late arrival.
+
+The block's port budgets are placed at that mean arrival of each clock's
+registers, so the chip's tree must balance each clock pin such that this mean
+lines up with the chip's own registers at the block's ports. A tree that
+balances to the models' latest arc instead would clock the block's port
+registers about 46 ps ahead of the chip's at SS, more than the 42 ps (5% of
+the period) that the block's own sign-off allows its port registers.
+
+The block's own reports give the same tree with the ``BUFx2_ASAP7_75t_R``
+driving cell of the constraints at the clock pins, which the models leave out.
+Against an ideal edge that cell adds about 8 ps at SS and 4 ps at FF. The
+flow's clock report of the timing stage takes each register midway between
+its early and late arrival with the 5% derates. The skew schedule takes the
+late arrival without derates.
+
+.. list-table:: Insertion delay in the block's reports (run 25)
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Report
+   * - ``core_clk`` mean, all registers
+     - 297.2
+     - 191.5
+     - flow's clock report
+   * - ``cfg_clk`` mean, all registers
+     - 288.3
+     - 178.5
+     - flow's clock report
+   * - ``core_clk`` mean, registers and SRAM clock pins
+     - 304.5
+     - 195.7
+     - Skew schedule
+   * - ``core_clk`` latest sink
+     - 343.3
+     - 216.1
+     - Skew schedule
+   * - ``cfg_clk`` mean
+     - 292.7
+     - 180.9
+     - Skew schedule
+
+The specification limits the ``core_clk`` insertion delay to 350 ps at SS.
+The clock check of ``make targets``, whose figure counts for that target,
+reads the final DEF and extracts it again with estimated wire resistances.
+It measures 310.5 ps on average and 349.6 ps at the latest sink, a credit
+register, and puts the ``cfg_clk`` mean 15.7 ps before the ``core_clk`` mean
+against the specification's 80 ps.
+
+Clock crossings
+---------------
+
+The paths between ``core_clk`` and ``cfg_clk`` are timed inside the block
+with the two edges aligned at the clock pins. The timing models hold no arc
+between the two clocks, so the chip's own timing cannot check these paths. We
+timed them in the same OpenSTA sessions with the derates and the clock
+uncertainty of the functional constraints:
+
+.. list-table:: Worst crossing paths at aligned clock pins (run 25)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Hold slack at FF (ps)
+     - Setup slack at SS (ps)
+   * - ``core_clk``
+     - ``cfg_clk``
+     - 37.0
+     - 118.6
+   * - ``cfg_clk``
+     - ``core_clk``
+     - 44.0
+     - 129.3
+
+A skew between the two clock pins moves one of the two hold slacks down by
+the same amount. The chip must therefore deliver both edges to the pins with
+the same insertion delay, and keep any difference between them well inside
+37 ps at FF.
+
+Skew schedule
+=============
+
+The schedule has one group. The 112 ingress credit registers
+(``*u_ingress.credit_*``, 28 in each ingress) are clocked about 30 ps after
+the other registers by 36 delay buffers (``BUFx2_ASAP7_75t_L``) that clock no
+other sink. They end the hash of ``req_index``, the longest input stage, and
+the paths that start at them have over 300 ps to spare.
+
+.. list-table:: Credit registers from the mean of the unshifted flops (run 25)
+   :header-rows: 1
+
+   * - Source
+     - Planned (ps)
+     - SS mean (ps)
+     - SS range (ps)
+     - FF mean (ps)
+     - FF range (ps)
+   * - Skew schedule
+     - +30
+     - +25.7
+     - +16.0 to +39.2
+     - +14.6
+     - +9.9 to +20.5
+   * - clock check of ``make targets``
+     - +30
+     - +26.2
+     - +16.5 to +39.5
+     -
+     -
+
+For the chip's own paths this group matters only at the request inputs. The
+credit registers end every path from ``req_valid`` and ``req_index`` and
+start none that reaches an output port. Their late clock gives the chip's
+paths into those inputs more setup time and less hold margin. The models'
+setup and hold times at those inputs include it, so the chip needs no
+exception for it. Its scan chain begins and ends on unshifted registers, so
+the scan ports see no offset either.
+
+All other registers sit on the clock mean. Sign-off holds every register on
+a port path within 5% of the period of its clock's mean arrival at each
+corner, which is 42 ps for ``core_clk`` and 84 ps for ``cfg_clk``. The latest
+of them is a credit register at +38.9 ps at SS, and the ``cfg_clk`` port
+registers lie within 2.7 ps of their mean (Skew schedule, section Port
+registers). Views before run 23 clocked the bank result registers 120 ps
+early and the port registers 20 ps early. Neither offset remains.
+
+Timing model
+============
+
+The models are extracted from the routed block with its parasitics, so their
+arcs include the block's clock tree. The setup and hold times at the inputs
+also include the block's 5% derates. The clock-to-output and clock-tree arcs
+carry no derate, so the chip must time the block with the same cell-delay
+derates as its own cells (``set_timing_derate -cell_delay``, 0.95 early and
+1.05 late), which the block's SDC also sets. With those derates the models
+must agree with the block's own timing within 8 ps at every corner. On run 25
+the largest difference was 2.6 ps, a hold time of ``req_index[14]`` at SS that
+the model gives longer than the layout, and every setup time and
+clock-to-output agreed within 0.9 ps (Target checks, section Hand-off views).
+
+The models give a minimum period of 816.8 ps for ``core_clk`` at SS, 599.7 ps
+at TT and 488.3 ps at FF. At SS it comes from the bank loop, whose worst path
+ends at an SRAM address pin, so it is an estimate (Limits of the views).
+
+The area of the models is the Liberty area of the block's cells and SRAMs
+(30,306 um2), not its outline, which the LEF gives (321.462 x 201.960 um).
+The models give no leakage or power.
 
 Resets
 ======
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be
-driven from any clock or none. Each must be held low for at least four
-``cfg_clk`` cycles with both clocks running. They can be applied alone or
-together, and neither alone disturbs the other domain beyond the rules of
-the interface specification (``interface.rst``). The first AXI transfer after a reset is accepted at the
-second ``cfg_clk`` edge after the synchronized reset ends.
+driven from any clock or none. Each passes a two-flop synchronizer clocked by
+``cfg_clk``, and both clocks must run while either reset is asserted. They
+can be applied alone or together, and neither alone disturbs the other domain
+beyond the rules of Biberach-NHT ports and registers (section Resets).
 
-Modes
-=====
+.. list-table:: Minimum reset length at the pin
+   :header-rows: 1
+
+   * - Reset
+     - Low for at least
+   * - ``core_rst_n``
+     - 4 ``cfg_clk`` cycles (8 ``core_clk`` cycles)
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+
+The four-state reset check of ``make targets`` holds the pins low for exactly
+these lengths and found no control output unknown afterwards (run 25). After
+the core reset ends at synchronizer edge E, ``req_ready`` is high in cycle E
+and the first lookup can be accepted at E+1. The first AXI transfer after
+either reset is accepted at the second ``cfg_clk`` edge after E.
+
+Modes and scan
+==============
 
 .. list-table::
    :header-rows: 1
@@ -123,28 +325,254 @@ Modes
      - 1
      - ``scan_clk`` on both trees
 
-Both pins must be static in each mode. Capture mode is not signed off. The
-eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-stitched by location and invert at each SDFH flop, so the tester pattern
-must take the parity from the netlist.
+Both pins must be static in each mode. The specification asks for these two
+modes, and capture mode is not signed off. In shift mode ``scan_in`` and
+``scan_out`` are timed on ``scan_clk`` with 760 ps of input and output delay.
+In func mode the scan outputs follow the last flop of each chain and carry no
+meaning.
+
+Every flop is a scan flop, and the clock gates take ``scan_en`` on their scan
+enable, so all 9,461 flops shift. The eight chains run from ``scan_in[k]`` to
+``scan_out[k]``. Each holds the flops of one clock and one offset group,
+stitched by location in vertical stripes that are walked north to south in
+bands of alternating direction. The ports, west to east, take the chains in
+the order of their first flop from west to east, so ``scan_in[7]`` is the
+westmost. The exact order of the flops is that of the ``SI`` connections in
+the netlist view.
+
+Every SDFH scan flop drives only ``QN``, so each flop inverts the shift data,
+and repair added inverters on some chain nets. A chain inverts end to end
+where the count of its inverting stages is odd. The scan shift check of
+``make targets`` shifted a pattern through all eight chains on the final
+layout:
+
+.. list-table:: Scan chains (run 25)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clock
+     - Inverting stages
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,515
+     - ``core_clk``
+     - 1,519
+     - inverted
+   * - 1
+     - 1,516
+     - ``core_clk``
+     - 1,518
+     - not inverted
+   * - 2
+     - 1,516
+     - ``core_clk``
+     - 1,526
+     - not inverted
+   * - 3
+     - 254
+     - ``cfg_clk``
+     - 258
+     - not inverted
+   * - 4
+     - 1,516
+     - ``core_clk``
+     - 1,678
+     - not inverted
+   * - 5
+     - 1,516
+     - ``core_clk``
+     - 1,556
+     - not inverted
+   * - 6
+     - 1,514
+     - ``core_clk``
+     - 1,600
+     - not inverted
+   * - 7
+     - 114
+     - ``core_clk``, the 112 credit registers with one unshifted register at each end
+     - 116
+     - not inverted
+
+Chain lengths and inversions follow the layout, so the tester patterns must
+take them from the netlist of the release.
+
+The table SRAMs are clocked by ``scan_clk`` in shift mode, and nothing blocks
+their write enables while the flops shift, so a shift can write any row. The
+table must be written again after scan, as after power-up, and both resets
+must be applied before func mode.
 
 Floorplan and pins
 ==================
 
-The outline is a rectangle 1.6 times wider than tall. Requests and
-``req_ready`` are on the west edge and results on the east edge, pipe 0
-northmost on both. AXI, clocks, resets and scan pins are on the north edge
-around its middle. Signal routing inside the block uses M1 to M7, and the
-supply straps take M8 and M9. The LEF abstract closes M1 to M7 over the
-whole block, so the chip routes around it on those layers. M8 and M9 carry
-only the supply pins and are left open around them, so that the chip's grid
-can reach the pins and its wires can cross the block between them.
+The outline is a rectangle 1.6 times wider than tall, 321.462 x 201.960 um.
+Requests and ``req_ready`` are on the west edge and results on the east edge,
+each pipe within its own quarter of the core height, pipe 0 northmost on both
+edges. AXI, clocks, resets and scan pins are on the north edge near its
+middle. Every signal pin is a 0.024 x 0.084 um shape at the edge. The order of
+the bits within a pipe's group is the pin placer's and is not sorted, so it
+must be taken from the LEF.
+
+.. list-table:: Signal pins in the LEF, from its lower left corner (run 25)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - ``req_valid``, ``req_ready``, ``req_index`` of pipe 0
+     - 15
+     - y 150.540 to 151.884
+   * - west
+     - M4
+     - the same of pipe 1
+     - 15
+     - y 101.004 to 106.092
+   * - west
+     - M4
+     - the same of pipe 2
+     - 15
+     - y 78.060 to 99.084
+   * - west
+     - M4
+     - the same of pipe 3
+     - 15
+     - y 50.028 to 51.372
+   * - east
+     - M4
+     - ``rsp_valid``, ``rsp_uncorrectable``, ``rsp_data`` of pipe 0
+     - 59
+     - y 150.540 to 156.108
+   * - east
+     - M4
+     - the same of pipe 1
+     - 59
+     - y 101.004 to 110.892
+   * - east
+     - M4
+     - the same of pipe 2
+     - 59
+     - y 51.468 to 83.820
+   * - east
+     - M4
+     - the same of pipe 3
+     - 59
+     - y 45.804 to 51.372
+   * - north
+     - M5
+     - AXI4-Lite, clocks, resets, scan
+     - 135
+     - x 130.764 to 190.668
+
+.. list-table:: Control pins on the north edge (run 25)
+   :header-rows: 1
+
+   * - Pin
+     - x (um)
+   * - ``core_rst_n``
+     - 130.764
+   * - ``scan_in[7]`` to ``scan_in[0]``, west to east
+     - 130.860 to 131.532
+   * - ``scan_en``
+     - 137.484
+   * - ``scan_mode``
+     - 150.348
+   * - ``scan_clk``
+     - 150.444
+   * - ``core_clk``
+     - 150.540
+   * - ``cfg_clk``
+     - 150.636
+   * - ``cfg_rst_n``
+     - 151.116
+   * - ``scan_out[7]`` to ``scan_out[0]``, west to east
+     - 189.996 to 190.668
+
+Signal routing inside the block uses M1 to M7. The LEF abstract closes M1 to
+M7 and the threshold-voltage layers over the whole outline, so the chip
+routes around the block on those layers. M8 and M9 carry only the supply pins
+and are left open around them, so that the chip's grid can reach the pins and
+its wires can cross the block between them.
 
 Power
 =====
 
-VDD and VSS are block pins on the M8 and M9 straps. The block's own static
-IR drop at SS, with 4 mW for each SRAM, is judged by sign-off against the
-3% limit of the specification. That limit is shared with the chip's grid,
-because the drops of the two levels add, so the chip must leave its own
-share below 3% minus the block's figure in the README.
+VDD and VSS are block pins on the straps of the block's grid. The straps of
+the two nets alternate, 3.2 um apart from centre to centre, and every pair
+repeats at 21.6 um.
+
+.. list-table:: Supply pins (run 25)
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Extent (um)
+   * - VDD, VSS
+     - M8
+     - 9 each, horizontal
+     - 1.6
+     - 21.6
+     - x 1.998 to 319.464
+   * - VDD, VSS
+     - M9
+     - 15 each, vertical
+     - 1.6
+     - 21.6
+     - y 1.881 to 200.079
+
+Sign-off analyses the block's own static IR drop at SS with 4 mW for each
+SRAM and the logic's power from the activity of the ``workload`` run. The
+specification limits static IR drop to 3% per rail, 18.9 mV at 0.63 V. The
+drops of the block and the chip's grid add, so the limit is shared between
+them, and the chip must keep its own drop to the block's pins below 3% minus
+the block's share.
+
+.. list-table:: Static IR drop per rail at SS
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - Measured
+   * - block, at its M8 and M9 pins
+     - part of 3% (18.9 mV)
+     - VDD 8.8 mV (1.40%), VSS 9.3 mV (1.48%), about half of the 3%, in the
+       sign-off of run 25 with ideal supplies at the 15 M9 pin shapes of each
+       net
+   * - chip grid, up to the block's pins
+     - 3% less the block's figure
+     - chip's own analysis
+
+Limits of the views
+===================
+
+The SRAM (``fakeram_256x128``) has one timing view, typical at 0.70 V and
+25 C, and every corner of the block uses it. Sign-off derates it by 10%
+instead. Every figure of a path through an SRAM is therefore an estimate,
+such as the models' minimum period and the block's internal setup and hold
+at the SRAM pins. The port arcs of the models do not pass through an SRAM,
+but the clock tree in them also drives the 14 SRAM clock pins, whose load
+comes from the same view.
+
+The timing models cover func mode only, with ``scan_en`` and ``scan_mode``
+held low. They hold no shift or capture mode, and ``scan_clk``, ``scan_en``
+and ``scan_mode`` have no arcs. The arcs at ``scan_in`` and ``scan_out`` are
+on ``core_clk``, as func mode times them. Shift mode must be timed on the
+netlist and SPEF views with the flat ``shift`` SDC. That SDC holds
+``scan_en`` at 1, and with the enable held high OpenSTA 3.1 passes only the
+falling edge through the ``ICGx4`` clock gates, so 6,496 of the 9,461 flops
+get no rising clock and go untimed. Sign-off and the router time them. A
+chip that times shift mode in OpenSTA should leave ``scan_en`` free, as the
+figures of ``scan_clk`` above do.
+
+The kit has no layout of the SRAM. The GDS holds each SRAM as an empty cell,
+``fakeram_256x128``, at its place, and the merge of run 25 reported it as
+the only cell without layout. The chip must insert the SRAM layout there, or
+keep the SRAMs as black boxes in its own DRC and LVS, as the block's
+LVS does.

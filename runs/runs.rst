@@ -249,3 +249,23 @@ standard cells without fill.
      - 0
      - 11,043
      - extracted; no early offsets, credit registers late; latest clock pin 349.6 ps
+   * - 24
+     - make_signoff
+     - whole sign-off
+     - +11.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,043
+     - clean checkout of run 23's flow; SIGNOFF FAIL on four slew pins and the record
+   * - 25
+     - slew_margin
+     - whole sign-off
+     - +11.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 11,043
+     - clean checkout; SIGNOFF PASS; every target check passes
