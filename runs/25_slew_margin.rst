@@ -17,7 +17,15 @@ a final DEF byte for byte equal to the working build of this run, on which ``mak
 passed every check: the insertion delay reaches 349.6 ps at a credit register (mean 310.5 ps),
 cfg_clk lies 15.7 ps before core_clk, the skew among unshifted flops is 45.8 ps, the credit
 registers land at +26.2 ps (+16.5 to +39.5 ps) against +30 ps planned, hold buffers take 4.99% of
-the cell area and SLVT cells are 8.17%.
+the cell area and SLVT cells are 8.17%. The clock check's lines::
+
+    core_clk: 9207 flops and 14 SRAM clock pins, insertion delay 310.5 ps mean, 284.4 to 349.6 ps
+    core_clk: SRAM clock pins 300.7 to 324.3 ps
+    cfg_clk: 254 flops and 0 SRAM clock pins, insertion delay 294.8 ps mean, 292.2 to 296.3 ps
+    cfg_clk: mean insertion delay -15.7 ps from core_clk's
+    core_clk: skew 45.8 ps among 9095 unshifted flops, mean 310.2 ps
+    credit: 112 registers of core_clk, offset +26.2 ps (planned +30), +16.5 to +39.5 ps
+    PASS target_clocks
 
 The flow's timing against sign-off's
 ------------------------------------
