@@ -81,7 +81,7 @@ all                           112        336.4         +26.2         +16.5/+39.5
 ============================  =========  ============  ============  ===============
 
 The offsets count from 310.2 ps, the mean arrival of the 9,095 unshifted core_clk flops.
-The generated skew schedule (doc/skew_schedule.rst) gives the same group from the flow's
+The generated Skew schedule document gives the same group from the flow's
 own extraction of the database, whose arrivals come out a few picoseconds earlier.
 
 Cells and utilization
@@ -257,6 +257,33 @@ cfg_clk to axi_rdata, late      FF      336.6       336.4        +0.5 (axi_rdata
 
 The hold times of a few req_index bits are the arcs furthest from the layout. The models
 give them longer than the layout, which is on the safe side for the chip.
+
+Surviving mutants
+=================
+
+Sign-off's mutation run kills 26 of 30 mutants over all modules and 20 of 20 in control logic
+(run 25), above its bars. The four survivors were each run against all 12 testbench runs at seeds
+1 to 3 on a changed copy of the RTL, and none failed. Working each through the RTL shows why no
+test at the ports can see them. This is reasoning, not a proof.
+
+=====  ==========================================  ================================================
+Run    Mutation                                    Why no port shows it
+=====  ==========================================  ================================================
+6, 24  a reorder buffer's corrected or             The pulse register can keep a value only at the
+       uncorrectable count pulse loses its reset   first reset edge, and the counter's own step
+                                                   register is cleared one edge later. Every reset
+                                                   lasts at least two core cycles, because it
+                                                   changes only at cfg_clk edges.
+11     the table port's read wait is set in        Leaving the wait also needs the bank's table
+       every cycle                                 read result, which comes only after the port's
+                                                   own entry read of the same bank.
+17     a bank's result register is loaded in       The register is read only in the cycle after a
+       every cycle                                 real read, when both versions hold the same
+                                                   data; only the clock gate's power changes.
+=====  ==========================================  ================================================
+
+A one-cycle reset, possible only in scan mode, or a probe inside the design could tell them
+apart. Neither is a check that the specification allows.
 
 Seen to fail
 ============

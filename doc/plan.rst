@@ -495,7 +495,7 @@ Skew schedule
 A scheduled offset is at most 150 ps and must land within 20 ps of its
 planned value at SS. The schedule has one group. Its achieved arrivals at SS
 and FF, with the slack of the paths that gain and pay, are in the generated
-skew schedule (doc/skew_schedule.rst).
+Skew schedule document.
 
 .. list-table::
    :header-rows: 1

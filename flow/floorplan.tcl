@@ -41,7 +41,7 @@ set macro_area [expr {$macro_area / double($dbu * $dbu)}]
 puts [format "floorplan: cells with scan %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
 # Outline
-# The die and core are fixed at RTL freeze (doc/plan.rst, Outline); the utilization that they
+# The die and core are fixed at RTL freeze (the plan, Floorplan); the utilization that they
 # give this netlist is reported for the floorplan check.
 initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

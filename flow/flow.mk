@@ -41,7 +41,7 @@ REPAIR_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
 
 # Floorplan settings
 # Outline fixed at RTL freeze: 46% utilization of the frozen netlist, 1.6 times wider than tall
-# (doc/plan.rst, Outline). The core sits on whole rows and sites about 2 um inside the die.
+# (the plan, Floorplan). The core sits on whole rows and sites about 2 um inside the die.
 DIE_AREA := 0 0 321.462 201.960
 CORE_AREA := 1.998 1.890 319.464 200.070
 CORE_UTILIZATION := 46
@@ -80,7 +80,7 @@ CLOCK_MAX_SKEW := 40
 CLOCK_MAX_SLEW := 80
 CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
 # Skew schedule: the credit registers are clocked CREDIT_OFFSET ps after the other registers
-# by one delay cell on their clock pins (doc/plan.rst, Skew schedule).
+# by one delay cell on their clock pins (the plan, Skew schedule).
 CREDIT_GROUP := *u_ingress.credit_*
 CREDIT_OFFSET := 30
 CREDIT_DELAY_CELL := BUFx2_ASAP7_75t_L

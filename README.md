@@ -46,7 +46,8 @@ database puts it at 343 ps. The credit registers are also port registers, and th
 39.5 ps from the clock mean, where sign-off allows 42 ps.
 
 **Not covered.** Capture mode is not signed off, as the specification allows. Four mutants survive
-(26 of 30 killed); the testbench does not see the listed survivors. Sign-off's `rtl` check rests
+(26 of 30 killed); working them through the RTL shows no port difference under the specified
+resets (Target checks, section Surviving mutants), which is reasoning, not a proof. Sign-off's `rtl` check rests
 313 of 30,610 compare points on 20,000 random cycles rather than a proof. At 14 banks the table
 port reads two result arrays past their ends for bank numbers 14 and 15, which the CI equivalence
 proof treats as don't-care.
