@@ -269,3 +269,13 @@ standard cells without fill.
      - 0
      - 11,043
      - clean checkout; SIGNOFF PASS; every target check passes
+   * - 26
+     - release
+     - whole sign-off, release
+     - +11.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 11,043
+     - version 1.0, commit a85b850; make signoff and --release both SIGNOFF PASS

@@ -28,12 +28,14 @@ the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
 
-**Signed off.** The figures below come from run 25: the whole sign-off on a fresh clone of
-commit `801ca92`, after `make gds views`, gave `SIGNOFF PASS nht: 29 passed`, and `make targets`
-on the same layout (the DEF is byte for byte equal) passed every project target check. Both
-modes pass at SS and FF. The details are in [runs/25_slew_margin.rst](runs/25_slew_margin.rst),
-the sign-off figures in [runs/signoff.csv](runs/signoff.csv), and
-[signoff/pending](signoff/pending) is empty.
+**Version 1.0 is commit `a85b850`, and it is signed off.** On a fresh clone of it,
+`make signoff` gave `SIGNOFF PASS nht: 30 passed` and passed every project target check, and
+`signoff run signoff/nht.toml --release` gave `SIGNOFF PASS nht: 30 passed` (run 26,
+[runs/26_release.rst](runs/26_release.rst)). Both modes pass at SS and FF, and
+[signoff/pending](signoff/pending) is empty. The figures below come from run 25, the whole
+sign-off on a fresh clone of commit `801ca92`, whose final DEF and sign-off figures the release
+run reproduced exactly ([runs/25_slew_margin.rst](runs/25_slew_margin.rst),
+[runs/signoff.csv](runs/signoff.csv)). The design builds from commit `a85b850` with `make signoff`.
 
 **RTL freeze.** The RTL is frozen at 14 banks. The outline is a die of 321.462 x 201.960 um
 (64,922 um2) with a core of 317.466 x 198.180 um, fixed in the floorplan stage; the plan derives it
