@@ -262,8 +262,9 @@ Surviving mutants
 =================
 
 Sign-off's mutation run kills 26 of 30 mutants over all modules and 20 of 20 in control logic
-(run 25), above its bars. The four survivors were each run against all 12 testbench runs at seeds
-1 to 3 on a changed copy of the RTL, and none failed. Working each through the RTL shows why no
+(run 25), above its bars. The function checks of release 1.1 gave the same figures, with the
+same four survivors. At release 1.0 each survivor was run against all 12 testbench runs at
+seeds 1 to 3 on a changed copy of the RTL, and none failed. Working each through the RTL shows why no
 test at the ports can see them. This is reasoning, not a proof.
 
 =====  ==========================================  ================================================
@@ -308,9 +309,16 @@ reset, RTL and netlist   ``RESET_CORE_CYCLES=2 RESET_CFG_CYCLES=1``       rsp_va
                                                                           and axi_rvalid unknown in the first cycle
 scan shift               netlist copy in which the SI of                  chain 5 known after 1,500 edges instead of 1,501,
                          ``cycle_count[0]`` bypasses ``cycle_count[1]``   31 of 67 bits wrong
-equivalence proof        netlist copy after global placement of run 19    difference found at write data bit 63 of the bank 0
-                         with the XOR2 cell ``_065376_`` made an XNOR2    SRAM after 78 s, the rule stops with an error
+equivalence proof        netlist copy after global placement of the       difference found at rsp_data[5] of pipe 0 after 53 s,
+                         function checks of release 1.1, with the AND2    the proof fails with exit code 1
+                         cell ``_072645_`` made an OR2
 =======================  ===============================================  =====================================================
+
+The equivalence proof reads every unknown value of the RTL as free, so the netlist must match
+the RTL whatever value it takes. Up to release 1.0 the table port read its result arrays past
+their ends for bank numbers 14 and 15, and the proof let the netlist give any value there. The
+arrays now have an entry for every 4-bit bank number, and the proof was run again on a bad
+netlist under the stricter setting, as the table shows.
 
 The checks of the hand-off views were run on bad inputs on the final layout of run 19, with
 ``make views_check_copy`` and a damaged copy of a view in ``CHECKED_LEF`` or

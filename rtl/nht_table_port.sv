@@ -45,6 +45,8 @@ module nht_table_port #(
   output logic [4:0][15:0]        counter_value
 );
 
+  localparam int BANK_SLOTS = 16;
+
   logic        either_reset;
   logic        cmd_seen;
   logic        command_new;
@@ -77,7 +79,16 @@ module nht_table_port #(
 
   logic [63:0] readback_codeword;
 
+  logic [BANK_SLOTS-1:0]    table_padded;
+  logic [BANK_SLOTS*64-1:0] codeword_padded;
+
   assign either_reset = core_reset | cfg_reset;
+
+  // Bank results, one entry per bank number
+  // We extend the result arrays with zeros to all 16 bank numbers. The AXI slave never sends a
+  // bank from NUM_BANKS up, but such an index must still not read past the arrays.
+  assign table_padded = BANK_SLOTS'(res_table);
+  assign codeword_padded = (BANK_SLOTS * 64)'(res_codeword);
 
   // Command copy
   assign command_new = cmd_toggle != cmd_seen;
@@ -104,7 +115,7 @@ module nht_table_port #(
   assign slot_next = cycle_count == 5'd31;
   assign issue = command_valid & slot_next;
   assign write_done = (tp_valid != '0) & tp_write;
-  assign read_done = read_wait & res_table[command_bank];
+  assign read_done = read_wait & table_padded[command_bank];
 
   // Toggle handshake
   // While either domain is in reset we follow cmd_toggle with both cmd_seen and done_toggle
@@ -174,7 +185,7 @@ module nht_table_port #(
   // Read-back capture
   always_ff @(posedge clk) begin
     if (read_done) begin
-      readback_codeword <= res_codeword[64*command_bank +: 64];
+      readback_codeword <= codeword_padded[64*command_bank +: 64];
     end
   end
 
@@ -256,6 +267,6 @@ module nht_table_port #(
     !command_new || (!command_valid && !read_wait && tp_valid == '0));
 
   assert property (@(posedge clk) disable iff (either_reset !== 1'b0 || !reset_seen)
-    !$past(reset_seen && tp_valid != '0 && !tp_write, 2) || res_table[command_bank]);
+    !$past(reset_seen && tp_valid != '0 && !tp_write, 2) || table_padded[command_bank]);
 
 endmodule
