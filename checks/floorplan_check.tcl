@@ -159,14 +159,33 @@ if {[lindex [split $::env(SIGNAL_LAYERS) -] 1] ne "M7"} {
 # chain nets. The walk passes through every cell with one signal input and one output.
 # Every flop is a scan flop on exactly one chain from scan_in[i] to scan_out[i], a chain keeps
 # to one clock root, and a synchronizer's first stage is followed by its second stage.
+# A spare flop has its clock pin tied low and stays off the chains.
+proc spare_flop {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^DFF} $master]} {
         fail "flop [$inst getName] has no scan ($master)"
     }
     if {[regexp {^SDFH} $master]} {
-        dict set flops [$inst getName] 0
+        if {[spare_flop $inst]} {
+            incr spares
+        } else {
+            dict set flops [$inst getName] 0
+        }
     }
 }
 proc through_buffer {iterm} {
@@ -264,6 +283,7 @@ if {$unchained} {
     fail "$unchained scan flops are on no chain"
 }
 puts "check: [llength $lengths] chains of [join $lengths {, }] flops"
+puts "check: $spares spare flops with tied clocks off the chains"
 
 if {$failures} {
     puts "check: $failures items failed"

@@ -86,14 +86,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "scan: chain %d, %d flops, %d inverting stages" $chain $length $inversions]
 }
 
+# A spare flop has its clock pin tied low and stays off the chains.
+proc spare_flop {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[spare_flop $inst]} {
+            incr spares
+        } else {
+            incr scan_flops
+        }
     }
 }
 lappend arguments +scan_flops=$scan_flops
-puts "scan: $total flops on $chains chains, $scan_flops scan flops in the layout"
+puts "scan: $total flops on $chains chains, $scan_flops scan flops in the layout and $spares spare flops"
 
 # Simulation inputs
 # Fill, taps and end caps leave this session's copy of the layout before the netlist is written.

@@ -656,6 +656,185 @@ SLVT cells stay at or below 25% of all cells, clock tree included. The
 planned SLVT cells are the clock muxes, buffers and gates (a few hundred) and
 the ingress cones (about 240).
 
+Spare cells
+===========
+
+The base layout carries 780 spare cells, about 1% of the 78,176 placed cells
+of run 25, so that a fix found after release can be made in metal alone. The
+global placement stage adds them right after the scan chains are stitched,
+which keeps every spare flop off the chains. Each region of the floorplan
+gets spares in proportion to the placed cells that it holds. A cell belongs
+to the region of the register or SRAM that it serves, found by the same walk
+as in the unit report, so a bank channel here means the logic of its two
+banks, wherever the placer put it. Within a region the cells are split into
+clusters by k-means, seeded from the fullest bins of a grid over the region,
+and each cluster gets spares in proportion to its cells. The spares of a
+cluster stand at the cell nearest its centre, so they sit among the logic
+and never on an SRAM. There is one cluster for about every eight spares of
+a region, but the clusters differ in size, and in run 27 a cluster holds 1
+to 26 spares, 9 on average.
+
+.. list-table:: Spare cells by region (run 27, cells counted at global placement)
+   :header-rows: 1
+
+   * - Region
+     - Placed cells
+     - Spares
+     - Clusters
+   * - ingress strip
+     - 1,726
+     - 19
+     - 2
+   * - channel of banks 0 and 1
+     - 3,328
+     - 37
+     - 5
+   * - channel of banks 2 and 3
+     - 2,891
+     - 32
+     - 4
+   * - channel of banks 4 and 5
+     - 2,847
+     - 31
+     - 4
+   * - channel of banks 7 and 8
+     - 2,941
+     - 33
+     - 4
+   * - channel of banks 9 and 10
+     - 3,147
+     - 35
+     - 4
+   * - channel of banks 11 and 12
+     - 2,827
+     - 31
+     - 4
+   * - pin face of bank 6
+     - 1,403
+     - 16
+     - 2
+   * - pin face of bank 13
+     - 1,365
+     - 15
+     - 2
+   * - table port
+     - 3,268
+     - 36
+     - 5
+   * - AXI slave and top-level logic
+     - 1,493
+     - 16
+     - 2
+   * - return crossbar
+     - 38,531
+     - 426
+     - 39
+   * - reorder-buffer column
+     - 4,780
+     - 53
+     - 7
+   * - total
+     - 70,547
+     - 780
+     - 84
+
+In run 27 half of the registers have a spare within 9 um (Manhattan
+distance), 99% within 30 um, and the farthest one is 52 um away. The logic
+of a bank pair is spread wider than its channel (after global placement half of
+the cells of bank 0 lie east of x = 96 um, in the channel of banks 2 and 3), and its spares
+follow it.
+
+.. list-table:: Spare mix (run 27)
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Cell
+     - Flavour
+     - Count
+     - Use
+   * - ``NAND2x1``
+     - RVT
+     - 102
+     - any function, with NOR2
+   * - ``NOR2x1``
+     - RVT
+     - 101
+     - any function, with NAND2
+   * - ``AOI21x1``
+     - RVT
+     - 50
+     - two levels in one gate
+   * - ``OAI21x1``
+     - RVT
+     - 48
+     - two levels in one gate
+   * - ``AOI22x1``
+     - RVT
+     - 47
+     - two levels in one gate
+   * - ``OAI22x1``
+     - RVT
+     - 47
+     - two levels in one gate
+   * - ``AO22x1``
+     - RVT
+     - 48
+     - 2-to-1 mux, with an inverter on the select
+   * - ``XOR2x1``
+     - RVT
+     - 44
+     - hash, ECC and compare fixes
+   * - ``INVx2``
+     - LVT
+     - 100
+     - inversion, mux select
+   * - ``BUFx2``
+     - LVT
+     - 95
+     - long or slow nets
+   * - ``SDFHx1``
+     - RVT
+     - 98
+     - a register added by a fix
+   * - ``TIELOx1``
+     - RVT
+     - 84
+     - tie of a cluster, not a spare
+
+NAND2 and NOR2 build any function, and the AOI and OAI gates fold two levels
+of logic into one. The kit has no 2-to-1 mux cell, so a mux is built from an
+AO22 and an inverter on the select, as the clock muxes are. XOR2 serves fixes
+in the hash, the ECC and the compares. The scan flop is the ``SDFHx1`` of the
+scan swap and takes a register that a fix adds. A region takes its spares in
+a fixed order of 16 cells, so any eight in a row hold a NAND2, a NOR2, an
+inverter, a buffer, a scan flop and three of the other gates.
+
+The buffers and inverters are LVT, so that a fix on a tight path keeps its
+speed, and the rest is RVT like most of the logic. No spare is SLVT, so the
+spares lower the SLVT share. Spares are named ``spare_<region>_<n>``, while
+the hold buffers are counted by the name that hold repair gives them, so a
+spare buffer never counts as a hold buffer. The spares only add to the
+standard-cell area under the hold buffer share.
+
+One ``TIELOx1`` per cluster holds every input of its spares low, and their
+outputs stay open. The gates, their ties and the tie nets carry the
+database's do-not-touch flag, which is saved with the database, so repair
+neither sizes nor removes them. Spare flops stay free, because the tree
+builder stops at a do-not-touch flop. Their clock, data, scan input and scan
+enable are tied low, so neither the tree builder nor the chains take them,
+and they start and end no timing path. In run 27 all spares and ties reached
+the final database with their flags, and no spare flop is on a chain or a
+clock net.
+
+A metal-only change works on the routed database. The ECO script clears the
+flag of the chosen spares and their tie net, disconnects their inputs from
+the tie, connects their pins to the nets of the fix, destroys the wires of
+every net whose pins changed, and routes those nets again with incremental
+global routing and detailed routing. Cell positions and masters stay as they
+are, so only metal and via layers change. A spare flop that a fix uses takes
+its clock from the nearest leaf buffer of the register tree and stays off the
+scan chains.
+
 Verification
 ============
 

@@ -73,6 +73,21 @@ SCAN_BAND := 5
 SCAN_OFFSET_GROUP = $(CREDIT_GROUP)
 ASYNC_RESETS := core_rst_n cfg_rst_n
 
+# Spare cell settings
+# One percent of the 78,176 placed cells of the final layout of run 25, shared out over the
+# regions of the floorplan by their placed cells (the plan, Spare cells).
+SPARE_COUNT := 780
+# A region gets one cluster, with one tie cell, for about every SPARE_CLUSTER spares.
+SPARE_CLUSTER := 8
+# A region takes its spares in this order, so that every eight in a row can build a small fix.
+# The kit has no 2-to-1 mux: AO22 with an inverter on the select builds one. Buffers and
+# inverters are LVT for fixes on tight paths, the rest RVT like most of the logic, and no SLVT.
+SPARE_MIX := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_L SDFHx1_ASAP7_75t_R \
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R BUFx2_ASAP7_75t_L AO22x1_ASAP7_75t_R \
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_L SDFHx1_ASAP7_75t_R \
+    AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R BUFx2_ASAP7_75t_L XOR2x1_ASAP7_75t_R
+SPARE_TIE := TIELOx1_ASAP7_75t_R
+
 # Clock tree settings
 CLOCK_LAYER := M5
 CLOCK_BUFFERS := $(foreach size,2 3 4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
@@ -84,7 +99,8 @@ CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
 CREDIT_GROUP := *u_ingress.credit_*
 CREDIT_OFFSET := 30
 CREDIT_DELAY_CELL := BUFx2_ASAP7_75t_L
-CREDIT_FANOUT := 4
+# Each credit register gets a delay buffer of its own, whose flavour the ECO stage then sets.
+CREDIT_FANOUT := 1
 TIMED_PORTS := req_* rsp_* axi_* scan_in* scan_out*
 CFG_CLOCK_LAG := 40
 CFG_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
@@ -101,6 +117,16 @@ CLOCK_LAYERS := M4-M7
 ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5-M7 0.10
 # Share of each slew limit, in percent, that repair on the global routes keeps in hand
 ROUTE_SLEW_MARGIN := 10
+# ECO settings
+# The ECO on the routed database aims at the margins of the earlier stages: setup and slew as on
+# the global routes, and hold at FF as at the clock tree, which the routed clock wires had taken
+# in part. Cells are resized only within their footprint, so that every routed cell stays put.
+ECO_SETUP_MARGIN := $(SETUP_MARGIN)
+ECO_HOLD_MARGIN := $(HOLD_MARGIN)
+ECO_SLEW_MARGIN := $(ROUTE_SLEW_MARGIN)
+# Flavours of the credit delay buffer, of one footprint, from which the ECO picks for each register
+CREDIT_DELAY_CELLS := $(foreach vt,SL L R,BUFx2_ASAP7_75t_$(vt))
+
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Stream settings
@@ -116,6 +142,8 @@ export SCAN_ENABLE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAN
 export ASYNC_RESETS PORT_BUFFER FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_GATE_CELL
 export CREDIT_GROUP CREDIT_OFFSET CREDIT_DELAY_CELL CREDIT_FANOUT TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT HOLD_MARGIN
 export CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLEW_MARGIN FILL_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN CREDIT_DELAY_CELLS SDC_FUNC SDC_SHIFT
+export SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE
 
 SYNTH_SETTINGS := TOP NUM_BANKS DONT_USE_CELLS LIB_FILES
 FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH \
@@ -123,12 +151,15 @@ FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT PLACE_SITE
     SCAN_ENABLE NUM_BANKS INGRESS_WIDTH
 PDN_SETTINGS := MACRO_MASTER MACRO_HALO
 PLACE_SETTINGS := REPAIR_DONT_USE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
-    SCAN_OFFSET_GROUP ASYNC_RESETS CREDIT_GROUP CREDIT_OFFSET TIMED_PORTS PORT_BUFFER
+    SCAN_OFFSET_GROUP ASYNC_RESETS CREDIT_GROUP CREDIT_OFFSET TIMED_PORTS PORT_BUFFER \
+    SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE
 CTS_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW \
     CLOCK_MAX_SLEW CLOCK_GATE_CELL CREDIT_GROUP CREDIT_OFFSET CREDIT_DELAY_CELL CREDIT_FANOUT TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER \
     SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLEW_MARGIN MACRO_MASTER \
     SETUP_MARGIN HOLD_MARGIN
+ECO_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LIB_FILES FAST_LIB_FILES CREDIT_GROUP CREDIT_OFFSET \
+    CREDIT_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN MACRO_MASTER TIMED_PORTS
 FINAL_SETTINGS := FILL_CELLS
 
 # Stage outputs
@@ -139,6 +170,7 @@ GLOBAL_PLACE_DB := $(NHT_BUILD)/global_place/global_place.odb
 PLACE_DB := $(NHT_BUILD)/place/place.odb
 CTS_DB := $(NHT_BUILD)/cts/cts.odb
 ROUTE_DB := $(NHT_BUILD)/route/route.odb
+ECO_DB := $(NHT_BUILD)/eco/eco.odb
 FINAL_DB := $(NHT_BUILD)/final/nht.odb
 FINAL_DEF := $(NHT_BUILD)/final/nht.def
 FINAL_GDS := $(NHT_BUILD)/final/nht.gds
@@ -154,7 +186,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts route final gds timing pictures check flow_ci FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco final gds timing pictures check flow_ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -164,6 +196,7 @@ global_place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 timing: $(TIMING_REPORTS) $(NHT_BUILD)/timing/clocks.txt
@@ -178,7 +211,7 @@ $(NHT_BUILD)/pdn/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(FLOORPLAN_DB) flow/pdn.tcl,$(PDN_SETTINGS))
 
 $(NHT_BUILD)/global_place/inputs.sha256: $(PDN_DB) FORCE
-	$(call content_stamp,$(PDN_DB) flow/global_place.tcl flow/scan.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(PLACE_SETTINGS))
+	$(call content_stamp,$(PDN_DB) flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/report_units.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(NHT_BUILD)/place/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
 	$(call content_stamp,$(GLOBAL_PLACE_DB) flow/place.tcl flow/report_groups.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(PLACE_SETTINGS))
@@ -189,8 +222,11 @@ $(NHT_BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
 $(NHT_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call content_stamp,$(CTS_DB) flow/route.tcl flow/report_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(ROUTE_SETTINGS))
 
-$(NHT_BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) flow/final.tcl,$(FINAL_SETTINGS))
+$(NHT_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+
+$(NHT_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) flow/final.tcl,$(FINAL_SETTINGS))
 
 $(FINAL_DEF): $(FINAL_DB)
 

@@ -1,4 +1,4 @@
-# Global placement of nht and scan stitching
+# Global placement of nht, scan stitching and spare cells
 
 read_db $::env(INPUT_DB)
 if {[info exists ::env(PNR_HOOK)]} {
@@ -31,6 +31,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Scan chains
 stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_OFFSET_GROUP) \
     $::env(ASYNC_RESETS) $::env(SCAN_BAND)
+
+# Spare cells
+# They come after the chains, so that no spare flop joins one.
+source [file dirname [info script]]/spares.tcl
 
 write_db $::env(RESULT_DIR)/global_place.odb
 write_def $::env(RESULT_DIR)/global_place.def

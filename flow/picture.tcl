@@ -1,4 +1,4 @@
-# Picture of a stage from its DEF: cells by unit, SRAMs and the upper levels of the clock trees
+# Picture of a stage from its DEF: cells by unit, spare cells, SRAMs and the upper levels of the clock trees
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -46,9 +46,18 @@ proc drives_clock {inst} {
 # feeds, and a cell that feeds none, such as an output buffer, that of the cell driving it.
 set unit_of {}
 set queue {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[physical_only $master] || ![$inst isPlaced]} {
+        continue
+    }
+    # Spare cells and their ties belong to no unit and get a mark of their own.
+    if {[string match spare_* [$inst getName]]} {
+        if {![string match spare_tie_* [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend spares [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
         continue
     }
     if {[$master isBlock]} {
@@ -133,6 +142,7 @@ dict for {inst unit} $unit_of {
 foreach unit [dict keys $units] {
     puts "picture: [expr {[dict exists $counts $unit] ? [dict get $counts $unit] : 0}] cells in $unit"
 }
+puts "picture: [expr {[llength $spares] / 2}] spare cells"
 
 # Clock nets
 # A net's level counts the clock cells between it and its root. Whole levels are drawn from the
@@ -182,7 +192,7 @@ if {[llength $clock_nets]} {
 }
 
 # Bank numbers and legend
-# The legend stands in a strip below the die, in two rows of four.
+# The legend stands in a strip below the die, in two rows of five.
 set die [$block getDieArea]
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
@@ -219,12 +229,18 @@ proc draw_picture {} {
     foreach {x y bank} $::banks {
         gui::add_label $x $y $bank center white 14
     }
+    foreach {x y} $::spares {
+        gui::add_label $x $y "\u25a0" center orange 7
+    }
     set column 0
-    foreach {unit entry} $::units {
-        set x [expr {(4 + 250 * ($column % 4)) * $::micron_per_pixel}]
-        set y [expr {-(0.3 + 0.4 * ($column / 4)) * $::legend_height}]
-        gui::add_label $x $y "\u2588\u2588" "left center" [lindex $entry 1] 14
-        gui::add_label [expr {$x + 34 * $::micron_per_pixel}] $y [lindex $entry 2] "left center" white 14
+    set legend [lmap {unit entry} $::units {list "\u2588\u2588" [lindex $entry 1] [lindex $entry 2]}]
+    lappend legend [list "\u25a0" orange "spare cells"]
+    foreach entry $legend {
+        lassign $entry mark colour text
+        set x [expr {(4 + 200 * ($column % 5)) * $::micron_per_pixel}]
+        set y [expr {-(0.3 + 0.4 * ($column / 5)) * $::legend_height}]
+        gui::add_label $x $y $mark "left center" $colour 14
+        gui::add_label [expr {$x + 34 * $::micron_per_pixel}] $y $text "left center" white 13
         incr column
     }
 

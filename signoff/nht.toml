@@ -88,6 +88,15 @@ reason = "the slave ignores the protection types, and every accepted write write
 name = ["*u_ingress.credit_*"]
 reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
 
+# ECO on the routed database
+# The ECO stage adds hold buffers, resizes within a footprint and sets the flavour of the credit
+# delay buffers, then routes the changed nets again. The clock tree's cells are not held, because
+# the credit delay buffers belong to it, and neither are the base layers, since new cells are placed.
+[frozen]
+start = "build/nht/route/route.def"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO stage starts from the routed database and leaves every routed cell in place, the ports and pins as they are and the outline unchanged"
+
 # Hand-off views, committed in views/ and rebuilt by make views
 [[rebuilt]]
 committed = "views/nht.lef"
