@@ -46,8 +46,12 @@ $(ROUTE_DB): $(NHT_BUILD)/route/inputs.sha256
 	$(call run_logged,INPUT_DB=$(CTS_DB) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
 	    $(PNR_CMD) flow/route.tcl,$(@D)/route.log)
 
-$(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
+$(ECO_DB): $(NHT_BUILD)/eco/inputs.sha256
 	$(call run_logged,INPUT_DB=$(ROUTE_DB) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/eco.tcl,$(@D)/eco.log)
+
+$(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
+	$(call run_logged,INPUT_DB=$(ECO_DB) RESULT_DIR=$(@D) \
 	    $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
 
 # Timing of the final layout, one session for each mode and corner
