@@ -2,12 +2,39 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
+# Parasitics source
+# The figures of the specification are measured on sign-off's SS parasitics of the final layout.
+# The router's own extraction and the placement estimate only serve development, and the first
+# line of the output names the source so that such figures are never taken for the target's.
+set mode [required_env CLOCK_PARASITICS]
+if {$mode eq "signoff"} {
+    set spef [required_env CLOCK_SPEF]
+    set parasitics "sign-off's SS extraction, $spef"
+} elseif {$mode eq "extracted"} {
+    set parasitics "the router's own extraction (development only, not sign-off's parasitics)"
+} elseif {$mode eq "placement"} {
+    set parasitics "the placement estimate (development only, not sign-off's parasitics)"
+} else {
+    cannot_measure "CLOCK_PARASITICS is $mode, not signoff, extracted or placement"
+}
+puts "clocks: parasitics from $parasitics"
+
 set insertion_limit [expr {double([required_env INSERTION_LIMIT])}]
 set match_limit [expr {double([required_env CLOCK_MATCH_LIMIT])}]
 set skew_limit [expr {double([required_env SKEW_LIMIT])}]
 set offset_tolerance [expr {double([required_env OFFSET_TOLERANCE])}]
 set offset_limit [expr {double([required_env OFFSET_LIMIT])}]
 set layout [required_env CHECK_LAYOUT]
+
+# A SPEF older than the layout was extracted from an earlier layout.
+if {$mode eq "signoff"} {
+    if {![file isfile $spef] || ![file readable $spef]} {
+        cannot_measure "cannot measure the clock tree: no readable SPEF at $spef (run sign-off's timing first)"
+    }
+    if {[file exists $layout] && [file mtime $spef] < [file mtime $layout]} {
+        cannot_measure "cannot measure the clock tree: $spef is older than $layout"
+    }
+}
 
 load_layout $layout
 load_libraries
@@ -26,11 +53,60 @@ if {![info exists skew_schedule] || ![dict size $skew_schedule]} {
 }
 
 # Parasitics
-# Only a routed layout gives the figures of the specification. The placement estimate is kept
-# for trying the scripts on a database from before routing.
 set block [ord::get_db_block]
-set mode [required_env CLOCK_PARASITICS]
-if {$mode eq "extracted"} {
+if {$mode eq "signoff"} {
+    if {[catch {read_spef $spef} message]} {
+        cannot_measure "cannot measure the clock tree: $spef does not read ($message)"
+    }
+
+    # Every clock net must be annotated in full, or its delays would be timed without wires.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set missing {}
+    set counted 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+            incr counted
+        } elseif {[string trim $line] ne ""} {
+            dict set missing [string map {\\ {}} [string trim $line]] 1
+        }
+    }
+    if {$counted != 2} {
+        cannot_measure "cannot measure the clock tree: the annotation report of $spef does not parse"
+    }
+    set clock_nets 0
+    set bare {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        incr clock_nets
+        set drivers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend drivers "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            }
+        }
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                lappend drivers [$term getName]
+            }
+        }
+        foreach driver $drivers {
+            if {[dict exists $missing [string map {\\ {}} $driver]]} {
+                lappend bare [$net getName]
+                break
+            }
+        }
+    }
+    if {!$clock_nets} {
+        cannot_measure "cannot measure the clock tree: $layout has no clock net"
+    }
+    if {[llength $bare]} {
+        cannot_measure [format "cannot measure the clock tree: %d of %d clock nets have no parasitics in %s (first %s)" \
+            [llength $bare] $clock_nets $spef [lindex $bare 0]]
+    }
+    puts [format "clocks: %d clock nets annotated from %s" $clock_nets $spef]
+} elseif {$mode eq "extracted"} {
     set routed 0
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -41,11 +117,9 @@ if {$mode eq "extracted"} {
         cannot_measure "$layout has no routed clock net to extract"
     }
     extract_parasitics -for_timing -ext_model_file [required_env PLATFORM_DIR]/rcx_patterns.rules
-} elseif {$mode eq "placement"} {
+} else {
     source [required_env PLATFORM_DIR]/setRC.tcl
     estimate_parasitics -placement
-} else {
-    cannot_measure "CLOCK_PARASITICS is $mode, not extracted or placement"
 }
 
 # Clock pins
@@ -123,7 +197,7 @@ dict for {group entry} $skew_schedule {
     dict set scheduled $group $members
 }
 
-puts [format "clocks: %s, parasitics %s, SS without derates" $layout $mode]
+puts [format "clocks: %s at SS without derates" $layout]
 
 # Insertion delay
 set means {}
@@ -230,7 +304,7 @@ dict for {group entry} $skew_schedule {
 # Schedule record
 if {[info exists ::env(SCHEDULE_REPORT)] && $::env(SCHEDULE_REPORT) ne ""} {
     set out [open $::env(SCHEDULE_REPORT) w]
-    puts $out "Achieved clock arrivals at SS, nominal, [expr {$mode eq "extracted" ? "extracted parasitics" : "placement estimate"}]"
+    puts $out "Achieved clock arrivals at SS, nominal, parasitics from $parasitics"
     puts $out "Layout: $layout"
     dict for {clock reference} $references {
         puts $out [format "%s unshifted flops: mean arrival %.1f ps" $clock $reference]

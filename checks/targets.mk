@@ -2,9 +2,11 @@
 
 CHECKS_BUILD ?= $(NHT_BUILD)/checks
 TARGETS_LAYOUT ?= $(FINAL_DEF)
-# Only extracted parasitics give the figures. The placement estimate lets the clock checks run
-# on a database from before routing.
-CLOCK_PARASITICS ?= extracted
+# The clock figures are measured on sign-off's SS parasitics of the final layout, where make
+# signoff leaves them. CLOCK_PARASITICS=extracted (the router's own extraction) or placement
+# gives development figures before sign-off has run, and the check's first line says so.
+CLOCK_PARASITICS ?= signoff
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/nht/parasitics/SS.spef
 SKEW_SCHEDULE := flow/skew_schedule.tcl
 
 # Limits of the specification (ps, percent, cycles)
@@ -42,7 +44,7 @@ targets:
 target_clocks:
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_LAYOUT=$(TARGETS_LAYOUT) SDC_FILE=$(SDC_FUNC) SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
-	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) SCHEDULE_REPORT=$(CHECKS_BUILD)/skew_schedule.txt \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) SCHEDULE_REPORT=$(CHECKS_BUILD)/skew_schedule.txt \
 	    INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_MATCH_LIMIT=$(CLOCK_MATCH_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	    OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) OFFSET_LIMIT=$(OFFSET_LIMIT) \
 	    $(PNR_CMD) checks/clock_targets.tcl > $(CHECKS_BUILD)/clocks.log 2>&1; \
