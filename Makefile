@@ -43,9 +43,11 @@ ci_early: ci_flow
 
 # Sign-off
 # Every stage from a clean checkout to GDS, the whole sign-off, then the own target checks.
-# The sign-off verdict is its last line; open items stand in signoff/pending.
+# The sign-off verdict is its last line; open items stand in signoff/pending. After a change
+# that moves the figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/nht
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nht
 	$(MAKE) targets
 
 # Every program that the flow, the simulation and the sign-off call
