@@ -49,8 +49,14 @@ Clock tree
 ==========
 
 ``checks/clock_targets.tcl`` reads the layout with the slow libraries and the functional
-constraints, propagates the clocks and extracts the parasitics with the kit's rules. The
-latency of a sink is the late arrival of the clock's rising edge at its clock pin. We
+constraints, propagates the clocks and reads sign-off's own SS parasitics of the final layout
+(``CLOCK_SPEF``, by default ``build/signoff/nht/parasitics/SS.spef``, which ``make signoff``
+leaves before it runs ``make targets``). The check can't measure, and fails, when that file is
+missing, older than the layout, or leaves any clock net without parasitics; its first line
+names the parasitics that it read. The kit has one set of extraction rules, so sign-off's SS,
+TT and FF files are the same. On the release 1.0 layout, sign-off's parasitics put the latest
+sink at 347.8 ps, the check's former extraction of the DEF at 349.6 ps and the flow's
+extraction at 343 ps. The latency of a sink is the late arrival of the clock's rising edge at its clock pin. We
 remove the constraints' 5% derates first, because they are margins of the timing checks
 and would stretch every latency and every offset by the same 5%. The sinks of a clock are
 its flops and the SRAM clock pins, and a clock gate's own clock pin is not one.
@@ -301,6 +307,9 @@ clock tree               ``SKEW_LIMIT=50 OFFSET_TOLERANCE=2``             skew 5
 clock tree               the placed database                              no routed clock net to extract
 clock tree               a skew schedule naming ``*u_bank*result_*``      the entry matches no flop of core_clk
 clock tree               a layout path that does not exist                no layout
+clock tree               ``CLOCK_SPEF`` of a file that does not exist     no readable SPEF (release 1.0 layout)
+clock tree               sign-off's SPEF cut before ``*D_NET *50000``     690 of 876 clock nets have no parasitics
+clock tree               an empty SPEF dated before the layout            the SPEF is older than the DEF
 cells                    ``HOLD_AREA_LIMIT=4 SLVT_LIMIT=5``               4.66% and 6.68% over the limits
 cells                    the floorplan database as final layout           no cell named like a hold buffer
 floorplan                ``FLOORPLAN_UTILIZATION="45.5 46.0"``            46.3% outside the range
@@ -309,6 +318,11 @@ reset, RTL and netlist   ``RESET_CORE_CYCLES=2 RESET_CFG_CYCLES=1``       rsp_va
                                                                           and axi_rvalid unknown in the first cycle
 scan shift               netlist copy in which the SI of                  chain 5 known after 1,500 edges instead of 1,501,
                          ``cycle_count[0]`` bypasses ``cycle_count[1]``   31 of 67 bits wrong
+ECO stage                routed database with four buffers on the clock   hold -28.3 ps left in shift mode, the stage stops
+                         pin of ``u_cfg.counter_clear[1]`` and its SI     with exit 1 (run 27)
+                         net do-not-touch
+floorplan, scan shift    the layout with 98 spare flops, before the       98 scan flops on no chain; the chains hold 9,461
+                         checks knew spares                               flops, the layout 9,559
 equivalence proof        netlist copy after global placement of the       difference found at rsp_data[5] of pipe 0 after 53 s,
                          function checks of release 1.1, with the AND2    the proof fails with exit code 1
                          cell ``_072645_`` made an OR2
@@ -349,8 +363,9 @@ Running the checks
 
 ``make targets`` runs every check and lists each as passed or failed. The layout is
 ``TARGETS_LAYOUT``, by default the final DEF, and a database of the router works as well.
-``CLOCK_PARASITICS=placement`` lets the clock checks run on a layout before routing, with
-estimated wires, for trying them out only. Logs, the scan netlist and the schedule's
+``CLOCK_PARASITICS=extracted`` extracts the DEF with the kit's rules and
+``CLOCK_PARASITICS=placement`` estimates the wires of a layout before routing. Both are for
+trying the checks before sign-off has run, and the check's first line then says so. Logs, the scan netlist and the schedule's
 arrivals go to ``build/nht/checks``. The whole run took about 20 s.
 
 ``make views`` builds the hand-off views and runs their two checks, whose log is

@@ -9,7 +9,8 @@ fixed in the plan, and each has a test or a run that covers it. R1 to R11
 come from that review. S1 comes from the second review, of the index mapping
 for bank counts other than 16. C1 to C7 come from a third review, of the
 clock plan as closure changed it (one balanced tree, no early offsets, the
-credit registers late); where a finding needed no change, the row says why.
+credit registers late); where a finding needed no change, the row says why. D1 to D4 come
+from a review of release 1.0 as built.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,46 @@ credit registers late); where a finding needed no change, the row says why.
        lag, not an aim.
      - ``make targets`` (run 23: cfg_clk -14.7 ps from core_clk), sign-off
        hold in both modes at FF
+   * - D1
+     - At 14 banks the table port indexed ``res_table`` and
+       ``res_codeword`` with a 4-bit bank number, past their ends for bank
+       numbers 14 and 15. The AXI slave rejects those banks, so no port
+       showed it, but the CI equivalence proof had to let the netlist give
+       any value there, which would also pass a new x difference.
+     - medium
+     - The table port extends both arrays with zeros to all 16 bank numbers,
+       and the proof runs with every unknown value free.
+     - the CI equivalence proof (EQUIVALENT, and NOT-EQUIVALENT on a copy
+       with one gate changed), the function checks of release 1.1 (bench 17
+       of 17, mutants 26 of 30, 100% lines and branches), and sign-off's
+       ``rtl`` points before and after (run 27: 313 and 307, all behind the
+       SEC-DED trees)
+   * - D2
+     - The latest core_clk sink was 0.4 ps inside 350 ps. One delay buffer
+       served up to four credit registers, which spread their offsets from
+       +16.5 to +39.5 ps around a +30 ps plan.
+     - high
+     - Each credit register has a delay buffer of its own, whose flavour
+       the ECO stage sets on the routed layout. The plan of +30 ps is
+       derived from what the worst credit register needs for the 20 ps
+       setup margin (+27.2 ps in run 27).
+     - the ECO stage's report (run 27: offsets +27.0 to +34.2 ps on the
+       flow's extraction) and ``make targets`` on sign-off's parasitics
+       (run 29)
+   * - D3
+     - The clock check extracted the DEF with its own rules and read
+       349.6 ps where the flow's extraction read 343 ps, so the clock
+       figures depended on which extraction was used.
+     - medium
+     - The clock check reads sign-off's own SS parasitics of the final
+       layout and fails when the file is missing, stale or incomplete.
+     - the clock check on the release 1.0 layout (347.8 ps on sign-off's
+       parasitics) and its three failing runs in the Target checks document
+   * - D4
+     - Hold at SS differed by 5.5 to 6.1 ps between the flow and sign-off
+       on a cfg_clk path, and the cause was not known.
+     - low
+     - None. The difference comes from the extraction, which moves the
+       core_clk mean and with it the input delay's reference pin. The flow
+       is the pessimistic side.
+     - run 28: both parasitics files timed in both timers

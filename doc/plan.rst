@@ -517,15 +517,30 @@ Skew schedule document.
 The input stage gets 380 ps of the period outside the block, its budget
 counts from the late mean arrival of the clock, and its capture from the
 early arrival of the credit registers. Without the offset it missed by up
-to 50 ps at the clock tree stage. The flow clocks the credit registers late
-by delay buffers on their clock pins, each driving at most four registers
-that lie together, so that the delay does not depend on how many credit
-registers a leaf of the tree happens to hold. The credit registers are also
-port registers, so their latest arrival must stay within the 42 ps of the
-mean that sign-off allows; it is listed as a scheduled offset for that check.
-With the insertion delay limit as well, only offsets from about +10 to
-+39 ps are usable, narrower than the 20 ps band around the plan, and both
-limits are checked on every layout.
+to 50 ps at the clock tree stage. The flow clocks each credit register late
+by a delay buffer of its own on its clock pin. The ECO stage then sets each
+buffer's threshold flavour (SLVT, LVT or RVT, one footprint) so that its
+register lands nearest the plan on the routed layout. In run 27 that brought
+the offsets from +20.0 to +40.0 ps after routing to +27.0 to +34.2 ps.
+
+The plan follows from the routed layout. For each credit register, the
+offset that it needs is its achieved offset less its setup slack at SS plus
+the margin. With the 20 ps setup margin of the flow, the worst credit
+register of run 27 needs +27.2 ps, and +17.2 ps with a 10 ps margin. The plan
+of +30 ps keeps the 20 ps margin with 2.8 ps to spare, and puts the latest
+credit register at about 314 ps on the flow's extraction, well inside the
+350 ps insertion limit. The credit registers are also port registers, so
+their latest arrival must stay within the 42 ps of the mean that sign-off
+allows; it is listed as a scheduled offset for that check.
+
+The path itself could be made shorter. After the port buffer it runs through
+about 200 ps of bank hash (AO33, AO332, OR3, AND2 at SS) and about 135 ps of
+credit select (two AO32 and AND2 pairs, an OA331 and an inverter). The
+credit state of every bank is known from registers before the index arrives,
+so the select could be formed ahead for each bank and reduced to one AND-OR
+of the one-hot bank after the hash. That would remove two to three gate
+levels, about 60 ps at SS, and the offset with them. It is an RTL change in
+the ingress that needs the function checks again, and is not made.
 
 The first plan had two more groups, which closure removed (run 23). The 14
 bank result registers were clocked 120 ps early for the stage into the
@@ -834,6 +849,47 @@ global routing and detailed routing. Cell positions and masters stay as they
 are, so only metal and via layers change. A spare flop that a fix uses takes
 its clock from the nearest leaf buffer of the register tree and stays off the
 scan chains.
+
+ECO stage
+=========
+
+The ECO stage runs on the routed database, before fill, and saves its own
+database and report like every other stage. It extracts the layout with the
+flow's own rules and times both modes at SS and FF in one session. It first
+sets the flavour of each credit delay buffer, then repairs slew, setup and
+hold, and routes again only what changed. Routed cells stay where they are:
+they are locked while the new cells are placed, and cells are resized only
+within their footprint. Every net that reaches a new or resized cell loses
+its wires and is routed again with incremental global routing and detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Setting
+     - Value
+     - Reason
+   * - setup margin at SS
+     - 20 ps
+     - the margin of the repairs at placement and on the global routes
+   * - slew margin
+     - 10%
+     - the margin of the repair on the global routes
+   * - hold margin at FF, both modes
+     - 20 ps
+     - the margin of the repair after the clock tree; routing shortens
+       clock paths and took the flow's hold at FF to 7.5 ps in run 27
+
+The stage reports what misses the margins before and after, and fails on
+any end that still misses setup or hold, on a slew or capacitance violation
+and on any router violation. A miss that belongs to an earlier stage is
+repaired there: the ECO adds only what the routed wires took away. The
+sign-off configuration holds the stage to its start database: ports, logic,
+placement, pins, pin order and outline must be unchanged, so no routed cell
+may move or go. The clock tree is not held, because the credit delay
+buffers belong to it, and neither are the base layers, since the stage adds
+cells.
 
 Verification
 ============
