@@ -116,8 +116,10 @@ report_credits $report before
 # Every cell of the routed database is noted with its master; cells that keep it stay locked
 # where they stand while the new cells are placed.
 set start_masters {}
+set start_places {}
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 
@@ -156,14 +158,44 @@ report_credits $report swapped
 
 # Repairs
 # Slew and setup keep the margins of the routing stage, and hold gets back the margin that
-# the clock tree stage aimed at, which the routed clock wires had taken in part. Cells are only
-# resized within their footprint.
+# the clock tree stage aimed at, which the routed clock wires had taken in part. A footprint in
+# the kit's libraries spans more than one cell width, and a wider cell would push its routed
+# neighbours aside, so the routed cells are held against resizing and repair adds buffers.
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![string match credit_clock_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_cell_moves \
     -skip_buffer_removal -skip_remap -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -hold_missed_only
 
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+# Resized cells of another width
+# Any resize to another width that is left is taken back.
+set db [ord::get_db]
+set reverted 0
+dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+        continue
+    }
+    if {[[$inst getMaster] getWidth] != [[$db findMaster $master] getWidth]} {
+        $inst swapMaster [$db findMaster $master]
+        incr reverted
+    }
+}
+puts $report "resizes taken back for a change of width: $reverted"
+
 # Placement of the new cells
+# Repair may nudge a routed neighbour aside to make room for a new cell, so every routed cell
+# goes back to its start place first and is locked there.
 set locked {}
 set resized {}
 set added {}
@@ -175,6 +207,9 @@ foreach inst [$block getInsts] {
         lappend resized $inst
     }
     if {[dict exists $start_masters $name] && ![$inst isFixed]} {
+        lassign [dict get $start_places $name] x y orient
+        $inst setLocation $x $y
+        $inst setOrient $orient
         lappend locked [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
     }
@@ -186,6 +221,16 @@ foreach entry $locked {
     $inst setPlacementStatus $status
 }
 check_placement
+set moved 0
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco: $moved routed cells left their places"
+}
 
 # Rerouting
 # Nets that reach a new or resized cell lose their wires and are routed again.
