@@ -857,9 +857,12 @@ The ECO stage runs on the routed database, before fill, and saves its own
 database and report like every other stage. It extracts the layout with the
 flow's own rules and times both modes at SS and FF in one session. It first
 sets the flavour of each credit delay buffer, then repairs slew, setup and
-hold, and routes again only what changed. Routed cells stay where they are:
-they are locked while the new cells are placed, and cells are resized only
-within their footprint. Every net that reaches a new or resized cell loses
+hold, and routes again only what changed. Routed cells stay where they are.
+The kit's footprints span several cell widths, and a wider cell would push
+its routed neighbours aside, so the routed cells are held against resizing
+while repair runs, and repair adds buffers only. The routed cells are then
+locked at their start places while the new cells are placed, and the stage
+fails if one has moved. Every net that reaches a new or changed cell loses
 its wires and is routed again with incremental global routing and detailed
 routing.
 

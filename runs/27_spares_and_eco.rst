@@ -64,14 +64,25 @@ The stage's report on this layout (``build/nht/eco/eco.txt``)::
     before  shift  setup SS 3425.56 ps (0 ends under 20), hold FF    7.54 ps (182 ends under 20)
     before  credit offsets +29.8 ps mean, +20.0 to +40.0 (plan +30), unshifted mean 279.7 ps
     credit delay buffers changed: 110
-    cells added 146, resized 161, removed 0, nets rerouted 514
+    resizes taken back for a change of width: 0
+    cells added 197, resized 110, removed 0, nets rerouted 514
     after   func   setup SS   23.88 ps (0 ends under 20), hold FF   20.05 ps (0 ends under 20)
     after   shift  setup SS 3425.54 ps (0 ends under 20), hold FF   20.05 ps (0 ends under 20)
-    after   credit offsets +30.7 ps mean, +27.0 to +34.2 (plan +30), unshifted mean 279.7 ps
+    after   credit offsets +30.6 ps mean, +27.0 to +34.2 (plan +30), unshifted mean 279.7 ps
 
-Detailed routing of the changed nets ended with 0 violations. All 146 new cells are hold
-buffers, and the 161 resized cells are the 110 credit delay buffers and 51 cells that hold and
-setup repair resized within their footprint. The first try of the stage defined its timing
+Detailed routing of the changed nets ended with 0 violations. The 197 new cells are hold
+buffers, and the 110 resized cells are the credit delay buffers, whose flavours share one
+width. The first version of the stage let repair resize routed cells within their footprint.
+It added 146 hold buffers and resized 51 cells, and sign-off's frozen check then failed::
+
+    FAIL  frozen       5 of 6 items passed, 384 s
+            fail placement: 4 changes: hold29636 (was 153.144 7.29 R0, is 153.036 7.29 R0), ...
+
+All 51 resizes had gone to wider cells of the same footprint, which pushed four routed
+neighbours by a site or a row. Taking the resizes back left hold at FF at +17.2 ps. The stage
+now holds the routed cells against resizing while repair runs, so repair adds buffers only,
+returns every routed cell to its start place before the new ones are placed, and fails if one
+has moved. The first try of the stage defined its timing
 scenes after reading the parasitics, so the scenes had none. Its worst hold at FF read
 -59.3 ps, and hold repair added 6,145 cells. With the scenes defined first, the figures agree
 with the flow's timing reports. Without ``-hold_missed_only``, hold repair also padded ends

@@ -279,3 +279,23 @@ standard cells without fill.
      - 0
      - 11,043
      - version 1.0, commit a85b850; make signoff and --release both SIGNOFF PASS
+   * - 27
+     - spares_and_eco
+     - final, after the ECO stage
+     - +23.0
+     - 0
+     - +20.1
+     - 1
+     - 0
+     - 11,236
+     - 780 spare cells; ECO added 197 hold buffers and set 110 credit delay flavours
+   * - 28
+     - hold_at_ss_traced
+     - sign-off timing of run 25's layout
+     - +11.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 11,043
+     - hold at SS 5.5 ps apart from the flow: the extraction moves the core_clk mean
