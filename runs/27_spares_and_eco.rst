@@ -98,8 +98,10 @@ The stage fails on what it cannot repair. A copy of the routed database was give
 into its SI pin and that net's driver set do-not-touch. The stage then ended with exit 1::
 
     before  shift  setup SS 3425.56 ps (0 ends under 20), hold FF  -28.24 ps (184 ends under 20)
-    after   shift  setup SS 3425.54 ps (0 ends under 20), hold FF  -28.31 ps (1 ends under 20)
-    Error: eco.tcl, 225 eco: misses left after the ECO: hold in shift mode
+    after   shift  setup SS 3425.54 ps (0 ends under 20), hold FF  -28.25 ps (1 ends under 20)
+    Error: eco.tcl, 270 eco: misses left after the ECO: hold in shift mode
+
+This was run again with the final version of the stage, with the same result.
 
 Flow figures
 ------------
