@@ -19,31 +19,31 @@ slew at every pin of the clock tree must be read at each corner and mode by a ne
 Results
 =======
 
-The figures below come from ``make targets`` on the final layout of run 25,
-``build/nht/final/nht.def``, at 14 banks. The whole sign-off of run 25 ran on a fresh clone that
-built the same DEF byte for byte.
+The figures below come from ``make targets`` at the end of ``make signoff`` in run 29, on a
+fresh clone of the release 1.1 layout, ``build/nht/final/nht.def``, at 14 banks. The clock
+figures rest on sign-off's SS parasitics of that run.
 
 =====================================  ==========================  ================  ======
 Target                                 Limit (specification)       Measured          Result
 =====================================  ==========================  ================  ======
-core_clk insertion delay, latest sink  350 ps                      349.6 ps          met
-core_clk insertion delay, mean         (reported)                  310.5 ps
-cfg_clk mean against core_clk mean     80 ps                       -15.7 ps          met
-skew among unshifted core_clk flops    80 ps                       45.8 ps           met
-skew among cfg_clk flops               80 ps                       4.1 ps            met
-credit registers, offset               +30 ps planned, 20 ps       +26.2 ps          met
-credit registers, largest offset       150 ps                      39.5 ps           met
-hold buffer area                       under 10% of cell area      4.99%             met
-SLVT share                             25% of cells                8.17%             met
-utilization at the floorplan           46%                         46.3%             met
-utilization, final                     (reported)                  49.1%
+core_clk insertion delay, latest sink  350 ps                      325.6 ps          met
+core_clk insertion delay, mean         (reported)                  290.9 ps
+cfg_clk mean against core_clk mean     80 ps                       -21.2 ps          met
+skew among unshifted core_clk flops    80 ps                       54.7 ps           met
+skew among cfg_clk flops               80 ps                       2.8 ps            met
+credit registers, offset               +30 ps planned, 20 ps       +31.4 ps          met
+credit registers, largest offset       150 ps                      35.1 ps           met
+hold buffer area                       under 10% of cell area      5.18%             met
+SLVT share                             25% of cells                8.60%             met
+utilization at the floorplan           46%                         46.4%             met
+utilization, final                     (reported)                  49.4%
 uncontended path                       10 cycles                   3 cycles          met
 control outputs after reset            never unknown               none unknown      met
 scan shift, 8 chains                   every chain shifts          9,461 flops       met
 =====================================  ==========================  ================  ======
 
-The latest sink is a credit register, 0.4 ps inside the limit. The SRAM clock pins arrive
-at 300.7 to 324.3 ps.
+The latest sink is a credit register, 24.4 ps inside the limit (0.4 ps at release 1.0, with
+four credit registers to a delay buffer). The SRAM clock pins arrive at 280.8 to 302.3 ps.
 
 Clock tree
 ==========
@@ -74,19 +74,21 @@ The skew schedule is ``flow/skew_schedule.tcl``, which the clock tree and this c
 read. Each entry gives the clock, the register patterns, the planned offset, the path and
 the reason. Its one entry clocks the ingress credit registers (``*u_ingress.credit_*``, 112
 flops) 30 ps late. The check writes the achieved arrivals by unit to
-``build/nht/checks/skew_schedule.txt``. On the final layout they were:
+``build/nht/checks/skew_schedule.txt``. On the final layout of run 29 they were:
 
 ============================  =========  ============  ============  ===============
 Credit registers              Registers  Arrival (ps)  Offset (ps)   Range (ps)
 ============================  =========  ============  ============  ===============
-g_ingress[0].u_ingress        28         333.8         +23.6         +18.8/+35.2
-g_ingress[1].u_ingress        28         339.1         +29.0         +23.3/+33.8
-g_ingress[2].u_ingress        28         332.4         +22.2         +16.5/+31.7
-g_ingress[3].u_ingress        28         340.2         +30.0         +25.4/+39.5
-all                           112        336.4         +26.2         +16.5/+39.5
+g_ingress[0].u_ingress        28         324.9         +34.4         +33.7/+35.1
+g_ingress[1].u_ingress        28         320.4         +29.8         +28.0/+31.2
+g_ingress[2].u_ingress        28         320.4         +29.9         +29.3/+30.7
+g_ingress[3].u_ingress        28         321.9         +31.3         +29.9/+32.2
+all                           112        321.9         +31.4         +28.0/+35.1
 ============================  =========  ============  ============  ===============
 
-The offsets count from 310.2 ps, the mean arrival of the 9,095 unshifted core_clk flops.
+The offsets count from 290.5 ps, the mean arrival of the 9,095 unshifted core_clk flops. Each
+register has its own delay buffer, whose flavour the ECO stage chose on the flow's extraction
+(+27.0 to +34.2 ps there); sign-off's parasitics put the group about 1 ps later.
 The generated Skew schedule document gives the same group from the flow's
 own extraction of the database, whose arrivals come out a few picoseconds earlier.
 
@@ -155,9 +157,10 @@ into all eight chains at once with a random pattern of the longest chain's lengt
 bits. Every flop starts unknown, so a chain of N flops must show a known ``scan_out``
 after exactly N edges and not before, and from then on repeat the pattern N edges late,
 inverted where the chain inverts. The lengths of the chains must add up to the number of
-scan flops in the layout. On the final layout of run 25 the chains held 1,515, 1,516,
-1,516, 254, 1,516, 1,516, 1,514 and 114 flops, 9,461 in all, and every one shifted
-correctly.
+scan flops in the layout, less the spare flops, which are told by their tied clock pins. On
+the final layout of run 29 the chains held 1,515, 1,516, 1,516, 254, 1,516, 1,516, 1,514 and
+114 flops, 9,461 in all, every one shifted correctly, and the 98 spare flops were counted
+apart.
 
 The kit has Verilog models of its RVT cells only. The make include derives the LVT and
 SLVT models from them at run time by their cell names, outside the repository, and the
@@ -219,19 +222,19 @@ their setup and hold times do. Each of the 624 arcs at each corner must agree wi
 layout within 8 ps, and the latest clock-to-output of rsp_data must fall from SS to TT to
 FF. A fast model written with the slow corner's values fails both.
 
-On the final layout of run 25 both checks passed. The abstract has 431 signal pins:
+On the final layout of run 29 both checks passed. The abstract has 431 signal pins:
 
 =============  =====  ======  ======================
 Edge           Pins   Layer   Centres (um)
 =============  =====  ======  ======================
 west, pipe 0   15     M4      150.540 to 151.884
-west, pipe 1   15     M4      101.004 to 106.092
-west, pipe 2   15     M4      78.060 to 99.084
+west, pipe 1   15     M4      102.924 to 105.516
+west, pipe 2   15     M4      99.564 to 100.908
 west, pipe 3   15     M4      50.028 to 51.372
 east, pipe 0   59     M4      150.540 to 156.108
-east, pipe 1   59     M4      101.004 to 110.892
-east, pipe 2   59     M4      51.468 to 83.820
-east, pipe 3   59     M4      45.804 to 51.372
+east, pipe 1   59     M4      101.004 to 119.916
+east, pipe 2   59     M4      80.076 to 100.908
+east, pipe 3   59     M4      44.748 to 51.372
 north          135    M5      130.764 to 190.668
 =============  =====  ======  ======================
 
@@ -241,24 +244,24 @@ between the two for any port:
 ==============================  ======  ==========  ===========  ============================
 Arc                             Corner  Model (ps)  Layout (ps)  Largest difference (ps)
 ==============================  ======  ==========  ===========  ============================
-req_index setup to core_clk     SS      92.9        92.9         +0.2 (req_index[3])
-req_index setup to core_clk     TT      52.3        52.3         +0.2 (req_index[1])
-req_index setup to core_clk     FF      33.1        33.0         +0.1 (req_index[3])
-req_index hold to core_clk      SS      216.9       216.9        +2.6 (req_index[14])
-req_index hold to core_clk      TT      175.0       175.0        +1.4 (req_index[14])
-req_index hold to core_clk      FF      155.1       155.1        0.0 (req_index[10])
-axi_wdata setup to cfg_clk      SS      269.0       269.0        0.0 (axi_wdata[11])
-axi_wdata setup to cfg_clk      TT      155.3       155.3        0.0 (axi_wdata[10])
-axi_wdata setup to cfg_clk      FF      94.9        94.9         0.0 (axi_wdata[11])
-core_clk to rsp_data, late      SS      523.3       522.8        +0.5 (rsp_data[146])
-core_clk to rsp_data, late      TT      375.0       374.5        +0.5 (rsp_data[26])
-core_clk to rsp_data, late      FF      294.2       293.7        +0.5 (rsp_data[26])
-core_clk to rsp_data, early     SS      393.2       393.2        -0.4 (rsp_data[183])
-core_clk to rsp_data, early     TT      291.1       291.2        -0.3 (rsp_data[208])
-core_clk to rsp_data, early     FF      235.0       235.3        -0.3 (rsp_data[182])
-cfg_clk to axi_rdata, late      SS      636.9       636.5        +0.9 (axi_rdata[1])
-cfg_clk to axi_rdata, late      TT      443.8       443.6        +0.6 (axi_rdata[21])
-cfg_clk to axi_rdata, late      FF      336.6       336.4        +0.5 (axi_rdata[1])
+req_index setup to core_clk     SS      99.1        99.1         +0.2 (req_index[15])
+req_index setup to core_clk     TT      59.0        58.9         +0.1 (req_index[15])
+req_index setup to core_clk     FF      40.6        40.5         +0.1 (req_index[2])
+req_index hold to core_clk      SS      205.3       205.3        +4.9 (req_index[23])
+req_index hold to core_clk      TT      162.0       162.0        +2.9 (req_index[23])
+req_index hold to core_clk      FF      141.4       141.4        +0.9 (req_index[23])
+axi_wdata setup to cfg_clk      SS      299.6       299.6        0.0 (axi_wdata[9])
+axi_wdata setup to cfg_clk      TT      184.5       184.5        0.0 (axi_wdata[9])
+axi_wdata setup to cfg_clk      FF      122.1       122.1        0.0 (axi_wdata[9])
+core_clk to rsp_data, late      SS      498.0       497.6        +0.4 (rsp_data[28])
+core_clk to rsp_data, late      TT      357.2       356.7        +0.5 (rsp_data[63])
+core_clk to rsp_data, late      FF      281.0       281.0        +0.3 (rsp_data[19])
+core_clk to rsp_data, early     SS      373.3       373.3        0.0 (rsp_data[157])
+core_clk to rsp_data, early     TT      275.7       275.8        -0.2 (rsp_data[196])
+core_clk to rsp_data, early     FF      222.2       222.3        -0.2 (rsp_data[74])
+cfg_clk to axi_rdata, late      SS      584.7       584.2        +0.9 (axi_rdata[21])
+cfg_clk to axi_rdata, late      TT      408.7       408.4        +0.5 (axi_rdata[15])
+cfg_clk to axi_rdata, late      FF      310.0       309.7        +0.5 (axi_rdata[1])
 ==============================  ======  ==========  ===========  ============================
 
 The hold times of a few req_index bits are the arcs furthest from the layout. The models

@@ -244,7 +244,7 @@ from a review of release 1.0 as built.
        with one gate changed), the function checks of release 1.1 (bench 17
        of 17, mutants 26 of 30, 100% lines and branches), and sign-off's
        ``rtl`` points before and after (run 27: 313 and 307, all behind the
-       SEC-DED trees)
+       SEC-DED trees; run 29: 314 on the release 1.1 layout)
    * - D2
      - The latest core_clk sink was 0.4 ps inside 350 ps. One delay buffer
        served up to four credit registers, which spread their offsets from

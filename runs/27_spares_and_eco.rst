@@ -21,19 +21,20 @@ layout and 307 on this RTL (a layout of it built without the ECO stage). Every o
 state of a register behind a SEC-DED encoder or decoder, whose XOR trees synthesis rebuilds in
 its own way:
 
-============================================================  ===========  ==========
+=============================================================  ===========  ==========
 Registers                                                      Release 1.0  This RTL
-============================================================  ===========  ==========
-reorder buffer outputs (``rsp_data``, flags, counters), 4x60           240         240
-``u_cfg.rdata_reg`` and status bits (read-back decoder)                 59          52
-``u_table_port.tp_wdata`` check bits (encoders)                         14          14
-``u_table_port.wait_counter.step[1]``                                    0           1
-total                                                                  313         307
-============================================================  ===========  ==========
+=============================================================  ===========  ==========
+reorder buffer outputs (``rsp_data``, flags, counters), 4x60   240          240
+``u_cfg.rdata_reg`` and status bits (read-back decoder)        59           52
+``u_table_port.tp_wdata`` check bits (encoders)                14           14
+``u_table_port.wait_counter.step[1]``                          0            1
+total                                                          313          307
+=============================================================  ===========  ==========
 
 The registers behind the out-of-range read (``readback_codeword``, ``read_wait``,
 ``done_toggle``) were proved in both runs, so the change in the count comes from the solver's
-limit on a new netlist, not from the fix.
+limit on a new netlist, not from the fix. On the release 1.1 layout, with the ECO stage, the
+count was 314 (run 29), again all behind the SEC-DED trees.
 
 Spare cells
 -----------

@@ -299,3 +299,13 @@ standard cells without fill.
      - 0
      - 11,043
      - hold at SS 5.5 ps apart from the flow: the extraction moves the core_clk mean
+   * - 29
+     - release_1_1
+     - whole sign-off, release
+     - +28.3
+     - 0
+     - +17.8
+     - 1
+     - 0
+     - 11,239
+     - version 1.1, commit a8d9085 with its figures in 1fe5611; make signoff SIGNOFF PASS, frozen judged
