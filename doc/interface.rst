@@ -194,8 +194,8 @@ For example, accepts of pipe 1 at edges 100, 101 and 103 give ``rsp_valid``
 high in cycles 117, 118 and 120, sampled at 118, 119 and 121, and low in
 cycle 119.
 
-An index addresses the entry (bank, row, half) given by the index mapping in
-plan.rst (section Index mapping). The same mapping relates an index to the
+An index addresses the entry (bank, row, half) given by the index mapping of
+the plan (section Index mapping). The same mapping relates an index to the
 bank, row and half of a table command.
 
 Ready
