@@ -11,7 +11,11 @@ then ran the project's target checks, in 35 minutes::
 
 Commit ``1fe5611`` adds the recorded figures to ``runs/signoff.csv`` and changes nothing else of
 the design. ``signoff run signoff/nht.toml --release`` then judged the same build against the
-release bars, with the record check comparing against those figures (result below).
+release bars in 31 minutes, with the record check comparing against those figures::
+
+    signoff --release:   SIGNOFF PASS nht: 31 passed; not applicable: antenna, levels, faults
+
+The record check passed 20 of 20 items: every main figure equals the recorded one.
 
 The ``frozen`` check compares the final layout with the routed database, ``route.def``. It
 passed 6 of 6 items, with 197 cells added, 110 resized (the credit delay buffers), none moved
@@ -89,3 +93,43 @@ at the latest sink (run 28's timing run). Skew among the unshifted flops rose by
 clock-pin slew at TT by 4.7 ps. Both stay inside their limits (80 ps and 60 ps), and the clock
 tree of this layout came out about 18 ps shorter on the flow's extraction (run 27). The hold buffer share rose by
 0.19 points with the ECO stage's 197 buffers.
+
+Check lines of the release run
+------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  size         2 of 2 items passed, 68 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 111 s
+    PASS  bench        17 of 17 items passed, 119 s
+    PASS  equiv        6 of 6 items passed, 297 s
+    PASS  frozen       6 of 6 items passed, 336 s
+    PASS  grid         7 of 7 items passed, 632 s
+    PASS  rtl          7 of 7 items passed, 639 s
+    PASS  lvs          7 of 7 items passed, 649 s
+    PASS  crossings    3 of 3 items passed, 688 s
+    PASS  placement    4 of 4 items passed, 756 s
+    PASS  macros       7 of 7 items passed, 782 s
+    PASS  gatesim      24 of 24 items passed, 812 s
+    PASS  electrical   13 of 13 items passed, 962 s
+    PASS  parasitics   3 of 3 items passed, 965 s
+    PASS  slack        36 of 36 items passed, 968 s
+    PASS  corners      11 of 11 items passed, 968 s
+    PASS  mutants      2 of 2 items passed, 1083 s
+    PASS  power        4 of 4 items passed, 1331 s
+    PASS  exceptions   3 of 3 items passed, 1533 s
+    PASS  clocks       13 of 13 items passed, 1533 s
+    PASS  constrained  19 of 19 items passed, 1533 s
+    PASS  sdc          22 of 22 items passed, 1534 s
+    PASS  drc          3 of 3 items passed, 1569 s
+    PASS  ir           2 of 2 items passed, 1660 s
+    PASS  routing      5 of 5 items passed, 1830 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s

@@ -308,4 +308,4 @@ standard cells without fill.
      - 1
      - 0
      - 11,239
-     - version 1.1, commit a8d9085 with its figures in 1fe5611; make signoff SIGNOFF PASS, frozen judged
+     - version 1.1, commit 1fe5611; make signoff and --release both SIGNOFF PASS, frozen judged

@@ -28,12 +28,12 @@ the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
 
-**Version 1.1 is signed off.** On a fresh clone of commit `a8d9085`,
+**Version 1.1 is commit `1fe5611`, and it is signed off.** On a fresh clone of commit `a8d9085`,
 `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS nht: 30 passed`, with the frozen check
 of the ECO stage judged, and passed every project target check (run 29,
 [runs/29_release_1_1.rst](runs/29_release_1_1.rst)). Commit `1fe5611` adds its figures in
 [runs/signoff.csv](runs/signoff.csv), and `signoff run signoff/nht.toml --release` on the same
-build then gave the verdict recorded in run 29. Both modes pass at SS and FF, and
+build then gave `SIGNOFF PASS nht: 31 passed`, the record check included. Both modes pass at SS and FF, and
 [signoff/pending](signoff/pending) is empty. The figures below come from run 29. Later commits
 change only documents.
 
