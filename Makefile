@@ -30,13 +30,13 @@ include model/model.mk
 # the floorplan and scan check, and the early sign-off of the placed design.
 ci: ci_function ci_flow ci_early
 
-ci_function:
+ci_function: release_sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_function
 
 # The equivalence proof fails CI when it does not end EQUIVALENT.
 ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check \
-    $(NHT_BUILD)/equiv/equiv.log
+    $(NHT_BUILD)/equiv/equiv.log base_check release_equiv
 
 ci_early: ci_flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
@@ -46,7 +46,7 @@ ci_early: ci_flow
 # The sign-off verdict is its last line; open items stand in signoff/pending. After a change
 # that moves the figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff: gds views $(RELEASE_SYNTH_NETLIST) $(FINAL_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nht
 	$(MAKE) targets
 
@@ -58,7 +58,7 @@ tools_present:
 
 # Layout picture of the README
 # Cells by unit, the SRAMs with their bank numbers and the upper levels of the clock trees
-doc/images/nht_layout.png: $(FINAL_DEF) flow/picture.tcl
+doc/images/nht_layout.png: $(RELEASE_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(NHT_BUILD)/final/readme_picture.log 2>&1
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 PICTURE_PATCH=$(abspath $(ECO_PATCH)) \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(RELEASE_BUILD)/final/readme_picture.log 2>&1

@@ -1,7 +1,7 @@
 # Targets of the specification that sign-off doesn't measure, on the final layout
 
-CHECKS_BUILD ?= $(NHT_BUILD)/checks
-TARGETS_LAYOUT ?= $(FINAL_DEF)
+CHECKS_BUILD ?= $(RELEASE_BUILD)/checks
+TARGETS_LAYOUT ?= $(RELEASE_DEF)
 # The clock figures are measured on sign-off's SS parasitics of the final layout, where make
 # signoff leaves them. CLOCK_PARASITICS=extracted (the router's own extraction) or placement
 # gives development figures before sign-off has run, and the check's first line says so.
@@ -92,19 +92,19 @@ $(CHECKS_BUILD)/models/cells_%.v: $(CELL_MODEL_SOURCES)
 # File lists of the simulations
 CHECK_RTL_MODELS := tb/models/asap7_cells.v tb/models/fakeram_256x128.v
 
-$(CHECKS_BUILD)/reset_rtl.f: $(RTL_FILES) $(CHECK_RTL_MODELS) tb/reset_xcheck_tb.sv
+$(CHECKS_BUILD)/reset_rtl.f: $(RELEASE_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(CHECKS_BUILD)/reset_gate.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(SYNTH_NETLIST) tb/reset_xcheck_tb.sv
+$(CHECKS_BUILD)/reset_gate.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(RELEASE_SYNTH_NETLIST) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(CHECKS_BUILD)/scan_shift.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(CHECKS_BUILD)/scan/netlist.v tb/scan_shift_tb.sv
+$(CHECKS_BUILD)/scan_shift.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(CHECKS_BUILD)/scan/netlist.v $(RELEASE_SRC)/tb/scan_shift_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(CHECKS_BUILD)/uncontended_path.f: $(RTL_FILES) $(CHECK_RTL_MODELS) tb/uncontended_path_tb.sv
+$(CHECKS_BUILD)/uncontended_path.f: $(RELEASE_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/uncontended_path_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 

@@ -174,7 +174,14 @@ ECO_DB := $(NHT_BUILD)/eco/eco.odb
 FINAL_DB := $(NHT_BUILD)/final/nht.odb
 FINAL_DEF := $(NHT_BUILD)/final/nht.def
 FINAL_GDS := $(NHT_BUILD)/final/nht.gds
-TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(NHT_BUILD)/timing/$(mode)_$(corner).txt))
+
+# Release under sign-off and hand-off: release 1.2, the ECO of flow/release.mk on FINAL_DB
+RELEASE_BUILD ?= build/nht_1_2
+RELEASE_SYNTH_NETLIST := $(RELEASE_BUILD)/synth/nht_synth.v
+RELEASE_DB := $(RELEASE_BUILD)/final/nht.odb
+RELEASE_DEF := $(RELEASE_BUILD)/final/nht.def
+RELEASE_GDS := $(RELEASE_BUILD)/final/nht.gds
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(RELEASE_BUILD)/timing/$(mode)_$(corner).txt))
 
 # Content stamps
 # A stage reruns when the sum of its inputs' contents, its settings or the tool versions change.
@@ -198,8 +205,8 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
-gds: $(FINAL_GDS)
-timing: $(TIMING_REPORTS) $(NHT_BUILD)/timing/clocks.txt
+gds: $(RELEASE_GDS)
+timing: $(TIMING_REPORTS) $(RELEASE_BUILD)/timing/clocks.txt
 
 $(NHT_BUILD)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
@@ -233,12 +240,16 @@ $(FINAL_DEF): $(FINAL_DB)
 # Stream
 # KLayout merges the kit's cell layouts into the final DEF; the SRAM has no layout and stays a
 # black box.
-$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/gds_merge.py
-	$(call run_logged,klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_files="$(GDS_FILES)" \
+define gds_stream
+	$(call run_logged,klayout -zz -rd def_file=$(1) -rd gds_files="$(GDS_FILES)" \
 	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd tech_file=$(GDS_TECH) \
-	    -rd out_file=$(@:.gds=.part.gds) -rd top=$(TOP) -rd allow_empty=$(GDS_ALLOW_EMPTY) \
-	    -r flow/gds_merge.py,$(@D)/gds.log)
-	mv $(@:.gds=.part.gds) $@
+	    -rd out_file=$(2:.gds=.part.gds) -rd top=$(TOP) -rd allow_empty=$(GDS_ALLOW_EMPTY) \
+	    -r flow/gds_merge.py,$(dir $(2))gds.log)
+	mv $(2:.gds=.part.gds) $(2)
+endef
+
+$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/gds_merge.py
+	$(call gds_stream,$(FINAL_DEF),$@)
 
 # Pictures
 PICTURE_CMD ?= openroad -no_splash -exit
@@ -264,4 +275,5 @@ flow_ci: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_
 check: $(NHT_BUILD)/place/check.log
 	@tail -4 $<
 
+include flow/release.mk
 include tools/tools.mk

@@ -1,6 +1,6 @@
 # Skew schedule with the achieved arrivals of the final layout
 
-SKEW_BUILD ?= $(NHT_BUILD)/skew
+SKEW_BUILD ?= $(RELEASE_BUILD)/skew
 SKEW_SCHEDULE ?= flow/skew_schedule.tcl
 # Sign-off holds registers on port paths within this share of the period of the mean arrival.
 PORT_SKEW_PERCENT := 5
@@ -10,9 +10,9 @@ PORT_SKEW_PERCENT := 5
 skew_schedule: doc/skew_schedule.rst
 
 # Arrivals and slacks, one session per corner on the extraction of the timing step
-$(SKEW_BUILD)/figures_%.tcl: $(FINAL_DB) $(NHT_BUILD)/timing/func_%.txt flow/skew_arrivals.tcl \
+$(SKEW_BUILD)/figures_%.tcl: $(RELEASE_DB) $(RELEASE_BUILD)/timing/func_%.txt flow/skew_arrivals.tcl \
     flow/clock_groups.tcl flow/report_groups.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
-	$(call run_logged,INPUT_DB=$(FINAL_DB) SPEF_FILE=$(NHT_BUILD)/timing/func_$*.spef SDC_FILE=$(SDC_FUNC) \
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) SPEF_FILE=$(RELEASE_BUILD)/timing/func_$*.spef SDC_FILE=$(SDC_FUNC) \
 	    CORNER=$* CORNER_LIB_FILES="$(if $(filter fast,$*),$(FAST_LIB_FILES),$(LIB_FILES))" \
 	    SKEW_SCHEDULE=$(SKEW_SCHEDULE) SKEW_FIGURES=$@.part $(PNR_CMD) flow/skew_arrivals.tcl,$(@D)/arrivals_$*.log)
 	mv $@.part $@

@@ -1,6 +1,6 @@
 # Hand-off views of nht for chip integration
 
-VIEWS_DIR := $(NHT_BUILD)/views
+VIEWS_DIR := $(RELEASE_BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
@@ -45,14 +45,14 @@ views: $(VIEW_FILES) $(VIEWS_RUN)/check.log
 	@grep -vE '^(read |generated-by|\[(INFO|WARNING))' $(VIEWS_RUN)/check.log
 
 # Layout
-$(VIEWS_DIR)/nht.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/nht.gds: $(RELEASE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract, netlist and extraction
-$(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEWS_DIR)/nht_ss.spef &: $(FINAL_DB) flow/views.tcl
+$(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEWS_DIR)/nht_ss.spef &: $(RELEASE_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_RUN)
-	$(call run_logged,INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) VIEWS_DIR=$(VIEWS_DIR) PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
 	    SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" $(PNR_CMD) flow/views.tcl,$(VIEWS_RUN)/views.log)
 
 # ASAP7 has one set of extraction rules, so one extraction serves every corner. The TT and FF
@@ -72,8 +72,8 @@ $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
 
 # Each corner is written in a session of its own. With several corners loaded, the fast model
 # takes values of the slow corner (OpenROAD the clock-to-output, the router the minimum period).
-$(VIEWS_DIR)/nht_%.lib: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
-	$(call run_logged,INPUT_DB=$(FINAL_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
+$(VIEWS_DIR)/nht_%.lib: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
 	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(TOP)_$* MODEL_CORNER=$* MODEL_FILE=$@ \
 	    $(PNR_CMD) flow/views_model.tcl,$(VIEWS_RUN)/model_$*.log)
 
@@ -83,15 +83,15 @@ $(VIEWS_RUN)/reference_func.sdc: $(VIEWS_RUN)/model_func.sdc
 	{ echo "# $< without port budgets, for the check of the timing models"; \
 	    grep -vE '^[[:space:]]*set_(input|output)_delay' $<; } > $@
 
-$(VIEWS_RUN)/reference_%.txt: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/reference_func.sdc \
+$(VIEWS_RUN)/reference_%.txt: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/reference_func.sdc \
     flow/views_reference.tcl
-	$(call run_logged,INPUT_DB=$(FINAL_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
 	    SDC_FILE=$(VIEWS_RUN)/reference_func.sdc REFERENCE_FILE=$@ \
 	    $(PNR_CMD) flow/views_reference.tcl,$(VIEWS_RUN)/reference_$*.log)
 
 # Constraints, written out flat with the port budgets resolved on this layout
-$(VIEWS_DIR)/nht_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/nht_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
-	$(call run_logged,INPUT_DB=$(FINAL_DB) SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef SDC_FILE=constraints/nht_$*.sdc \
+$(VIEWS_DIR)/nht_%.sdc: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef SDC_FILE=constraints/nht_$*.sdc \
 	    VIEW_SDC=$@ $(PNR_CMD) flow/views_sdc.tcl,$(VIEWS_RUN)/sdc_$*.log)
 
 # Read-back checks
@@ -103,7 +103,7 @@ CHECK_INPUTS := $(VIEW_FILES) $(VIEW_REFERENCES) $(VIEWS_RUN)/model_func.sdc \
 
 define check_views
 	@rm -f $(3) $(3).part $(3).lib
-	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(FINAL_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
+	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(RELEASE_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
 	    OBSTRUCTED_LAYERS="$(OBSTRUCTED_LAYERS)" SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" \
 	    $(PNR_CMD) flow/views_check_lef.tcl,$(3).part)
 	$(call run_logged,VIEW_NETLIST=$(VIEWS_DIR)/nht.v PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \

@@ -1,13 +1,15 @@
 include = "signoff/nht.limits.toml"
-design = "design.json"
+# Release 1.2: the final layout of release 1.1 with the metal-only ECO of eco/release_1_2, whose
+# RTL and testbench are the tree's with the ECO's patches, in a copy that make builds.
+design = "eco/release_1_2/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/nht/synth/nht_synth.v"
-def = "build/nht/final/nht.def"
-gds = "build/nht/final/nht.gds"
+synth = "build/nht_1_2/synth/nht_synth.v"
+def = "build/nht_1_2/final/nht.def"
+gds = "build/nht_1_2/final/nht.gds"
 
 # Modes
 [[mode]]
@@ -88,20 +90,21 @@ reason = "the slave ignores the protection types, and every accepted write write
 name = ["*u_ingress.credit_*"]
 reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
 
-# ECO on the routed database
-# The ECO stage adds hold buffers, resizes within a footprint and sets the flavour of the credit
-# delay buffers, then routes the changed nets again. The clock tree's cells are not held, because
-# the credit delay buffers belong to it, and neither are the base layers, since new cells are placed.
+# Metal-only ECO on the final layout of release 1.1
+# Every cell, fill and tap cell stays where it is, and the patch wires spare cells in on M1 to
+# M4. The logic changes by design, so it is not held; equiv and rtl prove it against the RTL of
+# release 1.2.
 [frozen]
-start = "build/nht/route/route.def"
-keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO stage starts from the routed database and leaves every routed cell in place, the ports and pins as they are and the outline unchanged"
+start = "build/nht/final/nht.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2 changes the masks M1 to M4 and V1 to V3 of release 1.1 alone; the base layers and every mask from V4 up are those of release 1.1"
 
 # Hand-off views, committed in views/ and rebuilt by make views
 [[rebuilt]]
 committed = "views/nht.lef"
-built = "build/nht/views/nht.lef"
+built = "build/nht_1_2/views/nht.lef"
 
 [[rebuilt]]
 committed = "views/nht_*.lib"
-built = "build/nht/views/nht_*.lib"
+built = "build/nht_1_2/views/nht_*.lib"

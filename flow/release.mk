@@ -1,0 +1,115 @@
+# Release 1.2 of nht: the final layout of release 1.1 with a metal-only ECO
+# The RTL, testbench and stage scripts in the tree are those of release 1.1, which the flow above
+# rebuilds to the same final layout. The ECO's RTL and testbench changes are patches that make
+# applies to a copy, and its netlist patch is applied to the final layout of release 1.1.
+
+ECO_DIR := eco/release_1_2
+ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
+ECO_TB_PATCH := $(ECO_DIR)/tb.patch
+ECO_PATCH := $(ECO_DIR)/netlist.patch
+
+# Final DEF of release 1.1 from a clean build of its commit
+BASE_DEF_DIGEST := $(ECO_DIR)/base_def.sha256
+
+# Layers of the ECO
+# The nets that the patch changes lie on M1 to M4 in the base, and the spares' pins on M1, so
+# the new wires are held to M2 to M4 and every mask from V4 up stays as it is.
+ECO_ROUTE_LAYERS := M2-M4
+ECO_LAYERS := M1 V1 M2 V2 M3 V3 M4
+
+# Sources of the release
+RELEASE_SRC := $(RELEASE_BUILD)/src
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
+RELEASE_TB_FILES := $(addprefix $(RELEASE_SRC)/,$(wildcard tb/*.sv tb/models/*.v) tb/files.f)
+RELEASE_STAMP := $(RELEASE_SRC)/patched.log
+
+export ECO_ROUTE_LAYERS
+
+.PHONY: release_sources release_1_1 release_1_2 base_check metal_eco release_equiv
+
+release_sources: $(RELEASE_STAMP)
+release_1_1: $(FINAL_DEF) $(FINAL_GDS)
+release_1_2: $(RELEASE_DEF) $(RELEASE_GDS)
+base_check: $(RELEASE_BUILD)/base/check.log
+metal_eco: $(RELEASE_DB)
+release_equiv: $(RELEASE_BUILD)/equiv/equiv.log
+
+# Patched copy of the RTL and the testbench
+$(RELEASE_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tb/files.f $(ECO_RTL_PATCH) $(ECO_TB_PATCH),)
+
+$(RELEASE_STAMP): $(RELEASE_SRC)/inputs.sha256
+	rm -rf $(RELEASE_SRC)/rtl $(RELEASE_SRC)/tb
+	mkdir -p $(RELEASE_SRC)
+	cp -r rtl tb $(RELEASE_SRC)/
+	cd $(RELEASE_SRC) && for patch in $(ECO_RTL_PATCH) $(ECO_TB_PATCH); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done > patched.part
+	mv $(RELEASE_SRC)/patched.part $@
+
+$(RELEASE_RTL_FILES) $(RELEASE_TB_FILES): $(RELEASE_STAMP)
+
+$(RELEASE_BUILD)/synth/inputs.sha256: $(RELEASE_STAMP) FORCE
+	$(call content_stamp,$(RELEASE_RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
+
+# Base
+# The rebuilt final layout of release 1.1 must equal the one that was signed off.
+$(RELEASE_BUILD)/base/check.log: $(FINAL_DEF) $(BASE_DEF_DIGEST)
+	@mkdir -p $(@D)
+	@expected=$$(grep -v '^#' $(BASE_DEF_DIGEST) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	    echo "base: $(FINAL_DEF) is $$actual, release 1.1 is $${expected:-unknown}"; exit 1; fi; \
+	echo "base: $(FINAL_DEF) equals the final layout of release 1.1 ($$actual)" | tee $@
+
+# Metal-only ECO
+# The patch goes onto the final database of release 1.1. The router sees every other net as
+# fixed special wiring and routes the changed nets alone on the ECO layers. Their wires are then
+# spliced into the patched DEF, which must keep every cell, fill and tap cell, pin and supply
+# wire of the base.
+$(RELEASE_BUILD)/metal/inputs.sha256: $(FINAL_DB) $(RELEASE_BUILD)/base/check.log FORCE
+	$(call content_stamp,$(FINAL_DB) $(ECO_PATCH) flow/metal_eco.tcl flow/netlist_patch.tcl $(PNR_HOOK),SPARE_MIX ECO_ROUTE_LAYERS)
+
+$(RELEASE_BUILD)/metal/routed_nets.def: $(RELEASE_BUILD)/metal/inputs.sha256
+	$(call run_logged,INPUT_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/metal_eco.tcl,$(@D)/metal_eco.log)
+	@if [ -s $(@D)/metal_eco_drc.rpt ]; then echo "metal ECO: router violations in $(@D)/metal_eco_drc.rpt"; exit 1; fi
+
+$(RELEASE_BUILD)/metal/nht.def: $(RELEASE_BUILD)/metal/routed_nets.def flow/def_splice.py
+	python3 flow/def_splice.py --base $(FINAL_DEF) --patched $(@D)/patched.def --routed $< \
+	    --layers "$(ECO_LAYERS)" --output $@.part --report $(@D)/splice.txt
+	@cat $(@D)/splice.txt
+	mv $@.part $@
+
+$(RELEASE_DB): $(RELEASE_BUILD)/metal/nht.def flow/metal_eco_final.tcl
+	$(call run_logged,ECO_DEF=$< RESULT_DIR=$(@D) $(PNR_CMD) flow/metal_eco_final.tcl,$(@D)/final.log)
+
+$(RELEASE_DEF): $(RELEASE_DB)
+
+$(RELEASE_GDS): $(RELEASE_DB) $(RELEASE_DEF) flow/gds_merge.py
+	$(call gds_stream,$(RELEASE_DEF),$@)
+
+# Slack at the registers behind the changed nets, before and after the ECO
+ECO_PATH_REPORTS := $(foreach layout,base release,$(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(RELEASE_BUILD)/paths/$(layout)_$(mode)_$(corner).txt)))
+
+.PHONY: eco_paths
+eco_paths: $(RELEASE_BUILD)/paths/eco_paths.txt
+
+$(RELEASE_BUILD)/paths/endpoints.txt: $(RELEASE_DB) flow/report_eco_paths.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) CORNER_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FUNC) \
+	    REPORT_FILE=$(@D)/endpoints_run.txt ENDPOINT_FILE=$@ \
+	    ECO_NETS="$$(sed -n '/^Nets changed/,/^Nets held/p' $(RELEASE_BUILD)/metal/metal_eco.txt | grep '^  ')" \
+	    $(PNR_CMD) flow/report_eco_paths.tcl,$(@D)/endpoints_run.log)
+
+$(RELEASE_BUILD)/paths/%.txt: $(RELEASE_BUILD)/paths/endpoints.txt
+	$(call run_logged,INPUT_DB=$(if $(filter base_%,$*),$(FINAL_DB),$(RELEASE_DB)) \
+	    CORNER_LIB_FILES="$(if $(filter %_fast,$*),$(FAST_LIB_FILES),$(LIB_FILES))" \
+	    SDC_FILE=constraints/nht_$(word 2,$(subst _, ,$*)).sdc REPORT_FILE=$@.part ENDPOINT_FILE=$< \
+	    $(PNR_CMD) flow/report_eco_paths.tcl,$(@D)/$*.log)
+	mv $@.part $@
+
+$(RELEASE_BUILD)/paths/eco_paths.txt: $(ECO_PATH_REPORTS)
+	python3 flow/eco_paths_table.py $(RELEASE_BUILD)/paths > $@.part
+	mv $@.part $@
+	@cat $@
