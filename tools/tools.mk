@@ -22,6 +22,11 @@ $(SYNTH_NETLIST): $(NHT_BUILD)/synth/inputs.sha256
 	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
 	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
 
+# Synthesis of the release's RTL, which sign-off's equivalence checks take as their reference
+$(RELEASE_SYNTH_NETLIST): $(RELEASE_BUILD)/synth/inputs.sha256
+	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RELEASE_RTL_FILES)" \
+	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
+
 $(FLOORPLAN_DB): $(NHT_BUILD)/floorplan/inputs.sha256
 	$(call run_logged,NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) RESULT_DIR=$(@D) \
 	    $(PNR_CMD) flow/floorplan.tcl,$(@D)/floorplan.log)
@@ -55,16 +60,16 @@ $(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
 	    $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
 
 # Timing of the final layout, one session for each mode and corner
-$(NHT_BUILD)/timing/%.txt: $(FINAL_DB) flow/report_timing.tcl flow/report_groups.tcl constraints/nht_func.sdc constraints/nht_shift.sdc
-	$(call run_logged,INPUT_DB=$(FINAL_DB) SDC_FILE=constraints/nht_$(word 1,$(subst _, ,$*)).sdc SPEF_FILE=$(@:.txt=.spef) \
+$(RELEASE_BUILD)/timing/%.txt: $(RELEASE_DB) flow/report_timing.tcl flow/report_groups.tcl constraints/nht_func.sdc constraints/nht_shift.sdc
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) SDC_FILE=constraints/nht_$(word 1,$(subst _, ,$*)).sdc SPEF_FILE=$(@:.txt=.spef) \
 	    CORNER_LIB_FILES="$(if $(filter fast,$(word 2,$(subst _, ,$*))),$(FAST_LIB_FILES),$(LIB_FILES))" \
 	    $(PNR_CMD) flow/report_timing.tcl,$@.part)
 	mv $@.part $@
 
 # Clock tree and cell budget of the final layout, on the slow corner's extraction
-$(NHT_BUILD)/timing/clocks.txt: $(NHT_BUILD)/timing/func_slow.txt flow/report_clocks.tcl flow/clock_groups.tcl
+$(RELEASE_BUILD)/timing/clocks.txt: $(RELEASE_BUILD)/timing/func_slow.txt flow/report_clocks.tcl flow/clock_groups.tcl
 	@mkdir -p $(@D)/clock_report
-	$(call run_logged,INPUT_DB=$(FINAL_DB) SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(NHT_BUILD)/timing/func_slow.spef \
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(RELEASE_BUILD)/timing/func_slow.spef \
 	    RESULT_DIR=$(@D)/clock_report $(PNR_CMD) flow/report_clocks.tcl,$(@D)/clocks.log)
 	cat $(@D)/clock_report/clocks.txt $(@D)/clock_report/cells.txt > $@
 
@@ -79,26 +84,39 @@ $(NHT_BUILD)/place/check.log: $(PLACE_DB) checks/floorplan_check.tcl flow/flow.m
 	$(call run_logged,CHECK_DB=$(PLACE_DB) $(PNR_CMD) checks/floorplan_check.tcl,$@.part)
 	mv $@.part $@
 
-# Equivalence of the netlist after global placement with the RTL
+# Equivalence proofs
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real
 # folder, with its inputs one level below. Only exit 0 with an EQUIVALENT verdict passes.
-EQUIV_DIR = $(realpath $(NHT_BUILD))/equiv
+# Arguments: folder, database of the netlist, RTL files, synthesis folder of the hints, and the
+# netlist patch to apply to the database first (or nothing).
 comma := ,
 space := $(subst ,, )
-$(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.tcl
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp -r $(NHT_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+define equiv_proof
+	@rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(4)/stages $(1)/in/stages
 	$(call run_logged,$(SYNTH_CMD) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) \
-	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out --findings $(EQUIV_DIR)/ref_findings.txt \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES),$(EQUIV_DIR)/ref.log)
-	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
-	    $(PNR_CMD) tools/equiv_netlist.tcl,$(EQUIV_DIR)/net.log)
+	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out --findings $(1)/ref_findings.txt \
+	    -o $(1)/in/ref.v $(3),$(1)/ref.log)
+	$(call run_logged,INPUT_DB=$(2) EQUIV_NETLIST=$(1)/in/net.v ECO_PATCH=$(5) \
+	    $(PNR_CMD) tools/equiv_netlist.tcl,$(1)/net.log)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
-	    > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
+	    > $(1)/job.yaml
+	cd $(1) && $(EQUIV_CMD) --config job.yaml > equiv.part 2>&1 \
 	    && grep -q 'Verdict: EQUIVALENT (exit 0)' equiv.part \
 	    || { tail -30 equiv.part; exit 1; }
-	mv $(EQUIV_DIR)/equiv.part $@
+	mv $(1)/equiv.part $(1)/equiv.log
+endef
+
+# The netlist after global placement against the RTL
+EQUIV_DIR = $(realpath $(NHT_BUILD))/equiv
+$(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.tcl
+	$(call equiv_proof,$(EQUIV_DIR),$(GLOBAL_PLACE_DB),$(RTL_FILES),$(NHT_BUILD)/synth,)
+
+# The final netlist of release 1.1 with the ECO's netlist patch against the RTL of release 1.2
+RELEASE_EQUIV_DIR = $(realpath $(RELEASE_BUILD))/equiv
+$(RELEASE_BUILD)/equiv/equiv.log: $(FINAL_DB) $(RELEASE_BUILD)/base/check.log $(RELEASE_SYNTH_NETLIST) \
+    $(RELEASE_RTL_FILES) $(ECO_PATCH) flow/netlist_patch.tcl tools/equiv.yaml tools/equiv_netlist.tcl
+	$(call equiv_proof,$(RELEASE_EQUIV_DIR),$(FINAL_DB),$(RELEASE_RTL_FILES),$(RELEASE_BUILD)/synth,$(ECO_PATCH))
 
 # Programs that the rules above call
 TOOL_PROGRAMS := gatesyn laypnr eqcheck poppy
