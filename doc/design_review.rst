@@ -10,7 +10,8 @@ come from that review. S1 comes from the second review, of the index mapping
 for bank counts other than 16. C1 to C7 come from a third review, of the
 clock plan as closure changed it (one balanced tree, no early offsets, the
 credit registers late); where a finding needed no change, the row says why. D1 to D4 come
-from a review of release 1.0 as built.
+from a review of release 1.0 as built, and E1 and E2 from a review of the register map of
+release 1.1, which release 1.2 fixes by a metal-only change (the plan, Metal changes).
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +275,28 @@ from a review of release 1.0 as built.
        core_clk mean and with it the input delay's reference pin. The flow
        is the pessimistic side.
      - run 28: both parasitics files timed in both timers
+   * - E1
+     - INJECT stayed in force for every later row write until it was
+       rewritten. A driver that stops between an injection test and normal
+       writes corrupts every later row write: single-bit masks are corrected
+       and counted without notice, and double-bit masks make those entries
+       read back uncorrectable.
+     - high
+     - Injection is one-shot. The row write that used INJECT clears enable
+       A, enable B and both entry selects as its OKAY response is raised.
+       An entry read and a command that ends in SLVERR leave them.
+     - the testbench's ``inject_once`` (also run at the end of ``ecc``):
+       on the RTL of release 1.1 it fails with ``INJECT read at cycle 109,
+       after the row write ended at cycle 109, gave 0003724c, expected
+       0000320c``, and it passes on release 1.2; the command handshake
+       model's four INJECT invariants; run 30
+   * - E2
+     - ID was one constant, so software could not tell the silicon of a
+       metal change from that of release 1.1.
+     - medium
+     - ID[7:0] is the revision: 0x01 for release 1.1, 0x02 for release 1.2,
+       stepped by every later metal change.
+     - the testbench's ID check in every run: on the RTL of release 1.1 it
+       fails with ``ID reads 4e485401 (block 4e4854, revision 01), expected
+       4e485402 (block 4e4854, revision 02)``; sign-off's ``equiv`` and
+       ``rtl`` of the patched layout against the RTL of release 1.2; run 30

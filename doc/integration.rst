@@ -5,11 +5,43 @@ Integration notes
 Biberach-NHT is delivered as one hard block, ``nht_top``, with 14 SRAM banks
 and 7,168 table entries. The chip sees it through the ports that Biberach-NHT
 ports and registers specifies and through the views that ``make views``
-writes from the final layout. The layout of release 1.1 is that of run 29,
-the sign-off of the release commit, and every figure on this page comes from
-it unless the table names another run. Release 1.1 adds spare cells and an
-ECO stage to the layout of release 1.0 (run 25). This page lists what the
-chip top must provide and what it can expect.
+writes from the final layout. Release 1.2 is the layout of release 1.1
+(run 29) with a metal-only change that makes error injection one-shot and
+sets the revision in ID (section Revisions). Its sign-off is run 31, and
+every figure on this page comes from it unless the table names another run.
+Release 1.1 added spare cells and an ECO stage to the layout of release 1.0
+(run 25). This page lists what the chip top must provide and what it can
+expect.
+
+Revisions
+=========
+
+ID[7:0] holds the revision of the silicon, and every metal change steps it.
+Software can tell the two revisions apart by reading ID. The ports, pins,
+views and timing at the ports are those of release 1.1 up to the small moves
+that the new wires cause (run 31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Release
+     - ID
+     - Masks changed
+     - Register behaviour
+   * - 1.1
+     - 0x4E48_5401
+     - (all)
+     - INJECT stays armed for every later row write until it is rewritten
+   * - 1.2
+     - 0x4E48_5402
+     - M1 to M4, V1 to V3
+     - INJECT is one-shot: the row write that used it clears enable A,
+       enable B and both entry selects as it completes (Biberach-NHT ports
+       and registers, section Table commands)
+
+A driver that has to serve both revisions writes INJECT before each row
+write that injects and clears it after, which gives the same result on both.
 
 Views
 =====
@@ -698,14 +730,40 @@ clock tree builder stops at a do-not-touch flop. Their clock, data, scan
 input and scan enable are tied low instead, so they are on no clock tree and
 no scan chain, and they start and end no timing path. No spare is SLVT.
 
-A fix in metal alone works on the routed database. Its ECO script clears the
-flag of the chosen spares and their tie net, disconnects their inputs from the
-tie, connects their pins to the nets of the fix, removes the wires of every
-net whose pins changed, and routes those nets again with incremental global
-routing and detailed routing. Cell positions and masters stay as they are, so
-only metal and via layers change. A spare flop that a fix uses takes its clock
-from the nearest leaf buffer of the register tree and stays off the scan
-chains.
+Release 1.2 takes nine of the spares and one tie (the plan, Metal changes).
+The spares left by region are listed below. The spare gates that a fix takes
+lose their do-not-touch flag.
+
+.. list-table:: Spares left after release 1.2 (run 30)
+   :header-rows: 1
+
+   * - Region
+     - Spares
+     - Taken by release 1.2
+     - Left
+   * - AXI slave and top-level logic
+     - 16
+     - 6 (two NAND2, NOR2, two inverters, AO22)
+     - 10
+   * - table port
+     - 36
+     - 3 (NAND2, inverter, AO22)
+     - 33
+   * - every other region
+     - 728
+     - 0
+     - 728
+   * - total
+     - 780
+     - 9
+     - 771
+
+A later fix works as release 1.2 did. It adds a folder under ``eco/`` with
+the RTL and testbench patches and a netlist patch, and the flow rebuilds the
+base, checks its digest, applies the patch and routes the changed nets alone
+on the layers that the fix may change. A spare flop that a fix uses takes
+its clock from the nearest leaf buffer of the register tree and stays off the
+scan chains.
 
 ECO stage
 =========

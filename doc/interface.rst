@@ -324,8 +324,8 @@ and are ignored on write.
    * - 0x000
      - ID
      - RO
-     - 0x4E48_5401
-     - [31:0] block identifier
+     - 0x4E48_5402
+     - [31:8] block identifier 0x4E4854, [7:0] revision
    * - 0x004
      - PARAMS
      - RO
@@ -367,7 +367,8 @@ and are ignored on write.
      - RW
      - 0
      - [5:0] bit A, [6] enable A, [13:8] bit B, [14] enable B, [16] apply to
-       entry 0, [17] apply to entry 1
+       entry 0, [17] apply to entry 1. [6], [14], [16] and [17] clear when a
+       row write ends OKAY (Table commands).
    * - 0x040
      - RDATA_LO
      - RO
@@ -406,7 +407,8 @@ and are ignored on write.
 
 The RW registers, STATUS and RDATA are cleared by the cfg reset. The
 counters live in the core and are cleared by the core reset. ID and PARAMS
-are constants. The table itself has no reset: an entry reads back as
+are constants. The revision in ID[7:0] is 0x02 for release 1.2 and steps with
+every metal change. The table itself has no reset: an entry reads back as
 unknown data, possibly with either flag, until it has been written.
 
 AXI behaviour
@@ -474,9 +476,34 @@ A row write (op 0) replaces both entries of the row. Entry 0 is the codeword
 of WDATA0 and entry 1 that of WDATA1, each XORed with the injection mask if
 INJECT selects that entry. The mask has bit A set when enable A is set and
 bit B set when enable B is set, so two enabled bits at the same position
-cancel. Bit positions 57 to 63 hit check bits. INJECT stays in force for
-every later row write until it is rewritten. The half bit is ignored. To
+cancel. Bit positions 57 to 63 hit check bits. The half bit is ignored. To
 change one entry, read the other one back first and write both.
+
+Injection is one-shot. The enables of INJECT ([6], [14], [16] and [17]) clear
+at the cfg_clk edge at which the slave raises the OKAY response of the row
+write that used them. Bit A and bit B keep their values, so the next row
+write stores clean codewords unless INJECT is written again.
+
+.. list-table:: Effect of a COMMAND on INJECT
+   :header-rows: 1
+
+   * - COMMAND
+     - INJECT enables
+   * - row write, B response OKAY
+     - cleared as the response is raised
+   * - entry read
+     - kept
+   * - any COMMAND that ends in SLVERR
+     - kept
+   * - COMMAND dropped by the cfg reset
+     - cleared by the reset, as every RW register
+
+A row write cut by the core reset may or may not have written the row, and
+a retry injects again as INJECT asks. A read of INJECT while a command is
+pending returns the enables still set, and a read in the same cycle as the
+clear may return the old or the new value. Release 1.1 (revision 0x01) keeps
+INJECT armed for every later row write until it is rewritten, so software
+that runs on both revisions should write INJECT before every row write.
 
 An entry read (op 1) reads the entry (bank, row, half) and decodes it like a
 lookup. RDATA holds the corrected data (the stored data if uncorrectable) and

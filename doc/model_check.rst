@@ -121,6 +121,10 @@ error: the core must see ``cmd_toggle`` change only while it has no command, and
 cfg side must find ``done_toggle`` equal to ``cmd_toggle`` whenever it has no command
 pending and the core is not in reset.
 
+The cfg side also holds the enables of INJECT, which a row write uses once. The master
+may write INJECT, armed or not, whenever the slave takes a write, and each COMMAND is a
+row write or an entry read. The core copies INJECT with the command.
+
 Properties
 ~~~~~~~~~~
 
@@ -137,6 +141,11 @@ No unexpected toggle change on either side                        assertion each
 The core is idle once the AXI side has closed the command         invariant
 Every command ends, with B or by cfg reset                        liveness
 OKAY, SLVERR before and SLVERR after execution all occur          cover
+The core runs a command with INJECT as it was at the accept       assertion at execution
+INJECT does not change while a command is pending                 invariant
+INJECT is disarmed while the OKAY of a row write is on B          invariant
+INJECT is as at the accept after an entry read or a SLVERR        invariant
+Armed row writes end OKAY and SLVERR, armed entry reads OKAY      cover
 ================================================================  ===================
 
 Decisions made in the model
@@ -154,6 +163,8 @@ Decisions made in the model
   core drops it from the next edge on.
 * Reads, read-back data, the payload contents and AR/R are not modelled. The payload is
   represented by the number of the command that wrote it.
+* The four enables of INJECT are one flag, since they are written together and clear
+  together. Bit A and bit B are not modelled.
 
 Results
 -------
@@ -165,13 +176,13 @@ Model               States     Rules fired  Time                        Result
 ==================  =========  ===========  ==========================  ======
 lookup_pipeline     155,817    2,739,856    63 s (about 22 s search,    pass
                                             the rest liveness)
-cmd_handshake       833        13,008       under 1 s                   pass
+cmd_handshake       3,317      128,976      under 1 s                   pass
 ==================  =========  ===========  ==========================  ======
 
 The bound of 6 cycles holds with margin. The longest wait reached at this size is
 4 cycles, which the cover point shows, so the count of older requests behind the
 bound is conservative. All three endings of a command are reached in the handshake
-model.
+model, and an armed row write ends both OKAY and SLVERR.
 
 Counterexamples
 ---------------
@@ -235,6 +246,28 @@ give core reset priority at the same edge and answer SLVERR, and the RTL of the 
 side must test core reset before done. Test: let the synchronized core reset rise at
 the cfg edge that accepts a COMMAND row write, expect BRESP SLVERR, and read back the
 row unchanged.
+
+INJECT cleared by SLVERR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We let the cfg side clear the INJECT enables whenever a row write ends, SLVERR
+included. The run fails after 562 states on "INJECT unchanged by a command that ended
+SLVERR".
+
+==========  =================================================================
+Edge        Event
+==========  =================================================================
+cfg edge C  a row write is accepted with INJECT armed
+core C+1    the core copies the command and INJECT, and the synchronized core
+            reset rises
+cfg C+2     the cfg side sees the core reset and answers SLVERR, and clears
+            INJECT although the command never ran
+==========  =================================================================
+
+Clearing INJECT at the accept instead fails on "INJECT unchanged while a command is
+pending". Test: arm INJECT, let the core reset assert one cfg cycle after the accept of
+a row write, expect SLVERR and INJECT unchanged, then retry and read the injected
+entry back.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

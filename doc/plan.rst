@@ -143,7 +143,7 @@ latest slot write is at A13. The ``conflict`` run of the testbench keeps one
 bank saturated while a command takes every reserved slot, checks every
 result, and fails if no wait of 10 occurs or a wait exceeds 12. In its run
 with seed 1 the longest wait is 10 (708 of them). The pipeline model
-(model_check.rst) reaches exactly its own bound at its smaller size. The RTL
+(Model checking) reaches exactly its own bound at its smaller size. The RTL
 asserts that every accept is released exactly 17 edges later. We keep the
 schedule on the plain bound of 12, so the two cycles are margin.
 
@@ -238,7 +238,8 @@ Units
        counters
    * - ``nht_cfg``
      - 1
-     - AXI4-Lite slave and registers on cfg_clk
+     - AXI4-Lite slave and registers on cfg_clk, one-shot clear of the
+       INJECT enables
    * - ``nht_secded_enc``
      - 2
      - Hsiao (64,57) encoder, one per entry of a row write
@@ -585,8 +586,8 @@ A core reset alone loses the lookups in flight and clears queues, credits,
 reorder-buffer flags and counters, while the table and the cfg-side registers
 keep their contents. A cfg reset alone leaves the lookups running and clears
 the AXI slave and its registers. The port-visible rules, the minimum lengths
-and the first access after each reset are given in interface.rst (section
-Resets).
+and the first access after each reset are given in Biberach-NHT ports and registers
+(section Resets).
 
 Modes and scan
 ==============
@@ -841,14 +842,73 @@ and they start and end no timing path. In run 27 all spares and ties reached
 the final database with their flags, and no spare flop is on a chain or a
 clock net.
 
-A metal-only change works on the routed database. The ECO script clears the
-flag of the chosen spares and their tie net, disconnects their inputs from
-the tie, connects their pins to the nets of the fix, destroys the wires of
-every net whose pins changed, and routes those nets again with incremental
-global routing and detailed routing. Cell positions and masters stay as they
-are, so only metal and via layers change. A spare flop that a fix uses takes
-its clock from the nearest leaf buffer of the register tree and stays off the
-scan chains.
+Metal changes
+-------------
+
+A fix found after tape-out keeps every cell where it is and changes metal and
+via layers alone. The tree keeps the RTL, testbench and scripts of the
+released design, so make rebuilds its final layout exactly, and a check
+compares the digest of that final DEF with the one of the release. The
+change itself lives in a folder under ``eco/`` with three files. The RTL and
+testbench changes are patches, which make applies to a copy of the tree. The
+netlist patch says which spares the fix takes, which pins move to which nets
+and which nets are new, in lines such as these:
+
+.. code-block:: text
+
+   use spare_axi_slave_0 NAND2x1_ASAP7_75t_R
+   net eco_inject_keep
+   connect spare_axi_slave_0 A _032831_
+   connect spare_axi_slave_0 Y eco_inject_keep
+
+The same patch goes into a proof and into the layout. CI applies it to the
+final netlist of the release and proves the result equal to the changed RTL.
+The layout stage applies it to the final database, destroys the wires of
+every net whose pins changed, and routes those nets again. The router moves
+neighbouring wires when it sees fit, so every other net is turned into fixed
+special wiring for that session, and the router routes the changed nets alone
+on the layers that the change may use. Their wires are then spliced into the
+patched DEF. The stage fails on a spare that is absent, taken or of a cell
+that no spare has, on a router violation, on a cell, fill cell, tap, pin or
+supply wire that differs from the base, and on a changed net with wiring
+outside the change's layers. Sign-off holds the base layers and every other
+layer against the final layout of the release, and proves the new netlist
+against the resynthesized RTL.
+
+Each spare stays tied until the patch connects a pin, so a gate with more
+inputs than the fix needs keeps the rest on its tie (an AO22 with its second
+pair tied serves as an AND2). A tie net can also take a pin of the logic that
+must go low. A spare flop that a fix uses takes its clock from the nearest
+leaf buffer of the register tree and stays off the scan chains.
+
+Release 1.2 is the first such change. It makes error injection one-shot and
+sets the revision in ID to 0x02 (Biberach-NHT ports and registers, section Registers). It takes nine
+spares of the AXI slave and table port clusters, 3.5 to 18 um from the logic
+that they join, and moves two pins of the read-data logic.
+
+.. list-table:: Netlist patch of release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Spares and connections
+   * - keep = not (row write done)
+     - NAND2 of ``command_done`` and the inverted read-back load enable
+       (``command_done & cmd_read | cfg_reset``); under cfg_reset the
+       registers load zero anyway
+   * - enables A and B
+     - one AO22 each, as an AND2 of the old D and keep
+   * - entry selects 0 and 1
+     - one NAND2 and one inverter each, as an AND2 of the old D and keep
+   * - ID bit 0 to 0
+     - the ID decode's pin on the bit's read-data OR moves to the tie net
+   * - ID bit 1 to 1
+     - NOR2 and inverter add the ID decode behind the bit's read-data OR
+
+The nets that change lie on M1 to M4 in the base, and the spares' pins on
+M1, so the new wires are held to M2 to M4. Release 1.2 changes the masks M1,
+V1, M2, V2, M3, V3 and M4, and keeps V4 to M9. Run 30 has the spares, the
+nets and the slack of the changed paths.
 
 ECO stage
 =========
@@ -899,10 +959,10 @@ Verification
 
 The specification and a reference model come before the RTL. The
 self-checking testbench ``nht_tb`` is written from this document and
-interface.rst by an engineer other than the RTL's author. Its reference model
+the ports and registers by an engineer other than the RTL's author. Its reference model
 holds the table as written through the AXI port, applies the index mapping
 and the SEC-DED code, and expects each result 18 cycles after its accept.
-Where interface.rst leaves the order free, it accepts either outcome.
+Where the ports and registers leave the order free, it accepts either outcome.
 
 .. list-table:: Testbench runs (each takes ``+test=NAME`` and ``+seed=N``)
    :header-rows: 1
@@ -927,6 +987,10 @@ Where interface.rst leaves the order free, it accepts either outcome.
    * - ``ecc``
      - single and double errors through INJECT
      - correction, flags, STATUS, counters
+   * - ``inject_once``, and at the end of ``ecc``
+     - armed row writes, entry reads and core resets against INJECT
+     - enables clear only after an OKAY row write, clean codewords without
+       a new INJECT, read-back while pending
    * - ``core_reset``
      - core reset alone at the minimum length, in mid-traffic and during a
        command, from a random start state
@@ -961,7 +1025,7 @@ an arrival of that cycle, and that every accept is released 17 edges later.
 
 The queue and reorder pipeline and the command handshake between the clock
 domains, with each reset alone, are model-checked with small Murphi models
-before their RTL. model_check.rst describes the models, what they leave out
+before their RTL. Model checking describes the models, what they leave out
 and what they found.
 
 The project's own scripts add a scan shift simulation through each chain, a

@@ -47,6 +47,18 @@ proc drives_clock {inst} {
 set unit_of {}
 set queue {}
 set spares {}
+set spares_taken {}
+# Spares that a metal ECO's netlist patch takes get a mark of their own.
+set taken_names {}
+if {[info exists ::env(PICTURE_PATCH)]} {
+    set patch [open $::env(PICTURE_PATCH)]
+    foreach line [split [read $patch] \n] {
+        if {[regexp {^use\s+(\S+)} $line -> name]} {
+            lappend taken_names $name
+        }
+    }
+    close $patch
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[physical_only $master] || ![$inst isPlaced]} {
@@ -56,7 +68,12 @@ foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         if {![string match spare_tie_* [$inst getName]]} {
             set box [$inst getBBox]
-            lappend spares [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            if {[$inst getName] in $taken_names} {
+                lappend spares_taken {*}$centre
+            } else {
+                lappend spares {*}$centre
+            }
         }
         continue
     }
@@ -142,7 +159,7 @@ dict for {inst unit} $unit_of {
 foreach unit [dict keys $units] {
     puts "picture: [expr {[dict exists $counts $unit] ? [dict get $counts $unit] : 0}] cells in $unit"
 }
-puts "picture: [expr {[llength $spares] / 2}] spare cells"
+puts "picture: [expr {[llength $spares] / 2}] spare cells free, [expr {[llength $spares_taken] / 2}] taken"
 
 # Clock nets
 # A net's level counts the clock cells between it and its root. Whole levels are drawn from the
@@ -232,9 +249,15 @@ proc draw_picture {} {
     foreach {x y} $::spares {
         gui::add_label $x $y "\u25a0" center orange 7
     }
+    foreach {x y} $::spares_taken {
+        gui::add_label $x $y "\u25c6" center white 13
+    }
     set column 0
     set legend [lmap {unit entry} $::units {list "\u2588\u2588" [lindex $entry 1] [lindex $entry 2]}]
     lappend legend [list "\u25a0" orange "spare cells"]
+    if {[llength $::spares_taken]} {
+        lappend legend [list "\u25c6" white "spares taken"]
+    }
     foreach entry $legend {
         lassign $entry mark colour text
         set x [expr {(4 + 200 * ($column % 5)) * $::micron_per_pixel}]

@@ -21,6 +21,7 @@ SIM_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENC
 	&& ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)
 
 $(SIM_BINARY): tb/files.f $(SIM_SOURCES) tb/sim.mk
+	@mkdir -p $(SIM_BUILD)
 	verilator $(SIM_VERILATOR_FLAGS) --top-module nht_tb -Itb -f tb/files.f --Mdir $(SIM_BUILD)/verilator -o nht_tb
 
 .PHONY: sim

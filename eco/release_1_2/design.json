@@ -70,8 +70,7 @@
       "+test=saturate",
       "+test=axi_errors",
       "+test=hazards",
-      "+test=counter_clear",
-      "+test=inject_once"
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,6 @@
 # Metal-only change of release 1.2 on the final netlist of release 1.1
-# One-shot error injection and revision 0x02 in ID (the interface, Registers and Table commands).
+# One-shot error injection and revision 0x02 in ID (Biberach-NHT ports and registers,
+# sections Registers and Table commands).
 # Lines: "use SPARE CELL" takes a spare, "net NAME" adds a net, "connect INSTANCE PIN NET" moves
 # a pin onto NET. Inputs of a taken spare that no line connects stay on its tie cell.
 

@@ -7,7 +7,7 @@ index a3e0e2a..a6a6fe3 100644
    localparam logic [11:0] ADDR_CNT_RANGE = 12'h060;
  
 -  localparam logic [31:0] ID_VALUE = 32'h4E48_5401;
-+  // ID[7:0] is the revision, stepped by every metal change (the interface, Registers).
++  // ID[7:0] is the revision, stepped by every metal change.
 +  localparam logic [31:0] ID_VALUE = 32'h4E48_5402;
    localparam logic [31:0] PARAMS_VALUE = {16'(NUM_BANKS * 512), 11'b0, 5'(NUM_BANKS)};
  
