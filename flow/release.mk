@@ -79,7 +79,7 @@ $(RELEASE_BUILD)/metal/nht.def: $(RELEASE_BUILD)/metal/routed_nets.def flow/def_
 	@cat $(@D)/splice.txt
 	mv $@.part $@
 
-$(RELEASE_DB): $(RELEASE_BUILD)/metal/nht.def flow/metal_eco_final.tcl
+$(RELEASE_DB): $(RELEASE_BUILD)/metal/nht.def flow/metal_eco_final.tcl $(PNR_HOOK)
 	$(call run_logged,ECO_DEF=$< RESULT_DIR=$(@D) $(PNR_CMD) flow/metal_eco_final.tcl,$(@D)/final.log)
 
 $(RELEASE_DEF): $(RELEASE_DB)
