@@ -169,6 +169,20 @@ so that a flop on a deeper branch of the clock tree never takes the new value of
 ahead of it in a zero-delay run. In our runs the chains shifted correctly without it as
 well.
 
+Metal-only ECO
+==============
+
+The metal-only change of release 1.2 carries checks of its own, which make runs before the
+layout goes on (the plan, Metal changes). ``make base_check`` compares the SHA-256 of the
+rebuilt final DEF of release 1.1 with the one in ``eco/release_1_2/base_def.sha256``, taken
+from a clean build of that release's commit. The netlist patch stops on a spare that is
+absent, already used or of a cell that no spare has, and on a taken spare whose output stays
+open. The splice fails when a cell, fill or tap cell, pin or supply wire differs from the
+base, when a net is removed, and when a changed net has wiring outside M1 to M4 before or
+after the change, and it reports the masks that change. The layout stage fails on any
+violation of the router. CI proves the final netlist of release 1.1 with the patch applied
+equal to the RTL of release 1.2. Run 30 has the results and the failing runs.
+
 Hand-off views
 ==============
 
@@ -329,6 +343,16 @@ floorplan, scan shift    the layout with 98 spare flops, before the       98 sca
 equivalence proof        netlist copy after global placement of the       difference found at rsp_data[5] of pipe 0 after 53 s,
                          function checks of release 1.1, with the AND2    the proof fails with exit code 1
                          cell ``_072645_`` made an OR2
+base of release 1.2      a digest file with a wrong first field           the rebuilt final DEF does not equal release 1.1,
+                                                                          make stops (run 30)
+netlist patch            a spare that does not exist, a spare taken       the patch stops at the line, naming the spare or
+                         twice, an AO21 (which no spare is)               the cell (run 30)
+splice                   ECO layers M1 to M3 only                         net ``_014864_`` draws on M4 and V3, outside the
+                                                                          ECO layers
+splice                   patched DEF with one spare moved by 54 nm        COMPONENTS differ from the base layout
+patched netlist proof    ID bit 1's gate fed from the PARAMS decode       NOT-EQUIVALENT (exit 1) at axi_rdata[1]
+patched netlist proof    entry 1's gate fed from entry 0's register       INCONCLUSIVE (exit 2), which fails the rule too
+                         input
 =======================  ===============================================  =====================================================
 
 The equivalence proof reads every unknown value of the RTL as free, so the netlist must match
