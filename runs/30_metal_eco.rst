@@ -166,53 +166,61 @@ and corner in a session of its own, on the flow's extraction. Setup at SS, hold 
    * - func
      - ``u_cfg.inject_enable_a``
      - 248.3
-     - 128.9
+     - 138.0
      - 36.1
-     - 68.3
+     - 67.6
    * - func
      - ``u_cfg.inject_enable_b``
      - 230.0
-     - 118.7
+     - 127.7
      - 53.3
-     - 93.8
+     - 93.4
    * - func
      - ``u_cfg.inject_entry[0]``
      - 214.2
-     - 126.1
+     - 128.9
      - 31.1
-     - 66.1
+     - 65.3
    * - func
      - ``u_cfg.inject_entry[1]``
      - 278.9
-     - 151.3
+     - 160.3
      - 31.1
-     - 65.9
+     - 64.7
    * - func
      - ``u_cfg.axi_rdata[0]``
      - 160.2
-     - 155.6
+     - 160.2
      - 59.4
-     - 63.3
+     - 59.3
    * - func
      - ``u_cfg.axi_rdata[1]``
      - 177.5
-     - 106.0
+     - 110.4
      - 57.4
-     - 61.2
+     - 57.3
    * - func
      - worst of the 75
      - 107.6
-     - 93.2
+     - 103.7
      - 31.1
-     - 37.6
+     - 37.9
    * - shift
      - worst of the 75
      - 3,462.5
-     - 3,403.3
+     - 3,410.8
      - 38.5
-     - 39.1
+     - 38.5
 
 The inject registers lose about 100 ps of setup to the longer wire from ``command_done``, whose
-driver stands 60 um west of the spares, and gain hold. The read-back registers behind
-``net13005`` lose about 5 ps, because that net gained the NAND2's input. Every changed path
-keeps over 90 ps of setup at SS and 37 ps of hold at FF, far from the margins.
+driver stands 60 um west of the spares, and gain hold. ID bit 1 (``axi_rdata[1]``) loses 67 ps
+to the NOR2 and inverter. Eight read-back and status registers behind ``net13005``, which gained
+the NAND2's input, lose 5 to 19 ps. Every changed path keeps over 100 ps of setup at SS and
+37 ps of hold at FF, far from the margins.
+
+A first version of the release database was read from the spliced DEF alone. It lacked the
+layer resistances that the floorplan stage stores in the base database, the flow's timer
+guessed them, and every clock arrived about 6 ps later (mean 293.5 ps against 287.6 ps), which
+moved the views and the skew schedule for no change of the layout. The final database stage now
+reads the Liberty files and the platform's layer RC first, and a round trip of the base DEF then
+gives the base's 287.58 ps. Sign-off reads the DEF with its own extraction and was not affected.
