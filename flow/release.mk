@@ -113,3 +113,10 @@ $(RELEASE_BUILD)/paths/eco_paths.txt: $(ECO_PATH_REPORTS)
 	python3 flow/eco_paths_table.py $(RELEASE_BUILD)/paths > $@.part
 	mv $@.part $@
 	@cat $@
+
+# Testbench runs on the release's RTL, in its patched copy: make release_sim TEST=name SEED=n
+RELEASE_SIM_TESTS = $(SIM_TESTS) inject_once
+.PHONY: release_sim
+release_sim: $(RELEASE_STAMP)
+	$(MAKE) --no-print-directory -C $(RELEASE_SRC) -f $(CURDIR)/tb/sim.mk sim SIM_BUILD=$(CURDIR)/$(RELEASE_BUILD)/tb \
+	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(RELEASE_SIM_TESTS))" SEED=$(SEED)
