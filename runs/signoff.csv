@@ -9,11 +9,11 @@ nht,core_area_um2,62915.4
 nht,die_area_um2,64922.5
 nht,excepted_endpoints,8
 nht,exceptions,8
-nht,hold_slack_ns,0.017752
+nht,hold_slack_ns,0.017749
 nht,max_delays_ns,0.84
 nht,period_ns,0.84
 nht,power_mw,123.01
 nht,setup_slack_ns,0.028343
-nht,synth_cells,56726
+nht,synth_cells,56497
 nht,timed_endpoints,42650
-nht,wire_length_um,1.09756e+06
+nht,wire_length_um,1.09776e+06
