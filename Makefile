@@ -10,7 +10,9 @@ SIGNOFF_OUT := build/signoff
 help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
 	@echo "make model                 protocol models (outside CI)"
-	@echo "make synth | floorplan | pdn | global_place | place | check"
+	@echo "make synth | floorplan | pdn | global_place | place | check   stages of release 1.1"
+	@echo "make release_1_1           final layout and GDS of release 1.1"
+	@echo "make base_check | metal_eco | gds | release_equiv | eco_paths | release_sim   release 1.2"
 	@echo "make views | views_commit  hand-off views; copy the checked LEF and Liberty into views/"
 	@echo "make doc/skew_schedule.rst doc/images/nht_layout.png   documents drawn from the final layout"
 	@echo "make targets               targets of the specification that sign-off does not measure"
@@ -26,8 +28,9 @@ include tools/sim.mk
 include model/model.mk
 
 # Continuous integration
-# Function checks on the RTL, the flow through placement with its gates, the equivalence proof,
-# the floorplan and scan check, and the early sign-off of the placed design.
+# Function checks on the RTL of the release, the flow through placement with its gates, the
+# equivalence proof, the floorplan and scan check, the base check and the proof of the patched
+# netlist, and the early sign-off of the placed design.
 ci: ci_function ci_flow ci_early
 
 ci_function: release_sources

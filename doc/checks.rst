@@ -19,8 +19,9 @@ slew at every pin of the clock tree must be read at each corner and mode by a ne
 Results
 =======
 
-The figures below come from ``make targets`` at the end of ``make signoff`` in run 29, on a
-fresh clone of the release 1.1 layout, ``build/nht/final/nht.def``, at 14 banks. The clock
+The figures below come from ``make targets`` at the end of ``make signoff`` in run 31, on a
+fresh clone, of the release 1.2 layout, ``build/nht_1_2/final/nht.def``, at 14 banks. They equal
+those of release 1.1 (run 29). The clock
 figures rest on sign-off's SS parasitics of that run.
 
 =====================================  ==========================  ================  ======
@@ -74,7 +75,7 @@ The skew schedule is ``flow/skew_schedule.tcl``, which the clock tree and this c
 read. Each entry gives the clock, the register patterns, the planned offset, the path and
 the reason. Its one entry clocks the ingress credit registers (``*u_ingress.credit_*``, 112
 flops) 30 ps late. The check writes the achieved arrivals by unit to
-``build/nht/checks/skew_schedule.txt``. On the final layout of run 29 they were:
+``build/nht_1_2/checks/skew_schedule.txt``. On the final layout of run 31 they were:
 
 ============================  =========  ============  ============  ===============
 Credit registers              Registers  Arrival (ps)  Offset (ps)   Range (ps)
@@ -393,9 +394,9 @@ Running the checks
 ``CLOCK_PARASITICS=extracted`` extracts the DEF with the kit's rules and
 ``CLOCK_PARASITICS=placement`` estimates the wires of a layout before routing. Both are for
 trying the checks before sign-off has run, and the check's first line then says so. Logs, the scan netlist and the schedule's
-arrivals go to ``build/nht/checks``. The whole run took about 20 s.
+arrivals go to ``build/nht_1_2/checks``. The whole run took about 20 s.
 
 ``make views`` builds the hand-off views and runs their two checks, whose log is
-``build/nht/views/run/check.log``. The checks alone took about 2 s, and all views from the
+``build/nht_1_2/views/run/check.log``. The checks alone took about 2 s, and all views from the
 final layout, with the layout's timing at three corners, about 55 s. ``make views_check_copy`` runs the same checks
 on other files given in ``CHECKED_LEF`` and ``CHECKED_LIBS``.

@@ -309,3 +309,23 @@ standard cells without fill.
      - 0
      - 11,239
      - version 1.1, commit 1fe5611; make signoff and --release both SIGNOFF PASS, frozen judged
+   * - 30
+     - metal_eco
+     - metal-only ECO on the final layout of release 1.1
+     - +103.7
+     - 0
+     - +37.9
+     - 59
+     - 0
+     - 11,239
+     - 9 spares and 1 tie, 19 nets rerouted on M2 to M4; WNS and hold of the 75 changed endpoints (flow); overflow of the ECO's own global routes, detailed routing clean
+   * - 31
+     - release_1_2
+     - whole sign-off, release
+     - +28.3
+     - 0
+     - +17.7
+     - 1
+     - 0
+     - 11,239
+     - version 1.2, commit 10631ba; make signoff and --release, frozen against release 1.1 (17 of 17)

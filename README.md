@@ -16,7 +16,8 @@ The picture is drawn from the final layout by `make doc/images/nht_layout.png` w
 bank numbers. Requests enter at the ingress on the west edge and go to the bank channels between
 the SRAM pairs. The table port and the AXI slave sit near the north edge, the return crossbar
 fills the east part, and the reorder buffers' output registers line the east edge. Yellow lines
-are the upper levels of the clock trees, and orange squares the clusters of spare cells.
+are the upper levels of the clock trees, orange squares the clusters of spare cells, and white
+diamonds the nine spares that the metal change of release 1.2 took, near the north edge.
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). [doc/integration.rst](doc/integration.rst) has the notes
@@ -28,49 +29,61 @@ the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
 
-**Version 1.1 is commit `1fe5611`, and it is signed off.** On a fresh clone of commit `a8d9085`,
-`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS nht: 30 passed`, with the frozen check
-of the ECO stage judged, and passed every project target check (run 29,
-[runs/29_release_1_1.rst](runs/29_release_1_1.rst)). Commit `1fe5611` adds its figures in
-[runs/signoff.csv](runs/signoff.csv), and `signoff run signoff/nht.toml --release` on the same
-build then gave `SIGNOFF PASS nht: 31 passed`, the record check included. Both modes pass at SS and FF, and
-[signoff/pending](signoff/pending) is empty. The figures below come from run 29. Later commits
-change only documents.
+**Version 1.2 is commit `10631ba`, and it is signed off.** Release 1.2 is the final layout of
+release 1.1 with a metal-only change: error injection is one-shot and ID[7:0] holds the revision,
+0x02 (design review E1 and E2). Every cell, fill and tap cell of release 1.1 stays in place, and
+only the masks M1 to M4 and V1 to V3 change. On a fresh clone of commit `0e939ff`,
+`make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1 from its RTL, checked that its final DEF
+equals the signed-off one, applied the change and gave `SIGNOFF PASS nht: 30 passed`, with the
+frozen check judged against the final layout of release 1.1 (base layers, ports, pins, pin order,
+outline and every layer from V4 up: 17 of 17), equiv and rtl judged against the RTL of release
+1.2, and every project target check passed (run 31, [runs/31_release_1_2.rst](runs/31_release_1_2.rst)).
+Commit `10631ba` adds the recorded figures in [runs/signoff.csv](runs/signoff.csv); between
+the two commits only documents and the `make release_sim` target changed. `signoff run
+signoff/nht.toml --release` on the same build, at commit `10631ba`, then gave
+`SIGNOFF PASS nht: 31 passed`, the record check included. [signoff/pending](signoff/pending) is empty. The figures below come from run 31.
+Release 1.1 (commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
 
-**Changes since 1.0** (commit `a85b850`):
+**Changes since 1.1** (commit `1fe5611`):
 
-* The table port pads its bank results to all 16 bank numbers, so no index reads past an array,
-  and the CI equivalence proof runs with every unknown value free.
-* 780 spare cells (about 1% of the placed cells) stand in 84 clusters over the floorplan's
-  regions, with tied inputs (the plan, Spare cells).
-* An ECO stage on the routed database, between routing and fill, repairs hold, setup and slew
-  with every routed cell kept in place and fails on a miss that it cannot repair (the plan, ECO
-  stage). Sign-off holds it to the routed database with `[frozen]`: 197 cells added, 110 resized
-  within their width, none moved or removed.
-* Each credit register has a delay buffer of its own, whose flavour the ECO stage sets. The
-  latest core_clk sink went from 349.6 ps to 325.6 ps, and the credit offsets from +16.5..+39.5
-  to +28.0..+35.1 ps.
-* The clock targets are measured on sign-off's own SS parasitics.
+* INJECT is one-shot: the row write that used it clears enable A, enable B and both entry
+  selects as its OKAY response is raised; an entry read or a command that ends in SLVERR leaves
+  them (Biberach-NHT ports and registers, section Table commands).
+* ID reads 0x4E48_5402; ID[7:0] is the revision and steps with every metal change.
+* The tree keeps the RTL, testbench and scripts of release 1.1, and the change lives in
+  [eco/release_1_2/](eco/release_1_2/): an RTL patch and a testbench patch that make applies to a
+  copy, and a netlist patch that takes nine spare cells and one tie (the plan, Metal changes).
+  The same netlist patch is proved in CI against the RTL of release 1.2 and applied to the final
+  database by `make metal_eco`, which routes the 19 changed nets alone on M2 to M4 (run 30).
+* The testbench gains `inject_once` (also run at the end of `ecc`) and a revision check; both
+  fail on the RTL of release 1.1 and pass on release 1.2. The command handshake model checks the
+  INJECT flag.
+
+Every figure that was met at 1.1 is still met, and the sign-off figures are those of run 29
+within 0.01 ps of hold and 0.02% of wire length. The changed paths keep over 100 ps of setup at
+SS and 37 ps of hold at FF (run 30).
 
 **Not covered.** Capture mode is not signed off, as the specification allows. Four mutants
 survive (26 of 30 killed); working them through the RTL shows no port difference under the
 specified resets (Target checks, section Surviving mutants), which is reasoning, not a proof.
 Sign-off's `rtl` check rests 314 of 30,610 compare points, all behind the SEC-DED encoders and
-decoders, on random cycles rather than a proof (runs 27 and 29). Global routing leaves one M2 gcell edge
-one track over its adjusted capacity, in the strip between the core and the north die edge;
-detailed routing is clean there (run 27). The `req_index` input stage could be made shorter by a
-credit select formed ahead for each bank, which would remove the credit offset (the plan, Skew
-schedule); that RTL change is not made. The shift-mode gap of hold at SS between the flow and
-sign-off (6.1 ps at release 1.0) is not traced.
+decoders, on random cycles rather than a proof (runs 27, 29 and 31). Global routing of the base
+layout leaves one M2 gcell edge one track over its adjusted capacity, in the strip between the
+core and the north die edge; detailed routing is clean there (run 27), and the metal change
+does not route it again. The `req_index` input stage could be made shorter by a credit select
+formed ahead for each bank, which would remove the credit offset (the plan, Skew schedule);
+that RTL change is not made. The shift-mode gap of hold at SS between the flow and sign-off
+(6.1 ps at release 1.0) is not traced. The views list the supply pins first, since the release
+database is read from its DEF.
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Measured (run 29) | Source | Met |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Measured (run 31, version 1.2) | Source | Met |
 |---|---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | sign-off slack | yes |
 | Setup, shift, SS | >= 0 | +762.7 ps | sign-off slack | yes |
-| Hold, func, SS / FF | >= 0 | +37.2 / +17.8 ps | sign-off slack | yes |
-| Hold, shift, SS / FF | >= 0 | +37.2 / +17.8 ps | sign-off slack | yes |
+| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | sign-off slack | yes |
+| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | sign-off slack | yes |
 | core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | `make targets`, sign-off SS parasitics | yes |
 | cfg_clk against core_clk | within 80 ps | -21.2 ps | `make targets` | yes |
 | Skew among flops without offset | <= 80 ps | 54.7 ps | `make targets` | yes |
@@ -85,10 +98,11 @@ sign-off (6.1 ps at release 1.0) is not traced.
 | Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | testbench workload | yes |
 | Utilization at the floorplan | 46% | 46.4% (49.4% routed) | `make targets` | yes |
 | Outline | die 64,922 to 64,923 um2 | 64,922.5 um2 | sign-off goals | yes |
-| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge | flow, route stage | no |
-| Cells | <= 100,000 | 56,726 synthesized, 79,631 placed | sign-off size | yes |
+| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | flow, route stage of release 1.1 | no |
+| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | sign-off size | yes |
 | Router violations, antennas | none | 0, kit has no antenna rules | sign-off routing | yes |
 | Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes |
+| Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | sign-off frozen | yes |
 | Power (workload, TT) | | 123.0 mW, of it 103.0 mW the SRAMs | sign-off power | |
 
 The block is one flat level, so no flat timing across a hierarchy applies. The SRAM has only a
@@ -104,10 +118,14 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof and the floorplan and scan check, and sign-off's early run on the placed design |
-| `make sim`, `make sim TEST=name SEED=n` | testbench runs on the RTL |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on release 1.2, the flow through placement with its constraint gates, the equivalence proof and the floorplan and scan check, the base check and the proof of the patched netlist, and sign-off's early run on the placed design |
+| `make sim`, `make sim TEST=name SEED=n` | testbench runs on the RTL of release 1.1 in the tree |
 | `make model` | the two protocol models (outside CI) |
-| `make synth` ... `make gds` | the flow stage by stage: `synth floorplan pdn global_place place cts route eco final gds` |
+| `make synth` ... `make final` | the flow of release 1.1 stage by stage: `synth floorplan pdn global_place place cts route eco final` |
+| `make release_1_1` | the final layout and GDS of release 1.1 |
+| `make base_check`, `make metal_eco`, `make gds` | the check that the rebuilt release 1.1 equals the signed-off one, the metal-only change of release 1.2 on it, and its GDS |
+| `make release_equiv`, `make eco_paths` | the proof of the patched netlist against the RTL of release 1.2, and the slack of the changed paths before and after |
+| `make release_sim`, `make release_sim TEST=name SEED=n` | testbench runs on the patched copy of release 1.2 |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, then `make targets` |
 | `make targets` | the targets of the specification that sign-off does not measure |
 | `make views`, `make views_commit` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode for integration, with their checks; copy the checked LEF and Liberty into `views/` |
