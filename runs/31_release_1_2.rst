@@ -19,7 +19,7 @@ with the record check comparing against those figures::
     signoff --release:   SIGNOFF PASS nht: 31 passed; not applicable: antenna, levels, faults
 
 The record check passed 20 of 20 items: every main figure equals the recorded one. The
-release run took 29 minutes.
+release run took 26 minutes.
 
 The ``frozen`` check compares the final layout with the final layout of release 1.1, which the
 same run rebuilt from the RTL in the tree. It passed 17 of 17 items: base layers (the same cells
