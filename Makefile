@@ -2,10 +2,10 @@
 
 .DEFAULT_GOAL := help
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/nht.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci_function ci_flow ci_early signoff tools_present
+.PHONY: help ci ci_nht ci_nht16 ci_function ci_flow ci_early signoff signoff_level tools_present
 
 help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
@@ -16,8 +16,11 @@ help:
 	@echo "make views | views_commit  hand-off views; copy the checked LEF and Liberty into views/"
 	@echo "make doc/skew_schedule.rst doc/images/nht_layout.png   documents drawn from the final layout"
 	@echo "make targets               targets of the specification that sign-off does not measure"
-	@echo "make ci                    what CI runs"
+	@echo "make DESIGN=nht16 synth | floorplan | ... | final   stages of the derivative nht16"
+	@echo "make doc/images/nht16_layout.png   picture of the derivative's final layout"
+	@echo "make ci                    what CI runs, for release 1.2 and nht16"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
+	@echo "make signoff_level DESIGN=nht16   one level"
 
 include flow/flow.mk
 include flow/views.mk
@@ -28,30 +31,41 @@ include tools/sim.mk
 include model/model.mk
 
 # Continuous integration
-# Function checks on the RTL of the release, the flow through placement with its gates, the
-# equivalence proof, the floorplan and scan check, the base check and the proof of the patched
-# netlist, and the early sign-off of the placed design.
-ci: ci_function ci_flow ci_early
+# For release 1.2: function checks on its RTL, the flow of the base through placement with its
+# gates, the equivalence proof, the floorplan and scan check, the base check and the proof of the
+# patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
+# without the release's own checks.
+ci: ci_nht ci_nht16
+
+ci_nht: ci_function ci_flow ci_early
+
+ci_nht16: release_sources
+	$(MAKE) --no-print-directory DESIGN=nht16 ci_function ci_flow ci_early
 
 ci_function: release_sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/ci_function
+	    --out $(SIGNOFF_OUT)/ci_function_$(DESIGN)
 
 # The equivalence proof fails CI when it does not end EQUIVALENT.
 ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check \
-    $(NHT_BUILD)/equiv/equiv.log base_check release_equiv
+    $(NHT_BUILD)/equiv/equiv.log $(RELEASE_CHECKS)
 
 ci_early: ci_flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_$(DESIGN)
 
 # Sign-off
-# Every stage from a clean checkout to GDS, the whole sign-off, then the own target checks.
-# The sign-off verdict is its last line; open items stand in signoff/pending. After a change
-# that moves the figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv.
+# Every level from a clean checkout to GDS, the whole sign-off of each, then the own target
+# checks. The sign-off verdict is its last line; open items stand in signoff/pending. After a
+# change that moves the figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv.
+# make signoff_level DESIGN=nht16 runs one level alone.
 SIGNOFF_FLAGS ?=
-signoff: gds views $(RELEASE_SYNTH_NETLIST) $(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nht
-	$(MAKE) targets
+signoff:
+	$(MAKE) --no-print-directory DESIGN=nht signoff_level
+	$(MAKE) --no-print-directory DESIGN=nht16 signoff_level
+
+signoff_level: $(SIGNOFF_INPUTS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(DESIGN) targets
 
 # Every program that the flow, the simulation and the sign-off call
 tools_present:
@@ -65,3 +79,10 @@ doc/images/nht_layout.png: $(RELEASE_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 PICTURE_PATCH=$(abspath $(ECO_PATCH)) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(RELEASE_BUILD)/final/readme_picture.log 2>&1
+
+# Layout picture of the derivative, drawn the same way from its final layout
+doc/images/nht16_layout.png: flow/picture.tcl FORCE
+	$(MAKE) --no-print-directory DESIGN=nht16 build/nht16/final/nht.def
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(abspath build/nht16/final/nht.def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > build/nht16/final/readme_picture.log 2>&1

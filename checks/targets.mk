@@ -2,11 +2,14 @@
 
 CHECKS_BUILD ?= $(RELEASE_BUILD)/checks
 TARGETS_LAYOUT ?= $(RELEASE_DEF)
+# Sources of the simulations: the release's by default, a derivative's from its settings
+CHECK_RTL_FILES ?= $(RELEASE_RTL_FILES)
+CHECK_SYNTH_NETLIST ?= $(RELEASE_SYNTH_NETLIST)
 # The clock figures are measured on sign-off's SS parasitics of the final layout, where make
 # signoff leaves them. CLOCK_PARASITICS=extracted (the router's own extraction) or placement
 # gives development figures before sign-off has run, and the check's first line says so.
 CLOCK_PARASITICS ?= signoff
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/nht/parasitics/SS.spef
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics/SS.spef
 SKEW_SCHEDULE := flow/skew_schedule.tcl
 
 # Limits of the specification (ps, percent, cycles)
@@ -92,11 +95,11 @@ $(CHECKS_BUILD)/models/cells_%.v: $(CELL_MODEL_SOURCES)
 # File lists of the simulations
 CHECK_RTL_MODELS := tb/models/asap7_cells.v tb/models/fakeram_256x128.v
 
-$(CHECKS_BUILD)/reset_rtl.f: $(RELEASE_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
+$(CHECKS_BUILD)/reset_rtl.f: $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(CHECKS_BUILD)/reset_gate.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(RELEASE_SYNTH_NETLIST) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
+$(CHECKS_BUILD)/reset_gate.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(CHECK_SYNTH_NETLIST) $(RELEASE_SRC)/tb/reset_xcheck_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
@@ -104,7 +107,7 @@ $(CHECKS_BUILD)/scan_shift.f: $(CELL_MODELS) tb/models/fakeram_256x128.v $(CHECK
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(CHECKS_BUILD)/uncontended_path.f: $(RELEASE_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/uncontended_path_tb.sv
+$(CHECKS_BUILD)/uncontended_path.f: $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(RELEASE_SRC)/tb/uncontended_path_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 

@@ -103,6 +103,11 @@ proc credit_offsets {} {
 proc report_credits {out label} {
     lassign [credit_offsets] mean latest offsets
     set values [dict values $offsets]
+    if {![llength $values]} {
+        puts $out [format "%-7s no credit offset scheduled, registers mean %.1f ps, latest %.1f ps" $label $mean $latest]
+        flush $out
+        return
+    }
     puts $out [format "%-7s credit offsets %+.1f ps mean, %+.1f to %+.1f (plan %+d), unshifted mean %.1f ps, latest %.1f ps" \
         $label [mean_of $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         $::env(CREDIT_OFFSET) $mean $latest]
@@ -248,6 +253,7 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy [$net getWire]
     }
 }
+file delete $::env(RESULT_DIR)/congestion.rpt
 global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/congestion.rpt
 detailed_route -output_drc $::env(RESULT_DIR)/eco_drc.rpt -verbose 1
 puts $report [format "cells added %d, resized %d, removed %d, nets rerouted %d" \

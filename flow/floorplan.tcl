@@ -42,12 +42,33 @@ puts [format "floorplan: cells with scan %.1f um2, %d macros %.1f um2" $cell_are
 
 # Outline
 # The die and core are fixed at RTL freeze (the plan, Floorplan); the utilization that they
-# give this netlist is reported for the floorplan check.
-initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+# give this netlist is reported for the floorplan check. Before the freeze DIE_AREA is empty,
+# and the core is drawn around cells and macros at CORE_UTILIZATION, CORE_ASPECT times wider
+# than tall, on whole rows and sites CORE_MARGIN inside the die.
 proc microns {value} {
     return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
+if {$::env(DIE_AREA) ne ""} {
+    initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+} else {
+    foreach lib [$db getLibs] {
+        if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+            set site [$lib findSite $::env(PLACE_SITE)]
+        }
+    }
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $dbu * $dbu}]
+    set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set margin_x [expr {round($::env(CORE_MARGIN) * $dbu / $site_width) * $site_width}]
+    set margin_y [expr {round($::env(CORE_MARGIN) * $dbu / $row_height) * $row_height}]
+    initialize_floorplan -site $::env(PLACE_SITE) \
+        -die_area [list 0 0 [microns [expr {$core_width + 2 * $margin_x}]] [microns [expr {$core_height + 2 * $margin_y}]]] \
+        -core_area [list [microns $margin_x] [microns $margin_y] \
+            [microns [expr {$margin_x + $core_width}]] [microns [expr {$margin_y + $core_height}]]]
+}
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set margin_x [$core xMin]
 set margin_y [$core yMin]
@@ -157,6 +178,30 @@ if {$columns % 2} {
     foreach y [list $south_y $north_y] {
         set strip [odb::dbBlockage_create $block [expr {$lone_x + $macro_width}] $y \
             [expr {$lone_x + $macro_width + $halo + $face}] [expr {$y + $macro_height}]]
+        $strip setSoft
+    }
+} else {
+    # With an even count every row ends in a pair, so the result buses of a whole row cross its
+    # last SRAM on M6 and come down at that SRAM's east face into the crossbar, while the buses
+    # in the band between the rows pass over the last pair's logic. The band over the last pair
+    # and one channel beyond it, and a strip along each east face, are kept free of cells.
+    set pair_x [expr {$margin_x + [lindex $offsets end-1]}]
+    set end_x [expr {$margin_x + [lindex $offsets end] + $macro_width}]
+    set blockage [odb::dbBlockage_create $block [expr {$pair_x - $halo}] \
+        [expr {$south_y + $macro_height + $halo}] [expr {$end_x + $channel}] [expr {$north_y - $halo}]]
+    $blockage setSoft
+    set face [expr {round($::env(LONE_FACE_WIDTH) * $dbu)}]
+    foreach y [list $south_y $north_y] {
+        set strip [odb::dbBlockage_create $block $end_x $y [expr {$end_x + $halo + $face}] [expr {$y + $macro_height}]]
+        $strip setSoft
+    }
+
+    # The last channel also sends its wires to the crossbar past the pin face of the row's last
+    # SRAM, and in the south row under it. A strip along that pin face, down to the core's edge
+    # in the south row, is kept free as well.
+    set pin_x [expr {$end_x - $macro_width}]
+    foreach {bottom top} [list $margin_y [expr {$south_y + $macro_height}] $north_y [expr {$north_y + $macro_height}]] {
+        set strip [odb::dbBlockage_create $block [expr {$pin_x - $halo - $face}] $bottom $pin_x $top]
         $strip setSoft
     }
 }

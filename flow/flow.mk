@@ -1,12 +1,20 @@
 # Layout flow of nht, from synthesis to GDS
 
+# DESIGN selects the layout: nht, the base of the releases, or the derivative nht16, whose
+# settings file comes first and sets what differs.
+DESIGN ?= nht
+ifneq ($(DESIGN),nht)
+include $(DESIGN)/flow.mk
+endif
+
 NHT_BUILD ?= build/nht
 NUM_BANKS ?= 14
+DESIGN_FILE ?= design.json
 THREADS ?= 8
 
 # Design
-TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FUNC := constraints/nht_func.sdc
 SDC_SHIFT := constraints/nht_shift.sdc
 
@@ -42,14 +50,15 @@ REPAIR_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
 # Floorplan settings
 # Outline fixed at RTL freeze: 46% utilization of the frozen netlist, 1.6 times wider than tall
 # (the plan, Floorplan). The core sits on whole rows and sites about 2 um inside the die.
-DIE_AREA := 0 0 321.462 201.960
-CORE_AREA := 1.998 1.890 319.464 200.070
+DIE_AREA ?= 0 0 321.462 201.960
+CORE_AREA ?= 1.998 1.890 319.464 200.070
 CORE_UTILIZATION := 46
 CORE_ASPECT := 1.6
+CORE_MARGIN := 2
 PLACE_SITE := asap7sc7p5t
 MACRO_HALO := 2
 MACRO_CHANNEL := 20
-MACRO_EDGE_GAP := 1.5
+MACRO_EDGE_GAP ?= 1.5
 LONE_FACE_WIDTH := 4
 INGRESS_WIDTH := 16
 MACRO_PIN_LAYER := M4
@@ -76,7 +85,7 @@ ASYNC_RESETS := core_rst_n cfg_rst_n
 # Spare cell settings
 # One percent of the 78,176 placed cells of the final layout of run 25, shared out over the
 # regions of the floorplan by their placed cells (the plan, Spare cells).
-SPARE_COUNT := 780
+SPARE_COUNT ?= 780
 # A region gets one cluster, with one tie cell, for about every SPARE_CLUSTER spares.
 SPARE_CLUSTER := 8
 # A region takes its spares in this order, so that every eight in a row can build a small fix.
@@ -96,8 +105,8 @@ CLOCK_MAX_SLEW := 80
 CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
 # Skew schedule: the credit registers are clocked CREDIT_OFFSET ps after the other registers
 # by one delay cell on their clock pins (the plan, Skew schedule).
-CREDIT_GROUP := *u_ingress.credit_*
-CREDIT_OFFSET := 30
+CREDIT_GROUP ?= *u_ingress.credit_*
+CREDIT_OFFSET ?= 30
 CREDIT_DELAY_CELL := BUFx2_ASAP7_75t_L
 # Each credit register gets a delay buffer of its own, whose flavour the ECO stage then sets.
 CREDIT_FANOUT := 1
@@ -114,7 +123,7 @@ HOLD_MARGIN := 20
 CLOCK_LAYERS := M4-M7
 # Capacity kept back for detailed routing: more on M2 and M3, which carry the pin access of the
 # cells, less from M5 up, where the router had room to spare (runs/06_global_route_mouth.rst).
-ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5-M7 0.10
+ROUTE_ADJUSTMENTS ?= M2-M3 0.30 M4 0.20 M5-M7 0.10
 # Share of each slew limit, in percent, that repair on the global routes keeps in hand
 ROUTE_SLEW_MARGIN := 10
 # ECO settings
@@ -135,7 +144,7 @@ GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := $(MACRO_MASTER)
 
 export TOP NUM_BANKS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_MASTER MACRO_LEFS MACRO_LIBS LIB_FILES
-export DONT_USE_CELLS REPAIR_DONT_USE DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH
+export DONT_USE_CELLS REPAIR_DONT_USE DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH
 export INGRESS_WIDTH
 export MACRO_PIN_LAYER TAP_CELL TAP_DISTANCE NORTH_PIN_SPAN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_ENABLE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAND SCAN_OFFSET_GROUP
@@ -146,7 +155,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN CREDIT_DELAY_CELLS SDC_F
 export SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE
 
 SYNTH_SETTINGS := TOP NUM_BANKS DONT_USE_CELLS LIB_FILES
-FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH \
+FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH \
     MACRO_PIN_LAYER TAP_CELL TAP_DISTANCE NORTH_PIN_SPAN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     SCAN_ENABLE NUM_BANKS INGRESS_WIDTH
 PDN_SETTINGS := MACRO_MASTER MACRO_HALO
@@ -181,6 +190,9 @@ RELEASE_SYNTH_NETLIST := $(RELEASE_BUILD)/synth/nht_synth.v
 RELEASE_DB := $(RELEASE_BUILD)/final/nht.odb
 RELEASE_DEF := $(RELEASE_BUILD)/final/nht.def
 RELEASE_GDS := $(RELEASE_BUILD)/final/nht.gds
+# What sign-off reads, and the release's own checks in CI
+SIGNOFF_INPUTS ?= gds views $(RELEASE_SYNTH_NETLIST) $(FINAL_DEF)
+RELEASE_CHECKS ?= base_check release_equiv
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(RELEASE_BUILD)/timing/$(mode)_$(corner).txt))
 
 # Content stamps

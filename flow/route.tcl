@@ -22,6 +22,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Global route
+# The router writes a congestion report only where it finds overflow, so an old one goes first.
+file delete $::env(RESULT_DIR)/congestion.rpt $::env(RESULT_DIR)/congestion_repaired.rpt
 foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $share
 }
