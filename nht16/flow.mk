@@ -1,0 +1,42 @@
+# Derivative nht16: sixteen banks and the whole 8,192-entry table on an outline of its own
+# Settings that differ from the base's; the stage scripts are the same.
+
+NHT_BUILD := build/nht16
+NUM_BANKS := 16
+DESIGN_FILE := nht16/design.json
+
+# Outline
+# Drawn by the floorplan stage at 46% utilization until the RTL freeze fixes it.
+DIE_AREA :=
+CORE_AREA :=
+# The south row stands 4 um above the core's edge. At the base's 1.5 um the wires that pass
+# under its last SRAM to the crossbar overflowed global routing there; the core has 43 um of
+# height beyond the two rows.
+MACRO_EDGE_GAP := 4
+
+# Spare cells
+# One percent of the placed cells: the base placed 1.41 cells for each synthesized one, which
+# gives some 93,500 from the 66,344 of the first synthesis at sixteen banks.
+SPARE_COUNT := 935
+
+# Skew schedule
+# The credit offset stays at the base's 30 ps. Placed without it, the 16-bank hash reached the
+# credit registers with +3.9 ps at SS, and the base lost 21 ps on that path from placement to
+# the routed layout (the plan, Derivative nht16).
+
+# Sign-off and target checks
+# The derivative has no ECO: sign-off reads its own synthesis and final layout, and the target
+# checks take their RTL and netlists from here.
+SIGNOFF_INPUTS = $(FINAL_GDS) $(SYNTH_NETLIST) $(FINAL_DEF)
+RELEASE_CHECKS :=
+CHECKS_BUILD = $(NHT_BUILD)/checks
+TARGETS_LAYOUT = $(FINAL_DEF)
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
+
+# Routing
+# Every result bus of a row crosses the row's last SRAM on M6, some 960 wires over its 84 um,
+# against 720 at most in the base. With a tenth of M5 to M7 kept back, a few gcells over the
+# last SRAMs were one track over at global routing while detailed routing found room, so half
+# of that is kept back here.
+ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5-M7 0.05
