@@ -2181,6 +2181,62 @@ module nht_tb;
         end
     endtask
 
+    // Top indexes at 16 banks
+    // The indexes from 0x1C00 up are out of range at 14 banks but ordinary entries at 16, in
+    // rows 224 to 255 of every bank. Each of their rows gets data of its own, so that an index
+    // that reaches a wrong row or bank, or is taken as out of range, returns other data.
+    task automatic top_indexes();
+        row_t rows [$];
+        bit [12:0] indexes [$];
+        bit row_seen [int];
+        longint checked_before;
+        longint unknown_before;
+        for (int i = 'h1C00; i <= 'h1FFF; i++) begin
+            int e;
+            e = model.entry_of(13'(i));
+            if (e < 0) begin
+                fail($sformatf("index %0h is out of range with %0d banks", i, num_banks));
+                continue;
+            end
+            if (!row_seen.exists(e / 2)) begin
+                row_t r;
+                r.bank = e / ENTRIES_PER_BANK;
+                r.row = (e % ENTRIES_PER_BANK) / 2;
+                row_seen[e / 2] = 1;
+                rows.push_back(r);
+            end
+            indexes.push_back(13'(i));
+        end
+        if (rows.size() != 512) begin
+            fail($sformatf("indexes 1c00 to 1fff lie in %0d rows, expected 512", rows.size()));
+        end
+        foreach (rows[i]) begin
+            write_row_ok(rows[i].bank, rows[i].row, random_data(), random_data(), 0);
+        end
+
+        // every top index on every pipe, in different orders
+        checked_before = results_checked;
+        unknown_before = results_unknown;
+        for (int p = 0; p < PIPES; p++) begin
+            bit [12:0] order [$];
+            order = indexes;
+            order.shuffle();
+            script[p] = order;
+            pipe_mode[p] = PIPE_SCRIPT;
+        end
+        wait_scripts();
+        quiesce();
+        if (results_checked - checked_before != PIPES * indexes.size() || results_unknown != unknown_before) begin
+            fail($sformatf("top indexes: %0d results checked and %0d from unknown entries, expected %0d and 0",
+                           results_checked - checked_before, results_unknown - unknown_before,
+                           PIPES * indexes.size()));
+        end
+        $display("saturate: %0d rows written, %0d lookups of indexes 1c00 to 1fff checked", rows.size(),
+                 results_checked - checked_before);
+        check_counters("saturate, top indexes");
+        read_expect(ADDR_CNT_RANGE, 0, "CNT_RANGE after the top indexes");
+    endtask
+
     // Counter saturation with four counts a cycle
     task automatic run_saturate();
         row_t r;
@@ -2226,6 +2282,8 @@ module nht_tb;
             cycles(16400);
             quiesce();
             check_counters("saturate, range");
+        end else begin
+            top_indexes();
         end
 
         // a write clears only its own counter
