@@ -8,6 +8,12 @@ east edge, all on core_clk (1,190.4 MHz). A configuration master reaches the
 table and the counters through an AXI4-Lite port on cfg_clk (595.2 MHz),
 which is core_clk divided by two with rising edges aligned.
 
+The block is built at two levels with the same ports and registers. Level
+``nht`` (releases 1.1 and 1.2) has 14 banks and 7,168 entries. Level
+``nht16`` has 16 banks and the whole table of 8,192 entries, with the
+register behaviour of release 1.2. Where the outcome depends on the bank
+count, this document gives the value of each level.
+
 Edges are rising edges of core_clk unless the text says otherwise, and the
 cycle n is the clock period that starts at edge n. Packed vectors hold pipe p
 in slice p, so ``req_index[13p+12:13p]`` and ``rsp_data[57p+56:57p]``
@@ -195,8 +201,9 @@ high in cycles 117, 118 and 120, sampled at 118, 119 and 121, and low in
 cycle 119.
 
 An index addresses the entry (bank, row, half) given by the index mapping of
-the plan (section Index mapping). The same mapping relates an index to the
-bank, row and half of a table command.
+the plan (section Index mapping), which is the XOR hash at level ``nht16``
+and the 14-bank mapping at level ``nht``. The same mapping relates an index
+to the bank, row and half of a table command.
 
 Ready
 -----
@@ -300,11 +307,13 @@ Every odd syndrome matches exactly one column.
 Out-of-range index
 ------------------
 
-With 14 banks the table has 7,168 entries and an index of 0x1C00 or above is
-out of range. Such a request is accepted like any other, is never held and
-does not affect other requests. Its result comes at the usual time with
-``rsp_data`` zero and ``rsp_uncorrectable`` set. It is counted in RANGE and
-not in UNCORRECTABLE. With 16 banks all indexes are in range.
+At level ``nht`` the table has 7,168 entries, and an index of 0x1C00 or
+above is out of range. Such a request is accepted like any other, is never
+held and does not affect other requests. Its result comes at the usual time
+with ``rsp_data`` zero and ``rsp_uncorrectable`` set. It is counted in RANGE
+and not in UNCORRECTABLE. At level ``nht16`` every index is in range, so
+index 0x1C00 returns the entry of bank 12, row 224, low half, and RANGE
+stays zero.
 
 Registers
 =========
@@ -329,7 +338,7 @@ and are ignored on write.
    * - 0x004
      - PARAMS
      - RO
-     - 0x2000_0010 (16 banks), 0x1C00_000E (14 banks)
+     - 0x1C00_000E (``nht``), 0x2000_0010 (``nht16``)
      - [4:0] number of banks, [31:16] number of entries
    * - 0x010
      - COMMAND
@@ -408,8 +417,10 @@ and are ignored on write.
 The RW registers, STATUS and RDATA are cleared by the cfg reset. The
 counters live in the core and are cleared by the core reset. ID and PARAMS
 are constants. The revision in ID[7:0] is 0x02 for release 1.2 and steps with
-every metal change. The table itself has no reset: an entry reads back as
-unknown data, possibly with either flag, until it has been written.
+every metal change. Level ``nht16`` has the register block of release 1.2
+and reads the same ID, so software tells the two levels apart by PARAMS.
+The table itself has no reset: an entry reads back as unknown data,
+possibly with either flag, until it has been written.
 
 AXI behaviour
 =============
@@ -454,7 +465,8 @@ during an entry read still show the previous result.
    * - write to ID, PARAMS, STATUS, RDATA_LO or RDATA_HI
      - SLVERR
      - none
-   * - write to COMMAND with a bank of NUM_BANKS or more
+   * - write to COMMAND with a bank of 14 or more (``nht``), 16 or more
+       (``nht16``)
      - SLVERR
      - no command, COMMAND keeps its value
    * - COMMAND pending when the core enters reset
@@ -567,7 +579,7 @@ fall in one cycle the counter adds them all at once, and the sum clamps at
      - 4
    * - WAIT
      - the banks in which a queue head (not an arrival) was not served
-     - NUM_BANKS
+     - 14 (``nht``), 16 (``nht16``)
    * - RANGE
      - the pipes that accepted an out-of-range index
      - 4

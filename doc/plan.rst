@@ -9,7 +9,9 @@ accept, in request order. The table holds 7,168 entries of 64-bit SEC-DED
 codewords in fourteen 256x128 SRAM banks, two entries to a row. The
 specification plans sixteen banks and accepts 14 to 20 after a trial
 synthesis, and the trial set fourteen (Bank count). The block runs at
-1,190.4 MHz on ASAP7 and is signed off flat as one level, ``nht``.
+1,190.4 MHz on ASAP7 and is signed off flat as one level, ``nht``. A
+derivative level, ``nht16``, holds the whole table of 8,192 entries in
+sixteen banks on an outline of its own (Derivative nht16).
 
 A lookup only has to wait when its bank is busy, and we build the block as a
 small input-queued switch. Each pipe keeps a separate queue for each bank,
@@ -224,7 +226,7 @@ Units
      - port register, index mapping, two credits per bank, hold register,
        ready
    * - ``nht_bank``
-     - 16
+     - 14 or 16
      - four 2-entry queues, oldest-first arbiter with combining, reserved
        slot, SRAM, half select, bank result register
    * - ``nht_rob``
@@ -247,7 +249,7 @@ Units
      - 5
      - decoder, one per reorder buffer and one for read-back
    * - ``nht_sram``
-     - 16
+     - 14 or 16
      - wrapper of ``fakeram_256x128``
    * - ``nht_clock_gate``
      - per gated group
@@ -261,8 +263,10 @@ Units
        ``INVx2_ASAP7_75t_SL`` and ``AO22x2_ASAP7_75t_SL``
 
 The bank, SRAM and result-bus counts follow ``NUM_BANKS``, a parameter of
-``nht_top``. Seven check bits give exactly 57 odd-weight columns of weight
-three or more, which is why the data width is 57 bits.
+``nht_top``. Level ``nht`` has 14 banks, and level ``nht16`` has 16 in a
+top of its own (Derivative nht16). Seven check bits give exactly
+57 odd-weight columns of weight three or more, which is why the data width
+is 57 bits.
 
 Index mapping
 =============
@@ -327,7 +331,10 @@ registers, ahead of the credit select. After the 380 ps input delay, the
 25 ps setup uncertainty and the register setup, about 402 ps are left. The
 16-bank hash with its 16-to-1 credit select is estimated at 487 ps in RVT and
 291 ps in SLVT. This cone is therefore SLVT (about 60 cells a pipe) even
-for the XOR hash. That cone leaves about 110 ps of slack. A plain ``index mod 14``
+for the XOR hash. That estimate left about 110 ps of slack, but it counted the
+hash and select alone. Placed at 16 banks, the path into the credit
+registers, with the credit update behind the select, had +3.9 ps without the
+credit offset (run 32). A plain ``index mod 14``
 reduces the whole 13-bit index by 7, a chain of carry-propagate additions
 that would replace the three-input XOR in front of the credit select and is
 far deeper. Moving ``index / 14`` past the ingress register does not help
@@ -358,7 +365,9 @@ and 9,731 um2 of standard cells, and the same RTL at 14 banks 56,166 cells
 and 9,461 flops. Fourteen banks come nearer 50,000 cells, so ``NUM_BANKS``
 is 14 and the table has 7,168 entries. The frozen RTL synthesizes to 56,504
 cells (8,587 um2 of cells before scan), of which the four reorder buffers
-take 33,755 and the fourteen banks 16,897.
+take 33,755 and the fourteen banks 16,897. Sixteen banks now serve the
+derivative, which gives up that size for the whole table (Derivative
+nht16).
 
 Floorplan
 =========
@@ -507,7 +516,8 @@ Skew schedule document.
      - Path that gains
      - Path that pays
      - Planned at SS
-   * - ingress credit registers (``*u_ingress.credit_*``, 112)
+   * - ingress credit registers (``*u_ingress.credit_*``, 112 at 14 banks,
+       128 at 16)
      - late
      - ``req_index`` through the bank hash into the credit registers, the
        longest input stage
@@ -610,7 +620,7 @@ Modes and scan
 
 Capture is not signed off. The design has full scan with eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]``, about 1,080 flops per chain at the
-estimated 8,650 flops. ``scan_out`` is tied low in the RTL because the
+estimated 8,650 flops, and about 1,260 at the 10,090 flops of 16 banks. ``scan_out`` is tied low in the RTL because the
 chains are stitched in layout. The clock gates take ``scan_en`` on their scan enable,
 so all flops shift in shift mode.
 
@@ -656,10 +666,11 @@ run for each measured figure.
 Power grid
 ==========
 
-The grid has M1 rails along the standard-cell rows, M5 and M6 straps over
-the logic, M5 straps over each SRAM that reach its M4 supply stripes, and M8
-and M9 straps that carry the block's supply pins. M6 stays free over the
-SRAMs for the result buses, and M7 is left to signals.
+The grid has M1 and M2 rails along the standard-cell rows, M5 and M6 straps
+at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps at 21.6 um
+that carry the block's supply pins. Over each SRAM the M5 straps stand at
+2.16 um and reach its M4 supply stripes. The M6 straps run across the SRAMs
+too, and the result buses take the M6 tracks between them.
 
 Static IR drop is analysed at SS with 4 mW for each SRAM (56 mW for 14
 banks) and the logic's power from the activity of the ``workload`` run. It
@@ -954,6 +965,200 @@ may move or go. The clock tree is not held, because the credit delay
 buffers belong to it, and neither are the base layers, since the stage adds
 cells.
 
+Derivative nht16
+================
+
+Level ``nht16`` is a derivative of the block with sixteen 256x128 SRAM banks,
+which hold the whole table of 8,192 entries. It has an outline of its own
+and the clocks, modes, ports, port budgets and targets of level ``nht``. Its
+function is that of release 1.2, with one-shot error injection and the
+revision in ID[7:0], at ``NUM_BANKS`` = 16. Release 1.2 stays the signed-off
+product with 14 banks, and its layout does not change.
+
+Why sixteen banks
+-----------------
+
+The pipes send a 13-bit index, which addresses 8,192 entries. Release 1.2
+has 7,168, and it answers the 1,024 indexes from 0x1C00 up as out of range
+(Index mapping). Sixteen banks are the count that the specification plans,
+and with them every index has an entry. After the trial synthesis the
+release took 14 banks, because they come nearer 50,000 cells (Bank count).
+The derivative gives up that size for the whole table.
+
+The first synthesis of the derivative's RTL gave 66,344 cells and 10,090
+registers, with 9,737.7 um2 of standard cells before scan and 31,752.8 um2
+with the sixteen SRAMs (1,375.9 um2 each in the Liberty view, 22,015.1 um2
+in all). The trial synthesis of run 01 gave 66,042 cells and the same
+10,090 flops at 16 banks. The difference comes from the register block of
+release 1.2 and the synthesis as it now stands. Against the 56,497 cells of
+release 1.2 the two banks add about 9,850 cells, most of them in the
+reorder buffers, whose slot selects become sixteen-to-one.
+
+Sources and settings
+--------------------
+
+Two designs share the tree, and the base must not move. The units in
+``rtl/`` are the sources of release 1.1, because make rebuilds the base
+layout of release 1.1 from them and a check compares the SHA-256 digest of
+its final DEF with the signed-off one. Release 1.2 is a metal-only change on
+that base, and its RTL and testbench changes are patches that make applies
+to a copy (Metal changes). A derivative on a new outline is a new layout,
+not a patch, so its RTL is listed whole instead.
+
+The design file ``nht16/design.json`` names the shared units of ``rtl/`` and
+two files of its own in ``nht16/rtl/``. ``nht_cfg.sv`` is the register block
+of release 1.2 as a source file, with the same content as the patched copy
+that make builds for the release. ``nht_top.sv`` is the top of the base with
+16 as the default of ``NUM_BANKS``, which sign-off needs because it
+elaborates the top without parameters. Synthesis passes the bank count as a
+parameter as well. The file list of the design file is therefore exactly the
+derivative's RTL, and the RTL in ``rtl/`` stays byte for byte that of
+release 1.1. A build from the derivative's file list always has 16 banks, so
+a testbench that reads PARAMS cannot quietly run a 14-bank design under the
+derivative's name. Should a later change of the derivative touch a shared
+unit, that unit is copied into ``nht16/rtl/`` in the same way and the design
+file names the copy.
+
+The stage scripts are shared, and two of them changed for the derivative.
+The floorplan stage again derives the outline from the utilization when no
+outline is set, and it keeps cells off the east end of the band between the
+rows when the rows end in a pair (Outline and floorplan). Every change to a
+shared script must leave the base in place, and ``make base_check`` is the
+test: the final DEF of release 1.1 rebuilt with the changed scripts must
+equal the signed-off one bit for bit (digest 46b73ee9, run 31).
+
+The testbench of the derivative is that of release 1.2, which reads the bank
+count from PARAMS. The layout runs through the same stage scripts with its
+own settings in ``nht16/flow.mk`` and its own build folder, ``build/nht16``
+(``make DESIGN=nht16 floorplan``, for example). Sign-off has its own
+configuration for the level, ``signoff/nht16.toml``, with the locked limits
+in ``signoff/nht16.limits.toml``.
+
+Bank map and registers
+----------------------
+
+The derivative uses the 16-bank XOR hash of section Index mapping::
+
+   bank   = i[3:0] ^ i[7:4] ^ i[11:8]
+   offset = i[12:4]          row = i[12:5]   half = i[4]
+
+It is one to one over all 8,192 indexes, so no index is out of range and
+the RANGE counter never counts. Index 0x1C00, for example, which release
+1.2 answers as out of range, reads bank 12, row 224, low half. Table
+commands may name banks 0 to 15, and bank numbers from 16 up get SLVERR as
+before. ID reads as in release 1.2, and PARAMS gives 8,192 entries and 16
+banks. Software tells the two levels apart by PARAMS (Biberach-NHT ports
+and registers, sections Out-of-range index and Registers).
+
+Outline and floorplan
+---------------------
+
+The floorplan stage derives the outline from the synthesized netlist, as it
+did for the base before its freeze. Cells at scan-flop size take
+10,473.3 um2 and the sixteen SRAMs 22,471.7 um2 in the LEF (16.72 x 84 um
+each), 32,945.0 um2 in all. At 46% the core needs 71,620 um2, which at 1.6
+times wider than tall is 211.57 um high. On whole rows and sites the core is
+338.364 x 211.680 um (784 rows, 6,266 sites), and with the 2 um margin the
+die is 342.360 x 215.460 um (73,765 um2). Both sides are about 6.5% longer
+than those of the base (321.462 x 201.960 um).
+
+The SRAMs stand in two rows of eight, banks 0 to 7 in the north row from
+west to east and banks 8 to 15 in the south row. Every row is four mirrored
+pairs (MY, then R0), each facing a shared 20 um channel that holds the
+queues, arbiter and result register of both banks. No bank stands alone at
+a row's end, so the soft blockage at the mouth between the lone banks of the
+base and the free strips at their pin faces do not occur. The 16 um ingress
+strip lies at the west edge, and the banks span x from about 18 to 232 um.
+The east 107 um of the core are left to the return crossbar and the four
+reorder buffers, whose output registers sit at the east pins. The two rows
+use 168 um of the 211.7 um core height, which leaves about 42 um between
+them for the table port (29 um in the base).
+
+Sixteen result buses of 64 bits run east, against fourteen in the base, and
+cross the SRAMs on M6. Run 02 placed 16 banks with the pairs spread over a
+core of this size, and the reorder buffers settled between the rows, which
+overflowed 1,175 edges, most of them on M6. Packing the banks west and
+leaving the east strip to the crossbar cured that at 14 banks (run 03), and
+the first global route of the derivative shows whether it holds for sixteen
+buses. The longer die also stretches the one-cycle wires. The pop wire
+reaches about 320 um (estimate). The stage from the bank result registers
+to the reorder-buffer slots, whose wire and repeaters took 425 ps of 674 ps
+in run 23, gains an estimated 25 to 30 ps against the 85 ps that it had to
+spare.
+
+The pins keep the sides, order and counts of the base (table in section
+Floorplan). Requests enter on the west edge in pipe order with pipe 0 north,
+results leave on the east edge in the same order, and AXI, clocks, resets
+and scan stand on the north edge within 60 um around its middle. Signals
+route on M1 to M7.
+
+Clock tree on the larger die
+----------------------------
+
+The clock structure is that of the base (Clock tree, Skew schedule). The
+tree builder uses SLVT buffers on M5 wiring, the SRAM clock pins leave the
+macro tree and hang on the register tree by one buffer each, and the flow
+delays the cfg_clk root until cfg_clk is within 40 ps of core_clk. The
+targets are the same: insertion delay at most 350 ps, cfg_clk within 80 ps
+of core_clk and skew at most 80 ps, all at SS.
+
+On sign-off's parasitics the base tree reaches 290.9 ps on average and
+325.6 ps at its latest sink, a credit register about 31 ps late (run 31).
+Without that offset the latest sink would be an unshifted register about
+25 ps above the mean (Skew schedule document), near 316 ps. Only the wires
+from the root at the north edge to the far corners, with their buffers, grow
+with the die. The clock muxes, gates and leaf buffers don't, and the 7% more
+flops should add leaf buffers rather than a level. If we let the whole delay
+grow by 6.5%, which overstates it, the mean comes to about 310 ps and the
+latest unshifted sink to about 336 ps. The first full pass must therefore
+show the latest core_clk sink at SS, on sign-off's parasitics, no later than
+about 336 ps. A later sink means that the tree grew faster than the die,
+and we look into the tree before the credit offset is decided. Skew grows
+in proportion, from 54.7 ps to about 58 ps, and the cfg_clk root takes more
+delay buffers to follow core_clk.
+
+The credit offset was derived again for the 16-bank hash, which puts a
+three-input XOR per bank bit in front of the 16-to-1 credit select. Placed
+without the offset, the path group from ``req_index`` to the hold and credit
+registers had +3.9 ps at SS with ideal clocks (run 32). In the base the
+same group fell from +29.3 ps at placement to +2.4 ps after the clock tree
+and ended at +11.2 ps on the global routes after repair, a loss of about
+18 ps, which would leave the derivative's input stage some 14 ps short. The
+input stage does not close without the offset, so it stays at 30 ps, as in
+the base, and the placement with it has +29.6 ps in that group (run 32).
+The credit registers then land about 30 ps after the mean, near 340 ps by
+the estimate above, which leaves little of the 350 ps limit. The first full
+pass shows whether the tree stays inside it.
+
+Grid and IR drop
+----------------
+
+The derivative keeps the power grid of the base with the same pitches
+(Power grid), so the straps per unit area are the same. IR analysis takes
+4 mW for each SRAM, 64 mW for sixteen. The die has 14% more area, the SRAMs
+14% more power and the netlist 17% more cells, so the power per unit area
+changes little. We expect a drop near the base's 1.56% (9.8 mV, run 31)
+against the 3% limit, an estimate until the first analysis.
+
+Spare regions
+-------------
+
+The derivative carries 935 spare cells, about 1% of the cells that it will
+place. The base placed 1.41 cells for each synthesized one, and 66,344 x
+1.41 is about 93,500. The spares are shared out by region as in the base
+(Spare cells). With no lone bank the regions are the eight bank channels,
+the ingress strip, the return crossbar, the reorder-buffer column, the table
+port and the AXI slave with the top-level logic.
+
+Outline limit
+-------------
+
+The outline joins the limits of ``nht16`` as a die-area goal at the
+derivative's RTL freeze, as it did for the base, and the floorplan stage then
+takes it as fixed settings. The outline above is that of the first full
+pass. Until the freeze the floorplan stage derives the outline on every run,
+and the floorplan check holds it to 46% utilization.
+
 Verification
 ============
 
@@ -1014,9 +1219,11 @@ Where the ports and registers leave the order free, it accepts either outcome.
      - combined results, ordering rules
 
 The ``workload`` run prints ``FIGURE lookups_per_cycle X`` and
-``FIGURE latency_cycles N``, the longest accept-to-result time seen. If the
-bank count is set to 14, the runs are repeated with ``NUM_BANKS`` = 14 and
-out-of-range indexes in the traffic.
+``FIGURE latency_cycles N``, the longest accept-to-result time seen. The
+testbench reads the bank count from PARAMS and sets its reference model to
+it. The derivative runs the testbench of release 1.2, and the random indexes
+span all 13 bits, which gives out-of-range indexes at 14 banks and none at
+16.
 
 The RTL asserts that no queue overflows, that at most one bank writes a given
 data slot in a cycle, that no data slot is written twice before its release,
@@ -1044,6 +1251,8 @@ timing check across a hierarchy does not apply, and the IR-drop limit is not
 shared between levels. The sign-off configuration for ``nht`` includes the
 specification's limits, which hold throughput to at least 3.98 lookups per
 cycle and each latency to 18 cycles.
+The derivative has a sign-off level of its own, ``nht16``, with the same
+modes, corners and limits apart from its outline (Derivative nht16).
 
 .. list-table::
    :header-rows: 1
