@@ -35,7 +35,9 @@ include model/model.mk
 # gates, the equivalence proof, the floorplan and scan check, the base check and the proof of the
 # patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
 # without the release's own checks.
-ci: ci_nht ci_nht16
+# The two levels run side by side, two jobs at a time.
+ci: release_sources
+	$(MAKE) --no-print-directory -j 2 ci_nht ci_nht16
 
 ci_nht: ci_function ci_flow ci_early
 

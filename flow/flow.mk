@@ -15,6 +15,8 @@ THREADS ?= 8
 # Design
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# The releases are built from the base's RTL whichever design is selected.
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/nht_func.sdc
 SDC_SHIFT := constraints/nht_shift.sdc
 

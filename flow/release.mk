@@ -19,7 +19,7 @@ ECO_LAYERS := M1 V1 M2 V2 M3 V3 M4
 
 # Sources of the release
 RELEASE_SRC := $(RELEASE_BUILD)/src
-RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC)/,$(BASE_RTL_FILES))
 RELEASE_TB_FILES := $(addprefix $(RELEASE_SRC)/,$(wildcard tb/*.sv tb/models/*.v) tb/files.f)
 RELEASE_STAMP := $(RELEASE_SRC)/patched.log
 
@@ -36,7 +36,7 @@ release_equiv: $(RELEASE_BUILD)/equiv/equiv.log
 
 # Patched copy of the RTL and the testbench
 $(RELEASE_SRC)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tb/files.f $(ECO_RTL_PATCH) $(ECO_TB_PATCH),)
+	$(call content_stamp,$(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tb/files.f $(ECO_RTL_PATCH) $(ECO_TB_PATCH),)
 
 $(RELEASE_STAMP): $(RELEASE_SRC)/inputs.sha256
 	rm -rf $(RELEASE_SRC)/rtl $(RELEASE_SRC)/tb
