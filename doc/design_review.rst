@@ -11,7 +11,9 @@ for bank counts other than 16. C1 to C7 come from a third review, of the
 clock plan as closure changed it (one balanced tree, no early offsets, the
 credit registers late); where a finding needed no change, the row says why. D1 to D4 come
 from a review of release 1.0 as built, and E1 and E2 from a review of the register map of
-release 1.1, which release 1.2 fixes by a metal-only change (the plan, Metal changes).
+release 1.1, which release 1.2 fixes by a metal-only change (the plan, Metal changes). N1 to
+N13 come from a review of the plan of the derivative nht16 (the plan, Derivative nht16), made
+by a reviewer who had only the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +302,110 @@ release 1.1, which release 1.2 fixes by a metal-only change (the plan, Metal cha
        fails with ``ID reads 4e485401 (block 4e4854, revision 01), expected
        4e485402 (block 4e4854, revision 02)``; sign-off's ``equiv`` and
        ``rtl`` of the patched layout against the RTL of release 1.2; run 30
+   * - N1
+     - The plan keeps the 30 ps credit offset on a die 6.5% longer in each
+       direction. Scaling the base's tree by that much puts the mean near
+       310 ps and the credit registers, the latest sinks, near 347 ps, 3 ps
+       inside the 350 ps limit, and the plan's check of the latest
+       unshifted sink would pass a tree whose credit registers fail.
+     - medium
+     - The clock check reports the credit group apart from the unshifted
+       registers and fails on the latest sink of either. The tree of the
+       first full pass was taken apart: its latest branches are the
+       reorder-buffer slot gates, with five or six buffer levels above the
+       gate and two or three below it, because each slot's 64 data registers
+       spread over the crossbar. Sink-cluster settings of the tree builder
+       were tried and not kept (run 33). The miss stands in the pending list.
+     - the clock check of run 33 on sign-off's SS parasitics
+       (376.0 ps at the latest sink, a credit register, and 342.0 ps mean)
+   * - N2
+     - Every result bus of a row crosses the row's last SRAM on M6, 960
+       wires over 84 um against 720 at most in the base, about 73% of the
+       raw M6 tracks there.
+     - medium
+     - The floorplan keeps cells off the band over the last pair and one
+       channel beyond it, and off strips along the pin and east faces of
+       each row's last SRAM; the south row stands 4 um above the core edge,
+       and half of the base's 10% of M5 to M7 is kept back.
+     - global routing of run 33: 72 overflowed edges at the first route,
+       none after the fixes, 0 router violations
+   * - N3
+     - The repository now holds two designs, while the requirements ask for
+       one design in one repository.
+     - medium
+     - None. Release 1.2 stays the signed-off product while the derivative
+       is built, and both are levels of the one block with one
+       specification. Each level has its own design file, settings,
+       sign-off configuration and build folder.
+     - CI and ``make signoff`` run both levels from one checkout
+   * - N4
+     - Shared files of the frozen base were changed for the derivative
+       (``nht_top`` and the floorplan stage).
+     - medium
+     - ``rtl/`` is back to the sources of release 1.1 byte for byte; the
+       derivative has its own top with 16 banks. Shared stage scripts may
+       change only where the base rebuilds bit for bit.
+     - ``make base_check`` in CI (digest 46b73ee9), the derivative's design
+       file
+   * - N5
+     - Built without the define that set its bank count, the derivative's
+       file list gave 14 banks, and a testbench that reads PARAMS would
+       pass the wrong design.
+     - medium
+     - The derivative's top sets 16 as its default, and no define is used.
+     - sign-off's design, bench and equiv checks of nht16 on its design file
+       (PARAMS reads 0x2000_0010 in every run)
+   * - N6
+     - The request path from the ingress to the far bank channel (about
+       320 um) and the arbiter behind it have no row in the stage budgets.
+     - medium
+     - None beyond measurement: the path is timed in every run.
+     - sign-off setup at SS of run 33, +8.2 ps over all paths; the flow's
+       bank_loop group on the routed layout
+   * - N7
+     - The skew schedule counts 112 credit registers and the scan plan 1,080
+       flops per chain, the 14-bank figures.
+     - low
+     - The plan gives 128 credit registers and about 1,260 flops per chain
+       at 16 banks.
+     - the plan, Skew schedule and Modes and scan; the scan chain check of
+       run 33
+   * - N8
+     - The plan's estimate of 110 ps of slack for the 16-bank hash
+       contradicts the +3.9 ps placed without the credit offset.
+     - low
+     - The plan states that the estimate counted hash and select alone, and
+       gives the placed figure.
+     - run 32
+   * - N9
+     - The spare count assumes 1.41 placed cells per synthesized one, where
+       run 25 gives 1.384 and 918 spares.
+     - low
+     - None. The ratio is that of release 1.2 (79,631 placed against 56,497
+       synthesized), and the count is one percent within 2%.
+     - the spare report of run 33
+   * - N10
+     - The crossbar stage gains about 40 ps on the larger die, not 25 to 30.
+     - low
+     - None. It still closes.
+     - the flow's bank_to_slot group and sign-off setup of run 33
+   * - N11
+     - The die is 1.589 times wider than tall, where 1.600 exists on the row
+       and site grid.
+     - low
+     - None. The core is drawn at 1.6 (1.598 after snapping), as for the
+       base, and the die adds the 2 um margin on each side.
+     - the floorplan check of run 33
+   * - N12
+     - Most of the north pin window lies over the north row of SRAMs.
+     - low
+     - None. Pins sit on the die edge above the SRAMs, and the clock muxes
+       and the AXI slave are placed in the channel below the window.
+     - the layout picture of run 33 and sign-off's port checks
+   * - N13
+     - The throughput goal of 3.98 lookups per cycle is below the four per
+       cycle of the specification.
+     - low
+     - None. 3.98 is the specification's locked goal; the testbench
+       measures 3.998.
+     - the workload run, 3.998 lookups per cycle at 16 banks

@@ -6,9 +6,11 @@ NUM_BANKS := 16
 DESIGN_FILE := nht16/design.json
 
 # Outline
-# Drawn by the floorplan stage at 46% utilization until the RTL freeze fixes it.
-DIE_AREA :=
-CORE_AREA :=
+# Fixed at the derivative's RTL freeze: the outline that the floorplan stage drew around the
+# frozen netlist at 46% utilization, 1.6 times wider than tall, on whole rows and sites 2 um
+# inside the die (the plan, Derivative nht16).
+DIE_AREA := 0 0 342.360 215.460
+CORE_AREA := 1.998 1.890 340.362 213.570
 # The south row stands 4 um above the core's edge. At the base's 1.5 um the wires that pass
 # under its last SRAM to the crossbar overflowed global routing there; the core has 43 um of
 # height beyond the two rows.

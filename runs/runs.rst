@@ -329,3 +329,33 @@ standard cells without fill.
      - 0
      - 11,239
      - version 1.2, commit 10631ba; make signoff and --release, frozen against release 1.1 (17 of 17)
+   * - 32
+     - nht16_synthesis_placement
+     - synthesis, placement (nht16)
+     - +27.6
+     - 0
+     - -
+     - -
+     - -
+     - 11,824
+     - derivative, 66,344 cells (run 01: 66,042); +3.9 ps without the credit offset, which stays at 30 ps
+   * - 33
+     - nht16_first_pass
+     - whole sign-off and targets (nht16)
+     - +8.2
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 13,118
+     - first full pass; overflow 72 at the first route, 0 after four fixes; 28 passed, record missing; insertion 376.0 ps against 350
+   * - 34
+     - nht16_outline_frozen
+     - floorplan (nht16)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - outline fixed at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan; same final DEF
