@@ -282,6 +282,50 @@ cfg_clk to axi_rdata, late      FF      310.0       309.7        +0.5 (axi_rdata
 The hold times of a few req_index bits are the arcs furthest from the layout. The models
 give them longer than the layout, which is on the safe side for the chip.
 
+Derivative nht16
+================
+
+The same checks run on the derivative's final layout with ``make targets DESIGN=nht16``, which
+takes its RTL, synthesized netlist and layout from the derivative's settings and its clock
+figures from sign-off's SS parasitics of ``nht16``. The figures below come from run 33, the
+derivative's first full pass.
+
+=====================================  ==========================  ================  ======
+Target                                 Limit (specification)       Measured          Result
+=====================================  ==========================  ================  ======
+core_clk insertion delay, latest sink  350 ps                      376.0 ps          missed
+core_clk insertion delay, mean         (reported)                  342.0 ps
+cfg_clk mean against core_clk mean     80 ps                       +1.9 ps           met
+skew among unshifted core_clk flops    80 ps                       54.2 ps           met
+skew among cfg_clk flops               80 ps                       5.7 ps            met
+credit registers, offset               +30 ps planned, 20 ps       +24.4 ps          met
+credit registers, largest offset       150 ps                      34.3 ps           met
+hold buffer area                       under 10% of cell area      6.09%             met
+SLVT share                             25% of cells                11.59%            met
+utilization at the floorplan           46%                         46.4%             met
+utilization, final                     (reported)                  50.1%
+uncontended path                       10 cycles                   3 cycles          met
+control outputs after reset            never unknown               none unknown      met
+scan shift, 8 chains                   every chain shifts          10,090 flops      met
+=====================================  ==========================  ================  ======
+
+The latest sink is a credit register, and the reorder-buffer slot registers, the latest
+unshifted sinks, lie over the limit as well (the plan, Derivative nht16). The credit offsets
+spread from +7.6 to +34.3 ps. The SRAM clock pins arrive at 333.5 to 362.6 ps. The miss stands
+in the pending list.
+
+At 16 banks the ``saturate`` run writes the 512 rows that hold indexes 0x1C00 to 0x1FFF, looks
+each of the 1,024 up on every pipe against the model and checks that CNT_RANGE stays zero. On a
+copy of the RTL whose 16-bank hash answers those indexes as out of range it failed at about
+cycle 66,400 with a result of data 0 and flag 1, as it should.
+
+The derivative's bench gives the same four survivors as the base (numbered 11, 17, 21 and 24
+in its draw), 26 of 30 and 20 of 20 killed, with 100% of lines and branches. The ``counter_clear``
+run fails its own check of the traffic around a counter clear at 16 banks with seeds 4 and 23
+of 24 tried ("no events counted in cycle 900 or 901"): three pipes on one bank sometimes leave
+no waiting queue head in those two cycles. The count itself matches. Sign-off runs seed 1,
+which passes, and the stimulus is not changed, since that would change the 14-bank run too.
+
 Surviving mutants
 =================
 

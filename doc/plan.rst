@@ -1053,8 +1053,9 @@ and registers, sections Out-of-range index and Registers).
 Outline and floorplan
 ---------------------
 
-The floorplan stage derives the outline from the synthesized netlist, as it
-did for the base before its freeze. Cells at scan-flop size take
+The floorplan stage derived the outline from the synthesized netlist, as it
+did for the base before its freeze, and the outline was fixed at the
+derivative's RTL freeze (run 34). Cells at scan-flop size take
 10,473.3 um2 and the sixteen SRAMs 22,471.7 um2 in the LEF (16.72 x 84 um
 each), 32,945.0 um2 in all. At 46% the core needs 71,620 um2, which at 1.6
 times wider than tall is 211.57 um high. On whole rows and sites the core is
@@ -1067,7 +1068,7 @@ west to east and banks 8 to 15 in the south row. Every row is four mirrored
 pairs (MY, then R0), each facing a shared 20 um channel that holds the
 queues, arbiter and result register of both banks. No bank stands alone at
 a row's end, so the soft blockage at the mouth between the lone banks of the
-base and the free strips at their pin faces do not occur. The 16 um ingress
+base does not occur, and the end of each row needs care of its own instead. The 16 um ingress
 strip lies at the west edge, and the banks span x from about 18 to 232 um.
 The east 107 um of the core are left to the return crossbar and the four
 reorder buffers, whose output registers sit at the east pins. The two rows
@@ -1080,7 +1081,18 @@ core of this size, and the reorder buffers settled between the rows, which
 overflowed 1,175 edges, most of them on M6. Packing the banks west and
 leaving the east strip to the crossbar cured that at 14 banks (run 03), and
 the first global route of the derivative shows whether it holds for sixteen
-buses. The longer die also stretches the one-cycle wires. The pop wire
+buses. It did not: with both rows ending in a pair, every bus of a row
+crosses the row's last SRAM on M6, some 960 wires over its 84 um against 720
+at most in the base (design review N2), and the last channel reaches the
+crossbar past the pin face of that SRAM and under it. The first global route
+left 72 gcell edges over capacity there. The floorplan therefore keeps cells
+off the band over the last pair and one channel beyond it, and off strips
+along the pin face and the east face of each row's last SRAM, and the south
+row stands 4 um above the core edge instead of 1.5 um. Global routing keeps
+back 5% of M5 to M7 instead of 10%, since detailed routing had room there.
+With these the global routes have no overflow (run 33).
+
+The longer die also stretches the one-cycle wires. The pop wire
 reaches about 320 um (estimate). The stage from the bank result registers
 to the reorder-buffer slots, whose wire and repeaters took 425 ps of 674 ps
 in run 23, gains an estimated 25 to 30 ps against the 85 ps that it had to
@@ -1130,6 +1142,19 @@ The credit registers then land about 30 ps after the mean, near 340 ps by
 the estimate above, which leaves little of the 350 ps limit. The first full
 pass shows whether the tree stays inside it.
 
+It did not (run 33). On sign-off's parasitics the mean is 342.0 ps and the
+latest sink, a credit register, 376.0 ps. The tree grew much faster than the
+die because of the reorder-buffer slot gates. Each slot's 64 data registers
+sit by their input selects, spread over the crossbar, and the tree builder
+needs two or three levels below each gate to reach them, against two in
+the base. Every other branch is balanced to these, so even the latest
+unshifted registers lie over 350 ps, and dropping the credit offset would
+not close the target. Sink-cluster settings of the builder moved the
+latency by less than it moved between placements and were not kept. The
+fix has to shorten the gated branches themselves, for example by placing
+each slot's registers near their gate or by copying the gate per group of
+registers, and it stays open in the pending list.
+
 Grid and IR drop
 ----------------
 
@@ -1153,11 +1178,13 @@ port and the AXI slave with the top-level logic.
 Outline limit
 -------------
 
-The outline joins the limits of ``nht16`` as a die-area goal at the
-derivative's RTL freeze, as it did for the base, and the floorplan stage then
-takes it as fixed settings. The outline above is that of the first full
-pass. Until the freeze the floorplan stage derives the outline on every run,
-and the floorplan check holds it to 46% utilization.
+The outline was fixed at the derivative's RTL freeze from the first full
+pass (run 34): a die of 342.360 x 215.460 um (73,765 um2) and a core of
+338.364 x 211.680 um inside a 2 um margin, at 46% utilization of the frozen
+netlist. The floorplan stage takes it as fixed settings, as for the base, and
+rebuilt the same final layout with them. The die area joins the
+specification's limits of ``nht16`` as a goal, and until it stands there the
+fixed settings and the floorplan check hold the outline.
 
 Verification
 ============
