@@ -2,14 +2,19 @@
 
 Biberach-NHT is the next-hop table that the four lookup pipes of a 32x100GbE switch share. Each
 pipe offers one lookup per cycle with a 13-bit index and receives 57 bits of next-hop data and an
-uncorrectable flag exactly 18 cycles later, in request order. The table holds 7,168 SEC-DED
-protected entries in 14 banks of 256x128 SRAM, with per-pipe request queues at each bank, an
-oldest-first arbiter that combines reads of one entry, and a reorder buffer per pipe. An AXI4-Lite
-port on the half-rate configuration clock writes table rows, reads entries back and reads the ECC
-and conflict counters. The block is one flat level, `nht`, on ASAP7 at 1,190.4 MHz, about 56,000
-cells after synthesis.
+uncorrectable flag exactly 18 cycles later, in request order. The table holds SEC-DED protected
+entries in banks of 256x128 SRAM, with per-pipe request queues at each bank, an oldest-first
+arbiter that combines reads of one entry, and a reorder buffer per pipe. An AXI4-Lite port on the
+half-rate configuration clock writes table rows, reads entries back and reads the ECC and
+conflict counters. The block is built on ASAP7 at 1,190.4 MHz at two levels, each one flat
+layout:
 
-![Final layout, cells coloured by unit](doc/images/nht_layout.png)
+| Level | Banks, entries | Cells after synthesis | Stage |
+|---|---|---|---|
+| `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off |
+| `nht16`, derivative | 16, 8,192 | 66,328 | first full pass, RTL frozen, not signed off |
+
+![Final layout of release 1.2, cells coloured by unit](doc/images/nht_layout.png)
 
 The picture is drawn from the final layout by `make doc/images/nht_layout.png` with
 `flow/picture.tcl`. Cells are coloured by the unit that they serve, and the 14 SRAMs carry their
@@ -17,15 +22,17 @@ bank numbers. Requests enter at the ingress on the west edge and go to the bank 
 the SRAM pairs. The table port and the AXI slave sit near the north edge, the return crossbar
 fills the east part, and the reorder buffers' output registers line the east edge. Yellow lines
 are the upper levels of the clock trees, orange squares the clusters of spare cells, and white
-diamonds the nine spares that the metal change of release 1.2 took, near the north edge.
+diamonds the nine spares that the metal change of release 1.2 took, near the north edge. The
+derivative's layout, drawn the same way with its sixteen SRAMs numbered, is
+[doc/images/nht16_layout.png](doc/images/nht16_layout.png) (`make doc/images/nht16_layout.png`).
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). [doc/integration.rst](doc/integration.rst) has the notes
 for chip integration, [doc/skew_schedule.rst](doc/skew_schedule.rst) the skew schedule with its
 achieved arrivals, [doc/design_review.rst](doc/design_review.rst) the reviews of the plan,
 [doc/model_check.rst](doc/model_check.rst) the protocol models and [doc/checks.rst](doc/checks.rst)
-the project's own target checks. The hand-off LEF and Liberty views are in [views/](views/), and
-the runs that decided the layout in [runs/](runs/runs.rst).
+the project's own target checks. The hand-off LEF and Liberty views of release 1.2 are in
+[views/](views/), and the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
 
@@ -41,7 +48,7 @@ outline and every layer from V4 up: 17 of 17), equiv and rtl judged against the 
 Commit `10631ba` adds the recorded figures in [runs/signoff.csv](runs/signoff.csv); between
 the two commits only documents and the `make release_sim` target changed. `signoff run
 signoff/nht.toml --release` on the same build, at commit `10631ba`, then gave
-`SIGNOFF PASS nht: 31 passed`, the record check included. [signoff/pending](signoff/pending) is empty. The figures below come from run 31.
+`SIGNOFF PASS nht: 31 passed`, the record check included. The figures below come from run 31.
 Release 1.1 (commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
 
 **Changes since 1.1** (commit `1fe5611`):
@@ -76,34 +83,69 @@ that RTL change is not made. The shift-mode gap of hold at SS between the flow a
 (6.1 ps at release 1.0) is not traced. The views list the supply pins first, since the release
 database is read from its DEF.
 
+### Derivative nht16
+
+`nht16` is the specification's planned size: sixteen banks and the whole table of 8,192 entries,
+so that every 13-bit index has an entry, on an outline of its own and with release 1.2's
+function (the plan, Derivative nht16). Its design file [nht16/design.json](nht16/design.json)
+lists the shared units of `rtl/`, which stay the sources of release 1.1 byte for byte, and two
+files of its own in [nht16/rtl/](nht16/rtl/): release 1.2's register block and the top with 16
+banks. The stage scripts are shared, with the derivative's settings in
+[nht16/flow.mk](nht16/flow.mk) (`make DESIGN=nht16 <stage>`, build folder `build/nht16`), and
+`make base_check` shows that the base still rebuilds bit for bit.
+
+It has reached its first full pass and its RTL freeze. The figures come from run 33, on the tree
+of commit `2983095` (the outline fixed in `b7aceca` rebuilds the same final DEF, run 34):
+
+* Synthesis: 66,328 cells, 10,090 registers (66,042 at the trial of run 01). Placed timing at
+  SS: +27.6 ps with the 30 ps credit offset, which stays because the input stage had +3.9 ps
+  without it (run 32).
+* Outline at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan.
+* Global routing ends without overflow after four floorplan and routing changes (72 edges at the
+  first route); 0 router violations.
+* `signoff run signoff/nht16.toml`: 28 checks passed, setup +8.2 ps and hold +15.7 ps in both
+  modes, IR drop 1.19%, DRC and LVS pass; it failed only the record, which has no row for nht16
+  yet. Not signed off.
+* Target checks: all met but the core_clk insertion delay, 376.0 ps at the latest sink against
+  350 ps (342.0 ps mean). The reorder-buffer slot gates need more tree levels below them on the
+  larger die, and even the unshifted registers end over the limit.
+* Bench at 16 banks: 3.998 lookups per cycle, latency 18, every index from 0x1C00 up reads its
+  entry with RANGE at zero; mutants 26 of 30 and 20 of 20, coverage 100%.
+
+Open for nht16, each in [signoff/pending](signoff/pending) where sign-off or a target check
+fails: the insertion delay, the record row, the `counter_clear` stimulus that fails its own
+traffic check at 16 banks on 2 of 24 seeds (seed 1, which sign-off runs, passes), and the
+die-area goal, which is still to join the specification's limits of nht16. The design review of
+its plan is rows N1 to N13.
+
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Measured (run 31, version 1.2) | Source | Met |
-|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | sign-off slack | yes |
-| Setup, shift, SS | >= 0 | +762.7 ps | sign-off slack | yes |
-| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | sign-off slack | yes |
-| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | sign-off slack | yes |
-| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | `make targets`, sign-off SS parasitics | yes |
-| cfg_clk against core_clk | within 80 ps | -21.2 ps | `make targets` | yes |
-| Skew among flops without offset | <= 80 ps | 54.7 ps | `make targets` | yes |
-| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | `make targets` | yes |
-| Port registers from the clock mean | 5% of the period | 24.4 ps | sign-off clocks | yes |
-| Clock-pin slew at TT | <= 60 ps | 54.1 ps | sign-off clocks | yes |
-| Hold buffers | < 10% of cell area | 5.18% | `make targets` | yes |
-| SLVT cells | <= 25% | 8.60% | `make targets` | yes |
-| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | sign-off ir | yes |
-| Latency | exactly 18 cycles | 18 | testbench, every result | yes |
-| Uncontended path | <= 10 cycles | 3 | `make targets` | yes |
-| Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | testbench workload | yes |
-| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | `make targets` | yes |
-| Outline | die 64,922 to 64,923 um2 | 64,922.5 um2 | sign-off goals | yes |
-| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | flow, route stage of release 1.1 | no |
-| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | sign-off size | yes |
-| Router violations, antennas | none | 0, kit has no antenna rules | sign-off routing | yes |
-| Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes |
-| Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | sign-off frozen | yes |
-| Power (workload, TT) | | 123.0 mW, of it 103.0 mW the SRAMs | sign-off power | |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 31) | nht16 (run 33) | Source | Met, 1.2 / nht16 |
+|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +8.2 / +124.9 / +188.3 ps | sign-off slack | yes / yes |
+| Setup, shift, SS | >= 0 | +762.7 ps | +726.9 ps | sign-off slack | yes / yes |
+| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +27.1 / +15.7 ps | sign-off slack | yes / yes |
+| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +25.2 / +15.7 ps | sign-off slack | yes / yes |
+| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 342.0 ps mean, 376.0 ps latest | `make targets`, sign-off SS parasitics | yes / no |
+| cfg_clk against core_clk | within 80 ps | -21.2 ps | +1.9 ps | `make targets` | yes / yes |
+| Skew among flops without offset | <= 80 ps | 54.7 ps | 54.2 ps | `make targets` | yes / yes |
+| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +24.4 ps (+7.6 to +34.3) | `make targets` | yes / yes |
+| Port registers from the clock mean | 5% of the period | 24.4 ps | 20.2 ps | sign-off clocks | yes / yes |
+| Clock-pin slew at TT | <= 60 ps | 54.1 ps | 59.8 ps | sign-off clocks | yes / yes |
+| Hold buffers | < 10% of cell area | 5.18% | 6.09% | `make targets` | yes / yes |
+| SLVT cells | <= 25% | 8.60% | 11.59% | `make targets` | yes / yes |
+| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.19% (7.5 mV) | sign-off ir | yes / yes |
+| Latency | exactly 18 cycles | 18 | 18 | testbench, every result | yes / yes |
+| Uncontended path | <= 10 cycles | 3 | 3 | `make targets` | yes / yes |
+| Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | testbench workload | yes / yes |
+| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.1% routed) | `make targets` | yes / yes |
+| Outline | die 64,922 to 64,923 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze; goal not yet in the limits | sign-off goals | yes / - |
+| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | none | flow, route stage of release 1.1 | no / yes |
+| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,933 placed | sign-off size | yes / yes |
+| Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes |
+| Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes |
+| Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | (no ECO) | sign-off frozen | yes / - |
+| Power (workload, TT) |  | 123.0 mW, of it 103.0 mW the SRAMs | 141.5 mW, of it 117.7 mW the SRAMs | sign-off power |  |
 
 The block is one flat level, so no flat timing across a hierarchy applies. The SRAM has only a
 typical timing view, so sign-off derates it by 10%, and figures of paths through it are
@@ -118,7 +160,7 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on release 1.2, the flow through placement with its constraint gates, the equivalence proof and the floorplan and scan check, the base check and the proof of the patched netlist, and sign-off's early run on the placed design |
+| `make ci` | the test command, for both levels side by side: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof, the floorplan and scan check and sign-off's early run on the placed design; for release 1.2 also the base check and the proof of the patched netlist |
 | `make sim`, `make sim TEST=name SEED=n` | testbench runs on the RTL of release 1.1 in the tree |
 | `make model` | the two protocol models (outside CI) |
 | `make synth` ... `make final` | the flow of release 1.1 stage by stage: `synth floorplan pdn global_place place cts route eco final` |
@@ -126,7 +168,8 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 | `make base_check`, `make metal_eco`, `make gds` | the check that the rebuilt release 1.1 equals the signed-off one, the metal-only change of release 1.2 on it, and its GDS |
 | `make release_equiv`, `make eco_paths` | the proof of the patched netlist against the RTL of release 1.2, and the slack of the changed paths before and after |
 | `make release_sim`, `make release_sim TEST=name SEED=n` | testbench runs on the patched copy of release 1.2 |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, then `make targets` |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then its target checks; `make signoff_level DESIGN=nht16` runs one level |
+| `make DESIGN=nht16 synth` ... `final`, `make DESIGN=nht16 targets` | the derivative's flow stage by stage, and its target checks |
 | `make targets` | the targets of the specification that sign-off does not measure |
 | `make views`, `make views_commit` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode for integration, with their checks; copy the checked LEF and Liberty into `views/` |
 | `make doc/skew_schedule.rst doc/images/nht_layout.png` | the skew schedule and the picture, from the final layout |
