@@ -275,8 +275,11 @@ by a reviewer who had only the requirements and the changed plan.
      - low
      - None. The difference comes from the extraction, which moves the
        core_clk mean and with it the input delay's reference pin. The flow
-       is the pessimistic side.
-     - run 28: both parasitics files timed in both timers
+       was the pessimistic side there. In shift mode the same cause makes
+       the flow 1.8 ps (release 1.2) and 3.6 ps (nht16) optimistic at SS,
+       where hold does not bind.
+     - run 28: both parasitics files timed in both timers; run 35 for
+       shift mode
    * - E1
      - INJECT stayed in force for every later row write until it was
        rewritten. A driver that stops between an injection test and normal

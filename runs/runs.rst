@@ -359,3 +359,13 @@ standard cells without fill.
      - -
      - -
      - outline fixed at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan; same final DEF
+   * - 35
+     - shift_hold_traced
+     - sign-off timing of runs 33 and 31
+     - -
+     - -
+     - +25.2
+     - -
+     - -
+     - -
+     - shift-mode hold at SS: the extraction again; the flow now reads 3.6 ps (nht16) and 1.8 ps (release 1.2) more than sign-off

@@ -79,8 +79,10 @@ layout leaves one M2 gcell edge one track over its adjusted capacity, in the str
 core and the north die edge; detailed routing is clean there (run 27), and the metal change
 does not route it again. The `req_index` input stage could be made shorter by a credit select
 formed ahead for each bank, which would remove the credit offset (the plan, Skew schedule);
-that RTL change is not made. The shift-mode gap of hold at SS between the flow and sign-off
-(6.1 ps at release 1.0) is not traced. The views list the supply pins first, since the release
+that RTL change is not made. The shift-mode gap of hold at SS between the flow and sign-off is
+the extraction, as in functional mode (run 35): on release 1.2's layout the flow reads 1.8 ps
+more than sign-off, so at SS it is no longer the pessimistic side, and hold there does not bind
+(+37.2 ps). Why release 1.0 read 6.1 ps the other way was not traced again. The views list the supply pins first, since the release
 database is read from its DEF.
 
 ### Derivative nht16
