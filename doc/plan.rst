@@ -1151,9 +1151,13 @@ the base. Every other branch is balanced to these, so even the latest
 unshifted registers lie over 350 ps, and dropping the credit offset would
 not close the target. Sink-cluster settings of the builder moved the
 latency by less than it moved between placements and were not kept. The
-fix has to shorten the gated branches themselves, for example by placing
-each slot's registers near their gate or by copying the gate per group of
-registers, and it stays open in the pending list.
+fix has to shorten the gated branches themselves. The tree builder may copy
+a clock gate where it can prove the copy, but the clock tree stage holds
+every gate with ``dont_touch`` while the tree is built, so no gate was ever
+copied. A trial that left the gates free during the tree made 720 gates out
+of 200 and brought the latest sink to 344.9 ps on the router's extraction
+(run 36). The next pass of the derivative takes that change under a setting
+that the base does not set. Until then the miss stays in the pending list.
 
 Grid and IR drop
 ----------------

@@ -369,3 +369,13 @@ standard cells without fill.
      - -
      - -
      - shift-mode hold at SS: the extraction again; the flow now reads 3.6 ps (nht16) and 1.8 ps (release 1.2) more than sign-off
+   * - 36
+     - nht16_clock_gate_copies
+     - trial to fill, scratch (nht16)
+     - +19.5
+     - 0
+     - +20.0
+     - 7
+     - 0
+     - -
+     - clock gates free while the tree is built: 720 gates from 200, insertion 308.4 ps mean and 344.9 ps latest on the router's extraction; not signed off

@@ -110,7 +110,9 @@ of commit `2983095` (the outline fixed in `b7aceca` rebuilds the same final DEF,
   yet. Not signed off.
 * Target checks: all met but the core_clk insertion delay, 376.0 ps at the latest sink against
   350 ps (342.0 ps mean). The reorder-buffer slot gates need more tree levels below them on the
-  larger die, and even the unshifted registers end over the limit.
+  larger die, and even the unshifted registers end over the limit. A trial that lets the tree
+  builder copy the clock gates reached 344.9 ps on the router's extraction (run 36, not signed
+  off, 7 edges of overflow to clear); the next pass takes it.
 * Bench at 16 banks: 3.998 lookups per cycle, latency 18, every index from 0x1C00 up reads its
   entry with RANGE at zero; mutants 26 of 30 and 20 of 20, coverage 100%.
 
