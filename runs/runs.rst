@@ -379,3 +379,13 @@ standard cells without fill.
      - 0
      - -
      - clock gates free while the tree is built: 720 gates from 200, insertion 308.4 ps mean and 344.9 ps latest on the router's extraction; not signed off
+   * - 37
+     - release_1_2_again
+     - whole sign-off (release 1.2)
+     - +28.3
+     - 0
+     - +17.7
+     - 1
+     - 0
+     - 11,239
+     - commit 20f628a, fresh clone, --record: SIGNOFF PASS nht, 30 passed, all targets met; figures equal run 31

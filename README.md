@@ -49,6 +49,10 @@ Commit `10631ba` adds the recorded figures in [runs/signoff.csv](runs/signoff.cs
 the two commits only documents and the `make release_sim` target changed. `signoff run
 signoff/nht.toml --release` on the same build, at commit `10631ba`, then gave
 `SIGNOFF PASS nht: 31 passed`, the record check included. The figures below come from run 31.
+The derivative changed shared scripts and the testbench, so release 1.2 was signed off again on
+a fresh clone of commit `20f628a` with `make signoff_level DESIGN=nht SIGNOFF_FLAGS=--record`:
+the base rebuilt bit for bit, `SIGNOFF PASS nht: 30 passed`, all targets met, and the recorded
+figures equal run 31's (run 37). Later commits change no input of release 1.2's build.
 Release 1.1 (commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
 
 **Changes since 1.1** (commit `1fe5611`):
