@@ -1019,10 +1019,13 @@ derivative's name. Should a later change of the derivative touch a shared
 unit, that unit is copied into ``nht16/rtl/`` in the same way and the design
 file names the copy.
 
-The stage scripts are shared, and two of them changed for the derivative.
+The stage scripts are shared, and a few of them changed for the derivative.
 The floorplan stage again derives the outline from the utilization when no
 outline is set, and it keeps cells off the east end of the band between the
-rows when the rows end in a pair (Outline and floorplan). Every change to a
+rows when the rows end in a pair (Outline and floorplan). The routing and
+ECO stages remove an old congestion report before they route, because the
+router writes one only where it finds overflow, and the ECO stage can report
+a design without a credit offset. Every change to a
 shared script must leave the base in place, and ``make base_check`` is the
 test: the final DEF of release 1.1 rebuilt with the changed scripts must
 equal the signed-off one bit for bit (digest 46b73ee9, run 31).
