@@ -119,9 +119,14 @@ Every target but the insertion delay is met. The latest sink is a credit registe
 34.3 ps after the mean; the latest unshifted registers, the reorder-buffer slots, also lie over
 350 ps, so removing the credit offset alone would not close the target. The credit offsets
 spread from +7.6 to +34.3 ps, with the group at +24.4 ps against the plan of +30 ps. Both misses
-stand in the pending list with these figures.
+stood in the pending list with these figures.
 
-Not done in this run: the record row of nht16, because the sign-off ran without ``--record``;
-hold at FF is +15.7 ps on sign-off's parasitics against the flow's aim of 20 ps. A first
+Record. The sign-off was then run again on the same layout with ``--record`` (run 38), which
+wrote the derivative's 18 figures to ``runs/signoff.csv``. That run still listed the pending
+row for the missing record when it started, so it failed on the row itself (``nothing fails
+under the pending row nht16:record: remove the row``), with the same 28 checks passed; the row
+is gone since.
+
+Hold at FF is +15.7 ps on sign-off's parasitics against the flow's aim of 20 ps. A first
 sign-off of pass 2 was stopped when its layout was rebuilt beneath it, and none of its results
 are used.

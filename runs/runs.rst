@@ -389,3 +389,13 @@ standard cells without fill.
      - 0
      - 11,239
      - commit 20f628a, fresh clone, --record: SIGNOFF PASS nht, 30 passed, all targets met; figures equal run 31
+   * - 38
+     - nht16_record
+     - whole sign-off with --record (nht16)
+     - +8.2
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 13,118
+     - layout of run 33 again: 18 figures recorded; failed only on the stale pending row of the record, since removed

@@ -110,8 +110,10 @@ of commit `2983095` (the outline fixed in `b7aceca` rebuilds the same final DEF,
 * Global routing ends without overflow after four floorplan and routing changes (72 edges at the
   first route); 0 router violations.
 * `signoff run signoff/nht16.toml`: 28 checks passed, setup +8.2 ps and hold +15.7 ps in both
-  modes, IR drop 1.19%, DRC and LVS pass; it failed only the record, which has no row for nht16
-  yet. Not signed off.
+  modes, IR drop 1.19%, DRC and LVS pass; it failed only the record, which had no row for nht16.
+  A second run with `--record` (run 38) wrote the figures to runs/signoff.csv and failed only on
+  the pending row of the record that was still listed when it started, and which is now removed.
+  Not signed off, because the insertion-delay target is missed.
 * Target checks: all met but the core_clk insertion delay, 376.0 ps at the latest sink against
   350 ps (342.0 ps mean). The reorder-buffer slot gates need more tree levels below them on the
   larger die, and even the unshifted registers end over the limit. A trial that lets the tree
@@ -120,10 +122,10 @@ of commit `2983095` (the outline fixed in `b7aceca` rebuilds the same final DEF,
 * Bench at 16 banks: 3.998 lookups per cycle, latency 18, every index from 0x1C00 up reads its
   entry with RANGE at zero; mutants 26 of 30 and 20 of 20, coverage 100%.
 
-Open for nht16, each in [signoff/pending](signoff/pending) where sign-off or a target check
-fails: the insertion delay, the record row, the `counter_clear` stimulus that fails its own
-traffic check at 16 banks on 2 of 24 seeds (seed 1, which sign-off runs, passes), and the
-die-area goal, which is still to join the specification's limits of nht16. The design review of
+Open for nht16: the insertion delay, which stands in [signoff/pending](signoff/pending); the
+`counter_clear` stimulus, which fails its own traffic check at 16 banks on 2 of 24 seeds (seed 1,
+which sign-off runs, passes); and the die-area goal, which is still to join the specification's
+limits of nht16. The design review of
 its plan is rows N1 to N13.
 
 ## Targets
