@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 
 # Clock gates
 # The RTL's gates are two-drive cells, which took 35 to 46 ps into the trees below them. They are
-# sized up before the tree is built, and held against repair again after.
+# sized up before the tree is built, and held against repair again after. With CLOCK_GATE_COPIES
+# set to 1 they stay free while the tree is built, so that the builder may copy a gate whose
+# registers spread over a large area and clock each local group from a copy of its own; the
+# copies are then held like the gates (plan, Derivative nht16, Clock tree). At 0 the builder
+# leaves every gate as it is.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 unset_dont_touch $gates
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
@@ -49,12 +53,17 @@ foreach inst [$block getInsts] {
         $inst swapMaster $gate_master
     }
 }
-set_dont_touch $gates
+if {!$::env(CLOCK_GATE_COPIES)} {
+    set_dont_touch $gates
+}
 
 # Tree
 # The builder balances every register, with no latency on any pin; the router's own options of
 # the builder stand in its hook.
 source $::env(CLOCK_TREE_HOOK)
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $gates
+puts "cts: [llength $gates] clock gates after the tree"
 
 # Late credit registers
 # The credit registers end the req_index hash, the longest input stage, and start only paths

@@ -204,6 +204,43 @@ if {$columns % 2} {
         set strip [odb::dbBlockage_create $block [expr {$pin_x - $halo - $face}] $bottom $pin_x $top]
         $strip setSoft
     }
+    # Under the south row's last SRAM those wires run east between the SRAM and the core's edge.
+    # With the clock gates copied, the cells that the placer, the tree and the repair had put
+    # there took the last tracks, and gcell edges overflowed by one track. The rows below the
+    # SRAM, from its pin-face strip to its east-face strip, are cut out, so that no cell stands
+    # there.
+    set cut_x0 [expr {$pin_x - $halo - $face}]
+    set cut_x1 [expr {$end_x + $halo + $face}]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > $south_y || [$box xMin] >= $cut_x1 || [$box xMax] <= $cut_x0} {
+            continue
+        }
+        set row_site [$row getSite]
+        set step [$row getSpacing]
+        set row_x [$box xMin]
+        set name [$row getName]
+        set pieces {}
+        set west_sites [expr {($cut_x0 - $row_x) / $step}]
+        if {$west_sites > 0} {
+            lappend pieces ${name}_west $row_x $west_sites
+        }
+        set east_x [expr {$row_x + (($cut_x1 - $row_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$box xMax] - $east_x) / $step}]
+        if {$east_sites > 0} {
+            lappend pieces ${name}_east $east_x $east_sites
+        }
+        set y [$box yMin]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        odb::dbRow_destroy $row
+        foreach {piece x sites} $pieces {
+            odb::dbRow_create $block $piece $row_site $x $y $orient $direction $sites $step
+        }
+        incr cut
+    }
+    puts "floorplan: $cut rows cut under bank [expr {$::env(NUM_BANKS) - 1}] from [microns $cut_x0] to [microns $cut_x1]"
 }
 
 # Rows and taps

@@ -41,4 +41,10 @@ CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
 # against 720 at most in the base. With a tenth of M5 to M7 kept back, a few gcells over the
 # last SRAMs were one track over at global routing while detailed routing found room, so half
 # of that is kept back here.
-ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5-M7 0.05
+ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5 0.05 M6 0 M7 0.05
+
+# Clock tree
+# The reorder-buffer slot gates clock registers spread over the crossbar, and with every gate
+# kept as built they needed two or three tree levels below them, which missed the 350 ps
+# insertion-delay limit (runs 33 and 36). The tree builder copies such gates here.
+CLOCK_GATE_COPIES := 1
