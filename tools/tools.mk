@@ -8,7 +8,8 @@ PNR_STRICT_CMD ?= laypnr -threads $(THREADS) -no_splash --no-guess --allow STA-9
 EQUIV_CMD ?= eqcheck
 # Commands of the router's own that the layout scripts source after reading a database
 PNR_HOOK := tools/pnr_hook.tcl
-CLOCK_TREE_HOOK := tools/clock_tree.tcl
+# A level may name a tree hook of its own in its settings.
+CLOCK_TREE_HOOK ?= tools/clock_tree.tcl
 export PNR_HOOK CLOCK_TREE_HOOK
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
