@@ -40,7 +40,10 @@ CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
 # Every result bus of a row crosses the row's last SRAM on M6, some 960 wires over its 84 um,
 # against 720 at most in the base. With a tenth of M5 to M7 kept back, a few gcells over the
 # last SRAMs were one track over at global routing while detailed routing found room, so half
-# of that is kept back here.
+# of that is kept back here (run 33). With the clock gates copied, the edges that stayed over
+# lay on M6 at the faces of the last SRAMs, where 5% takes the ninth track of a gcell. M6 holds
+# no pin of a cell or an SRAM, and detailed routing had no violation on M5 to M7 in any pass, so
+# nothing is kept back on M6 (run 39).
 ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5 0.05 M6 0 M7 0.05
 
 # Clock tree
@@ -48,3 +51,6 @@ ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5 0.05 M6 0 M7 0.05
 # kept as built they needed two or three tree levels below them, which missed the 350 ps
 # insertion-delay limit (runs 33 and 36). The tree builder copies such gates here.
 CLOCK_GATE_COPIES := 1
+# The tree builder's hook for copied gates also resizes the buffers that the copies' test
+# enables get, and repairs the scan_en tree above them (run 39).
+CLOCK_TREE_HOOK := tools/clock_tree_copies.tcl
