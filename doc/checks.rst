@@ -287,32 +287,31 @@ Derivative nht16
 
 The same checks run on the derivative's final layout with ``make targets DESIGN=nht16``, which
 takes its RTL, synthesized netlist and layout from the derivative's settings and its clock
-figures from sign-off's SS parasitics of ``nht16``. The figures below come from run 33, the
-derivative's first full pass.
+figures from sign-off's SS parasitics of ``nht16``. The figures below come from run 39, the
+derivative's second full pass, whose tree builder copies the clock gates; run 33, the first
+pass, missed the insertion delay at 376.0 ps.
 
 =====================================  ==========================  ================  ======
 Target                                 Limit (specification)       Measured          Result
 =====================================  ==========================  ================  ======
-core_clk insertion delay, latest sink  350 ps                      376.0 ps          missed
-core_clk insertion delay, mean         (reported)                  342.0 ps
-cfg_clk mean against core_clk mean     80 ps                       +1.9 ps           met
-skew among unshifted core_clk flops    80 ps                       54.2 ps           met
-skew among cfg_clk flops               80 ps                       5.7 ps            met
-credit registers, offset               +30 ps planned, 20 ps       +24.4 ps          met
-credit registers, largest offset       150 ps                      34.3 ps           met
-hold buffer area                       under 10% of cell area      6.09%             met
-SLVT share                             25% of cells                11.59%            met
+core_clk insertion delay, latest sink  350 ps                      314.5 ps          met
+core_clk insertion delay, mean         (reported)                  279.7 ps
+cfg_clk mean against core_clk mean     80 ps                       -21.5 ps          met
+skew among unshifted core_clk flops    80 ps                       33.3 ps           met
+skew among cfg_clk flops               80 ps                       6.6 ps            met
+credit registers, offset               +30 ps planned, 20 ps       +30.9 ps          met
+credit registers, largest offset       150 ps                      35.3 ps           met
+hold buffer area                       under 10% of cell area      4.62%             met
+SLVT share                             25% of cells                15.57%            met
 utilization at the floorplan           46%                         46.4%             met
-utilization, final                     (reported)                  50.1%
+utilization, final                     (reported)                  50.4%
 uncontended path                       10 cycles                   3 cycles          met
 control outputs after reset            never unknown               none unknown      met
 scan shift, 8 chains                   every chain shifts          10,090 flops      met
 =====================================  ==========================  ================  ======
 
-The latest sink is a credit register, and the reorder-buffer slot registers, the latest
-unshifted sinks, lie over the limit as well (the plan, Derivative nht16). The credit offsets
-spread from +7.6 to +34.3 ps. The SRAM clock pins arrive at 333.5 to 362.6 ps. The miss stands
-in the pending list.
+The SRAM clock pins arrive at 272.8 to 293.2 ps. Global routing of this layout ends with 4 gcell
+edges one track over their adjusted capacity, which the pending list holds (run 39).
 
 At 16 banks the ``saturate`` run writes the 512 rows that hold indexes 0x1C00 to 0x1FFF, looks
 each of the 1,024 up on every pipe against the model and checks that CNT_RANGE stays zero. On a

@@ -318,9 +318,13 @@ by a reviewer who had only the requirements and the changed plan.
        reorder-buffer slot gates, with five or six buffer levels above the
        gate and two or three below it, because each slot's 64 data registers
        spread over the crossbar. Sink-cluster settings of the tree builder
-       were tried and not kept (run 33). The miss stands in the pending list.
+       were tried and not kept (run 33). The second pass lets the tree
+       builder copy the clock gates (``CLOCK_GATE_COPIES``, set for the
+       derivative alone), so that each copy clocks a local group of a
+       slot's registers (runs 36 and 39).
      - the clock check of run 33 on sign-off's SS parasitics
-       (376.0 ps at the latest sink, a credit register, and 342.0 ps mean)
+       (376.0 ps at the latest sink, a credit register, and 342.0 ps mean);
+       the clock check of run 39 on sign-off's SS parasitics
    * - N2
      - Every result bus of a row crosses the row's last SRAM on M6, 960
        wires over 84 um against 720 at most in the base, about 73% of the
@@ -329,9 +333,12 @@ by a reviewer who had only the requirements and the changed plan.
      - The floorplan keeps cells off the band over the last pair and one
        channel beyond it, and off strips along the pin and east faces of
        each row's last SRAM; the south row stands 4 um above the core edge,
-       and half of the base's 10% of M5 to M7 is kept back.
+       and half of the base's 10% of M5 to M7 is kept back. With the copied
+       clock gates of the second pass, the rows under the south row's last
+       SRAM are cut out and nothing is kept back on M6.
      - global routing of run 33: 72 overflowed edges at the first route,
-       none after the fixes, 0 router violations
+       none after the fixes, 0 router violations; run 39: four edges one
+       track over after repair, 0 router violations (pending list)
    * - N3
      - The repository now holds two designs, while the requirements ask for
        one design in one repository.

@@ -47,9 +47,10 @@ write that injects and clears it after, which gives the same result on both.
 The derivative ``nht16`` (16 banks, 8,192 entries) reads the same ID as
 release 1.2 and PARAMS 0x2000_0010, against 0x1C00_000E for ``nht``, so a
 driver tells the levels apart by PARAMS. It has the same ports and pin
-order on an outline of 342.360 x 215.460 um (the plan, Derivative nht16). It
-is not signed off and has no hand-off views yet, so these notes and the
-views describe release 1.2 alone.
+order on an outline of 342.360 x 215.460 um (the plan, Derivative nht16). Its
+second full pass passes sign-off and every target check but global routing,
+which leaves four gcell edges one track over (run 39). It has no hand-off
+views yet, so these notes and the views describe release 1.2 alone.
 
 Views
 =====

@@ -1093,7 +1093,10 @@ off the band over the last pair and one channel beyond it, and off strips
 along the pin face and the east face of each row's last SRAM, and the south
 row stands 4 um above the core edge instead of 1.5 um. Global routing keeps
 back 5% of M5 to M7 instead of 10%, since detailed routing had room there.
-With these the global routes have no overflow (run 33).
+With these the global routes have no overflow (run 33). The copied clock
+gates of the second pass (Clock tree on the larger die) brought back a few
+edges there; the rows under the south row's last SRAM are now cut out and
+nothing is kept back on M6, which leaves four edges one track over (run 39).
 
 The longer die also stretches the one-cycle wires. The pop wire
 reaches about 320 um (estimate). The stage from the bank result registers
@@ -1159,8 +1162,26 @@ a clock gate where it can prove the copy, but the clock tree stage holds
 every gate with ``dont_touch`` while the tree is built, so no gate was ever
 copied. A trial that left the gates free during the tree made 720 gates out
 of 200 and brought the latest sink to 344.9 ps on the router's extraction
-(run 36). The next pass of the derivative takes that change under a setting
-that the base does not set. Until then the miss stays in the pending list.
+(run 36). The second full pass takes that change under a setting,
+``CLOCK_GATE_COPIES``, that the derivative sets and the base does not: the
+gates stay free while the tree is built, and every gate and copy is held
+again right after it. The builder made 770 gates out of 200, and on the
+router's extraction the tree ends at 281.5 ps on average and 317.8 ps at its
+latest sink, with 33.9 ps of skew among the unshifted registers (run 39).
+
+The copies' clock nets needed more room where the last channel's wires run
+east to the crossbar. The rows under the south row's last SRAM, between it
+and the core's edge, are cut out, so that no cell takes the tracks there,
+and nothing is kept back on M6, which holds no pin of a cell or an SRAM.
+Four gcell edges under that SRAM stay one track over their adjusted
+capacity at global routing, with free tracks left and no violation in
+detailed routing (run 39); they stay in the pending list. The builder
+drives each copy's test-enable pin through a buffer of its clock list, and
+since ``scan_en`` is a constant in both modes, no repair on timing sizes
+those buffers; the derivative's tree hook makes them small and repairs the
+``scan_en`` tree once without case analysis. On sign-off's parasitics the
+tree then ends at 279.7 ps on average and 314.5 ps at its latest sink, and
+sign-off passes (run 39).
 
 Grid and IR drop
 ----------------

@@ -22,16 +22,16 @@ nht16,bench_latency_cycles,18
 nht16,bench_lookups_per_cycle,3.998
 nht16,bench_workload_end_ns,7164
 nht16,bench_workload_start_ns,444
-nht16,cell_area_um2,13118.2
+nht16,cell_area_um2,13351.2
 nht16,core_area_um2,71624.9
 nht16,die_area_um2,73764.9
 nht16,excepted_endpoints,8
 nht16,exceptions,8
-nht16,hold_slack_ns,0.015657
+nht16,hold_slack_ns,0.017852
 nht16,max_delays_ns,0.84
 nht16,period_ns,0.84
-nht16,power_mw,141.497
-nht16,setup_slack_ns,0.008179
+nht16,power_mw,144.414
+nht16,setup_slack_ns,0.031383
 nht16,synth_cells,66328
-nht16,timed_endpoints,45746
-nht16,wire_length_um,1.42235e+06
+nht16,timed_endpoints,46886
+nht16,wire_length_um,1.48042e+06
