@@ -399,3 +399,23 @@ standard cells without fill.
      - 0
      - 13,118
      - layout of run 33 again: 18 figures recorded; failed only on the stale pending row of the record, since removed
+   * - 39
+     - nht16_second_pass
+     - whole sign-off with --record (nht16)
+     - +31.4
+     - 0
+     - +17.9
+     - 4
+     - 0
+     - 13,351
+     - copied clock gates, rows cut under bank 15, nothing kept back on M6, test-enable buffers resized: SIGNOFF PASS nht16, 28 passed, all targets met (insertion 314.5 ps latest); first layout of the pass failed electrical on the scan_en tree
+   * - 40
+     - release_1_2_third
+     - whole sign-off (release 1.2)
+     - +28.3
+     - 0
+     - +17.7
+     - 1
+     - 0
+     - 11,239
+     - commit 1034ae3, fresh clone in CI's environment, --record: SIGNOFF PASS nht, 29 passed (lock not applicable on the clone, passes in the tree), all targets met; figures equal run 31

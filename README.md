@@ -12,7 +12,7 @@ layout:
 | Level | Banks, entries | Cells after synthesis | Stage |
 |---|---|---|---|
 | `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off |
-| `nht16`, derivative | 16, 8,192 | 66,328 | first full pass, RTL frozen, not signed off |
+| `nht16`, derivative | 16, 8,192 | 66,328 | second full pass: SIGNOFF PASS, all targets met but global-route overflow (4 edges) |
 
 ![Final layout of release 1.2, cells coloured by unit](doc/images/nht_layout.png)
 
@@ -52,7 +52,14 @@ signoff/nht.toml --release` on the same build, at commit `10631ba`, then gave
 The derivative changed shared scripts and the testbench, so release 1.2 was signed off again on
 a fresh clone of commit `20f628a` with `make signoff_level DESIGN=nht SIGNOFF_FLAGS=--record`:
 the base rebuilt bit for bit, `SIGNOFF PASS nht: 30 passed`, all targets met, and the recorded
-figures equal run 31's (run 37). Later commits change no input of release 1.2's build.
+figures equal run 31's (run 37). The derivative's second pass changed the clock tree and
+floorplan stages again, under settings that the base does not take, and a fresh clone of commit
+`1034ae3`, built in CI's environment, gave the same: the base bit for bit, `SIGNOFF PASS nht: 29
+passed` with the lock check not applicable on a clone that stands apart from the lock (it passes
+in the working tree), all targets met and the recorded figures unchanged (run 40). Later commits
+change no script or setting value of release 1.2's build: the make file of the tool commands
+turned the tree-hook setting into a default that a level may replace, with the base's value
+unchanged, and `make base_check` still finds the base bit for bit.
 Release 1.1 (commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
 
 **Changes since 1.1** (commit `1fe5611`):
@@ -100,62 +107,73 @@ banks. The stage scripts are shared, with the derivative's settings in
 [nht16/flow.mk](nht16/flow.mk) (`make DESIGN=nht16 <stage>`, build folder `build/nht16`), and
 `make base_check` shows that the base still rebuilds bit for bit.
 
-It has reached its first full pass and its RTL freeze. The figures come from run 33, on the tree
-of commit `2983095` (the outline fixed in `b7aceca` rebuilds the same final DEF, run 34):
+It has reached its second full pass. The figures come from run 39, on the tree of commit
+`6872968`:
 
 * Synthesis: 66,328 cells, 10,090 registers (66,042 at the trial of run 01). Placed timing at
   SS: +27.6 ps with the 30 ps credit offset, which stays because the input stage had +3.9 ps
   without it (run 32).
-* Outline at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan.
-* Global routing ends without overflow after four floorplan and routing changes (72 edges at the
-  first route); 0 router violations.
-* `signoff run signoff/nht16.toml`: 28 checks passed, setup +8.2 ps and hold +15.7 ps in both
-  modes, IR drop 1.19%, DRC and LVS pass; it failed only the record, which had no row for nht16.
-  A second run with `--record` (run 38) wrote the figures to runs/signoff.csv and failed only on
-  the pending row of the record that was still listed when it started, and which is now removed.
-  Not signed off, because the insertion-delay target is missed.
-* Target checks: all met but the core_clk insertion delay, 376.0 ps at the latest sink against
-  350 ps (342.0 ps mean). The reorder-buffer slot gates need more tree levels below them on the
-  larger die, and even the unshifted registers end over the limit. A trial that lets the tree
-  builder copy the clock gates reached 344.9 ps on the router's extraction (run 36, not signed
-  off, 7 edges of overflow to clear); the next pass takes it.
+* Outline at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan (run 34).
+* Clock tree: the first pass missed the insertion delay (376.0 ps at the latest sink, run 33),
+  because the reorder-buffer slot gates needed two or three tree levels below them. The clock
+  tree stage now lets the tree builder copy the clock gates of the derivative
+  (`CLOCK_GATE_COPIES`, not set for the base): 770 gates out of 200, and the tree ends at
+  279.7 ps on average and 314.5 ps at its latest sink on sign-off's parasitics.
+  The derivative's tree hook also resizes the buffers that the copies' test enables get and
+  repairs the scan_en tree above them, which sign-off's slew check had failed on the first
+  layout of this pass (0.53 ns against 0.32).
+* Global routing: the copied gates' nets took the last tracks where the last channel's wires run
+  east under and over bank 15. The rows under that SRAM are cut out and nothing is kept back
+  on M6; 4 gcell edges stay one track over their adjusted capacity after repair, in the strip
+  under bank 15, with 0 router violations. This misses the specification's "no overflow" and
+  stands in the pending list.
+* `signoff run signoff/nht16.toml --record`: `SIGNOFF PASS nht16: 28 passed` (frozen,
+  antenna, rebuilt, levels, faults and record not applicable), setup +31.4 ps and hold +17.9 ps
+  in both modes, IR drop 1.42%, DRC and LVS pass, 98,365 cells placed. The figures are recorded
+  in runs/signoff.csv. The first layout of this pass failed only the electrical check, on the
+  scan_en tree (0.53 ns of slew against 0.32 ns).
+* Target checks: all met (`make targets DESIGN=nht16` on sign-off's SS parasitics):
+  insertion delay 279.7 ps mean and 314.5 ps latest against 350 ps, cfg_clk -21.5 ps from
+  core_clk, skew 33.3 ps, credit offset +30.9 ps (+26.0 to +35.3), 4.62% hold buffers, 15.57%
+  SLVT, scan shift, reset and uncontended path. The insertion-delay row of the pending list is
+  removed.
 * Bench at 16 banks: 3.998 lookups per cycle, latency 18, every index from 0x1C00 up reads its
   entry with RANGE at zero; mutants 26 of 30 and 20 of 20, coverage 100%.
 
-Open for nht16: the insertion delay, which stands in [signoff/pending](signoff/pending); the
+Open for nht16: the global-route edges, which stand in [signoff/pending](signoff/pending); the
 `counter_clear` stimulus, which fails its own traffic check at 16 banks on 2 of 24 seeds (seed 1,
 which sign-off runs, passes); and the die-area goal, which is still to join the specification's
-limits of nht16. The design review of
-its plan is rows N1 to N13.
+limits of nht16, so that sign-off's goals check does not yet judge the outline. The design
+review of its plan is rows N1 to N13.
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 31) | nht16 (run 33) | Source | Met, 1.2 / nht16 |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 31) | nht16 (run 39) | Source | Met, 1.2 / nht16 |
 |---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +8.2 / +124.9 / +188.3 ps | sign-off slack | yes / yes |
-| Setup, shift, SS | >= 0 | +762.7 ps | +726.9 ps | sign-off slack | yes / yes |
-| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +27.1 / +15.7 ps | sign-off slack | yes / yes |
-| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +25.2 / +15.7 ps | sign-off slack | yes / yes |
-| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 342.0 ps mean, 376.0 ps latest | `make targets`, sign-off SS parasitics | yes / no |
-| cfg_clk against core_clk | within 80 ps | -21.2 ps | +1.9 ps | `make targets` | yes / yes |
-| Skew among flops without offset | <= 80 ps | 54.7 ps | 54.2 ps | `make targets` | yes / yes |
-| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +24.4 ps (+7.6 to +34.3) | `make targets` | yes / yes |
-| Port registers from the clock mean | 5% of the period | 24.4 ps | 20.2 ps | sign-off clocks | yes / yes |
-| Clock-pin slew at TT | <= 60 ps | 54.1 ps | 59.8 ps | sign-off clocks | yes / yes |
-| Hold buffers | < 10% of cell area | 5.18% | 6.09% | `make targets` | yes / yes |
-| SLVT cells | <= 25% | 8.60% | 11.59% | `make targets` | yes / yes |
-| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.19% (7.5 mV) | sign-off ir | yes / yes |
+| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +31.4 / +146.3 / +204.9 ps | sign-off slack | yes / yes |
+| Setup, shift, SS | >= 0 | +762.7 ps | +725.4 ps | sign-off slack | yes / yes |
+| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +33.1 / +17.9 ps | sign-off slack | yes / yes |
+| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +33.1 / +17.9 ps | sign-off slack | yes / yes |
+| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 279.7 ps mean, 314.5 ps latest | `make targets`, sign-off SS parasitics | yes / yes |
+| cfg_clk against core_clk | within 80 ps | -21.2 ps | -21.5 ps | `make targets` | yes / yes |
+| Skew among flops without offset | <= 80 ps | 54.7 ps | 33.3 ps | `make targets` | yes / yes |
+| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +30.9 ps (+26.0 to +35.3) | `make targets` | yes / yes |
+| Port registers from the clock mean | 5% of the period | 24.4 ps | 13.9 ps | sign-off clocks | yes / yes |
+| Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | sign-off clocks | yes / yes |
+| Hold buffers | < 10% of cell area | 5.18% | 4.62% | `make targets` | yes / yes |
+| SLVT cells | <= 25% | 8.60% | 15.57% | `make targets` | yes / yes |
+| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.42% (9.0 mV) | sign-off ir | yes / yes |
 | Latency | exactly 18 cycles | 18 | 18 | testbench, every result | yes / yes |
 | Uncontended path | <= 10 cycles | 3 | 3 | `make targets` | yes / yes |
 | Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | testbench workload | yes / yes |
-| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.1% routed) | `make targets` | yes / yes |
+| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.4% routed) | `make targets` | yes / yes |
 | Outline | die 64,922 to 64,923 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze; goal not yet in the limits | sign-off goals | yes / - |
-| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | none | flow, route stage of release 1.1 | no / yes |
-| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,933 placed | sign-off size | yes / yes |
+| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | 4 edges, 1 track each, under bank 15 | flow, route stage | no / no |
+| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,365 placed | sign-off size | yes / yes |
 | Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes |
 | Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes |
 | Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | (no ECO) | sign-off frozen | yes / - |
-| Power (workload, TT) |  | 123.0 mW, of it 103.0 mW the SRAMs | 141.5 mW, of it 117.7 mW the SRAMs | sign-off power |  |
+| Power (workload, TT) |  | 123.0 mW, of it 103.0 mW the SRAMs | 144.4 mW, of it 117.7 mW the SRAMs | sign-off power |  |
 
 The block is one flat level, so no flat timing across a hierarchy applies. The SRAM has only a
 typical timing view, so sign-off derates it by 10%, and figures of paths through it are
