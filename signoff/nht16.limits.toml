@@ -94,3 +94,10 @@ min = 3.98
 figure = "bench_latency_cycles"
 min = 18
 max = 18
+
+# Outline fixed at RTL freeze: die 342.360 x 215.460 um, 1.6 times wider than tall,
+# from 46% utilization of the frozen 16-bank netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 73764
+max = 73765
