@@ -35,25 +35,63 @@ include model/model.mk
 # gates, the equivalence proof, the floorplan and scan check, the base check and the proof of the
 # patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
 # without the release's own checks.
-# The two levels run side by side, two jobs at a time.
+# The two levels run side by side in make processes of their own, CI_JOBS steps at a time.
+# The release sources are patched once before them, and the levels take them as they are,
+# since two processes that both recheck the stamp would race on it.
+CI_JOBS ?= 2
+CI_LEVEL_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_SRC)/inputs.sha256
+
 ci: release_sources
-	$(MAKE) --no-print-directory -j 2 ci_nht ci_nht16
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci_nht ci_nht16
 
-ci_nht: ci_function ci_flow ci_early
+ci_nht ci_nht16:
+	$(CI_LEVEL_MAKE) DESIGN=$(patsubst ci_%,%,$@) ci_level
 
-ci_nht16: release_sources
-	$(MAKE) --no-print-directory DESIGN=nht16 ci_function ci_flow ci_early
+ci_level: ci_function ci_flow ci_early
+
+# Each step prints its start and end, with the load average, and its seconds.
+define ci_step
+	@start=$$(date +%s); echo "ci $(DESIGN) $(1): start $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg)"; \
+	$(2); status=$$?; \
+	echo "ci $(DESIGN) $(1): end $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg), $$(($$(date +%s) - start)) s$$(test $$status = 0 || echo ', failed')"; \
+	exit $$status
+endef
+
+.PHONY: ci_level ci_global_place ci_gates ci_equiv ci_place ci_base ci_release
 
 ci_function: release_sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/ci_function_$(DESIGN)
+	$(call ci_step,function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/ci_function_$(DESIGN))
 
+# Flow steps
+# A step builds on the files of the steps that it follows, which its make takes as they are
+# (-o), so that steps running side by side never recheck one stamp together.
 # The equivalence proof fails CI when it does not end EQUIVALENT.
-ci_flow: $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log check \
-    $(NHT_BUILD)/equiv/equiv.log $(RELEASE_CHECKS)
+ci_flow: ci_gates ci_equiv ci_place $(if $(RELEASE_CHECKS),ci_base ci_release)
+
+ci_global_place:
+	$(call ci_step,synthesis to global placement,$(CI_LEVEL_MAKE) $(GLOBAL_PLACE_DB))
+
+ci_gates: ci_global_place
+	$(call ci_step,gates,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) \
+	    $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log)
+
+ci_equiv: ci_global_place
+	$(call ci_step,equivalence,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) -o $(SYNTH_NETLIST) $(NHT_BUILD)/equiv/equiv.log)
+
+ci_place: ci_global_place
+	$(call ci_step,placement and check,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) check)
+
+# Release 1.2: the base rebuilt to its final layout, and the patched netlist proved
+ci_base: ci_place
+	$(call ci_step,base,$(CI_LEVEL_MAKE) -o $(PLACE_DB) base_check)
+
+ci_release: ci_base release_sources
+	$(call ci_step,release proof,$(CI_LEVEL_MAKE) -o $(FINAL_DB) -o $(RELEASE_BUILD)/base/check.log release_equiv)
 
 ci_early: ci_flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_$(DESIGN)
+	$(call ci_step,early sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/ci_early_$(DESIGN))
 
 # Sign-off
 # Every level from a clean checkout to GDS, the whole sign-off of each, then the own target
