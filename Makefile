@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/skew.mk
 include checks/targets.mk
+include checks/derivative_sources.mk
 include tb/sim.mk
 include tools/sim.mk
 include model/model.mk
@@ -34,14 +35,16 @@ include model/model.mk
 # For release 1.2: function checks on its RTL, the flow of the base through placement with its
 # gates, the equivalence proof, the floorplan and scan check, the base check and the proof of the
 # patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
-# without the release's own checks.
+# without the release's own checks. Before them, the derivative's own RTL files are compared with
+# the release sources.
 # The two levels run side by side in make processes of their own, CI_JOBS steps at a time.
 # The release sources are patched once before them, and the levels take them as they are,
 # since two processes that both recheck the stamp would race on it.
 CI_JOBS ?= 2
 CI_LEVEL_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_SRC)/inputs.sha256
 
-ci: release_sources
+ci:
+	$(call ci_step,sources,$(MAKE) --no-print-directory release_sources derivative_sources)
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci_nht ci_nht16
 
 ci_nht ci_nht16:
@@ -51,16 +54,16 @@ ci_level: ci_function ci_flow ci_early
 
 # Each step prints its start and end, with the load average, and its seconds.
 define ci_step
-	@start=$$(date +%s); echo "ci $(DESIGN) $(1): start $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg)"; \
+	@start=$$(date +%s); echo "ci $(1): start $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg)"; \
 	$(2); status=$$?; \
-	echo "ci $(DESIGN) $(1): end $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg), $$(($$(date +%s) - start)) s$$(test $$status = 0 || echo ', failed')"; \
+	echo "ci $(1): end $$(date +%T), load $$(cut -d ' ' -f 1 /proc/loadavg), $$(($$(date +%s) - start)) s$$(test $$status = 0 || echo ', failed')"; \
 	exit $$status
 endef
 
 .PHONY: ci_level ci_global_place ci_gates ci_equiv ci_place ci_base ci_release
 
 ci_function: release_sources
-	$(call ci_step,function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(THREADS) \
+	$(call ci_step,$(DESIGN) function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_function_$(DESIGN))
 
 # Flow steps
@@ -70,27 +73,27 @@ ci_function: release_sources
 ci_flow: ci_gates ci_equiv ci_place $(if $(RELEASE_CHECKS),ci_base ci_release)
 
 ci_global_place:
-	$(call ci_step,synthesis to global placement,$(CI_LEVEL_MAKE) $(GLOBAL_PLACE_DB))
+	$(call ci_step,$(DESIGN) synthesis to global placement,$(CI_LEVEL_MAKE) $(GLOBAL_PLACE_DB))
 
 ci_gates: ci_global_place
-	$(call ci_step,gates,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) \
+	$(call ci_step,$(DESIGN) gates,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) \
 	    $(NHT_BUILD)/global_place/gate_func.log $(NHT_BUILD)/global_place/gate_shift.log)
 
 ci_equiv: ci_global_place
-	$(call ci_step,equivalence,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) -o $(SYNTH_NETLIST) $(NHT_BUILD)/equiv/equiv.log)
+	$(call ci_step,$(DESIGN) equivalence,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) -o $(SYNTH_NETLIST) $(NHT_BUILD)/equiv/equiv.log)
 
 ci_place: ci_global_place
-	$(call ci_step,placement and check,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) check)
+	$(call ci_step,$(DESIGN) placement and check,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) check)
 
 # Release 1.2: the base rebuilt to its final layout, and the patched netlist proved
 ci_base: ci_place
-	$(call ci_step,base,$(CI_LEVEL_MAKE) -o $(PLACE_DB) base_check)
+	$(call ci_step,$(DESIGN) base,$(CI_LEVEL_MAKE) -o $(PLACE_DB) base_check)
 
 ci_release: ci_base release_sources
-	$(call ci_step,release proof,$(CI_LEVEL_MAKE) -o $(FINAL_DB) -o $(RELEASE_BUILD)/base/check.log release_equiv)
+	$(call ci_step,$(DESIGN) release proof,$(CI_LEVEL_MAKE) -o $(FINAL_DB) -o $(RELEASE_BUILD)/base/check.log release_equiv)
 
 ci_early: ci_flow
-	$(call ci_step,early sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) \
+	$(call ci_step,$(DESIGN) early sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_early_$(DESIGN))
 
 # Sign-off

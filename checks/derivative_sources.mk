@@ -1,0 +1,17 @@
+# Own RTL files of the derivative nht16 against release 1.2
+
+# The derivative was taken from release 1.2, so both files are held to the release's patched
+# copies rather than to rtl/. The release's patch changes nht_cfg.sv alone, which leaves its
+# nht_top.sv equal to the one in rtl/ today, but a later patch of the release's top would
+# have to reach the derivative's as well.
+# The same check on other files, such as a damaged copy, to see it fail:
+# make derivative_sources DERIVATIVE_CFG=FILE DERIVATIVE_TOP=FILE
+DERIVATIVE_CFG ?= nht16/rtl/nht_cfg.sv
+DERIVATIVE_TOP ?= nht16/rtl/nht_top.sv
+DERIVATIVE_BANKS := $(shell sed -n 's/^NUM_BANKS *:= *//p' nht16/flow.mk)
+
+.PHONY: derivative_sources
+
+derivative_sources: $(RELEASE_STAMP) checks/derivative_sources.py
+	@python3 checks/derivative_sources.py --banks "$(DERIVATIVE_BANKS)" \
+	    --cfg $(DERIVATIVE_CFG) $(RELEASE_SRC)/rtl/nht_cfg.sv --top $(DERIVATIVE_TOP) $(RELEASE_SRC)/rtl/nht_top.sv
