@@ -1,20 +1,44 @@
-# Hand-off views of nht for chip integration
+# Hand-off views of each level for chip integration
 
-VIEWS_DIR := $(RELEASE_BUILD)/views
+# Layout of the views
+# The base hands off release 1.2, the ECO on its final layout. A derivative has no ECO, so its
+# release layout is its final layout.
+ifeq ($(DESIGN),nht)
+VIEWS_DB ?= $(RELEASE_DB)
+VIEWS_DEF ?= $(RELEASE_DEF)
+VIEWS_GDS ?= $(RELEASE_GDS)
+VIEWS_DIR ?= $(RELEASE_BUILD)/views
+else
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_DIR ?= $(NHT_BUILD)/views
+endif
+
+# File names carry the level (nht.lef, nht16_ss.lib), and the libraries the level and corner
+# (nht16_top_ss). The cell in every view is the netlist's top module.
+VIEWS_NAME := $(DESIGN)
+VIEWS_COMMAND := make $(if $(filter-out nht,$(DESIGN)),DESIGN=$(DESIGN) )views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
 # Libraries of each corner
-# The SRAM has one Liberty view, which serves all three corners.
+# The SRAM has one Liberty view, typical only, which serves all three corners. The constraints
+# derate its delays by 10% instead.
 VIEW_LIBS_ss := $(LIB_FILES)
 VIEW_LIBS_tt := $(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
 VIEW_LIBS_ff := $(FAST_LIB_FILES)
 
-VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).lib)
-VIEW_FILES := $(VIEWS_DIR)/nht.gds $(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEW_LIB_FILES) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nht_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nht_$(mode).sdc)
+# Estimates
+# At 1 the timing models mark each arc whose path starts or ends at an SRAM pin as an estimate.
+# Release 1.2 was handed off without the marks, and its committed models stay as they were.
+MARK_ESTIMATES ?= $(if $(filter nht,$(DESIGN)),0,1)
+
+VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEW_LIB_FILES) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc)
 
 # Layers of the abstract
 # Signals route on M1 to M7, which the abstract closes over the whole block. The power grid's
@@ -37,7 +61,7 @@ LIBERTY_CHECK_CMD ?= sta -no_splash -exit
 
 # Committed copies for chip integration
 VIEWS_COMMITTED := views
-COMMITTED_VIEWS := nht.lef $(foreach corner,$(VIEW_CORNERS),nht_$(corner).lib)
+COMMITTED_VIEWS := $(VIEWS_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 
 .PHONY: views views_commit views_check_copy
 
@@ -45,19 +69,20 @@ views: $(VIEW_FILES) $(VIEWS_RUN)/check.log
 	@grep -vE '^(read |generated-by|\[(INFO|WARNING))' $(VIEWS_RUN)/check.log
 
 # Layout
-$(VIEWS_DIR)/nht.gds: $(RELEASE_GDS)
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract, netlist and extraction
-$(VIEWS_DIR)/nht.lef $(VIEWS_DIR)/nht.v $(VIEWS_DIR)/nht_ss.spef &: $(RELEASE_DB) flow/views.tcl
+$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef &: $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_RUN)
-	$(call run_logged,INPUT_DB=$(RELEASE_DB) VIEWS_DIR=$(VIEWS_DIR) PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
-	    SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" $(PNR_CMD) flow/views.tcl,$(VIEWS_RUN)/views.log)
+	$(call run_logged,INPUT_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_COMMAND="$(VIEWS_COMMAND)" \
+	    PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" \
+	    $(PNR_CMD) flow/views.tcl,$(VIEWS_RUN)/views.log)
 
 # ASAP7 has one set of extraction rules, so one extraction serves every corner. The TT and FF
 # files are hard links to the SS one.
-$(VIEWS_DIR)/nht_tt.spef $(VIEWS_DIR)/nht_ff.spef: $(VIEWS_DIR)/nht_ss.spef
+$(VIEWS_DIR)/$(VIEWS_NAME)_tt.spef $(VIEWS_DIR)/$(VIEWS_NAME)_ff.spef: $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef
 	ln -f $< $@
 
 # Timing models
@@ -72,9 +97,10 @@ $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
 
 # Each corner is written in a session of its own. With several corners loaded, the fast model
 # takes values of the slow corner (OpenROAD the clock-to-output, the router the minimum period).
-$(VIEWS_DIR)/nht_%.lib: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
-	$(call run_logged,INPUT_DB=$(RELEASE_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
-	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(TOP)_$* MODEL_CORNER=$* MODEL_FILE=$@ \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
+	$(call run_logged,INPUT_DB=$(VIEWS_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef \
+	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(VIEWS_NAME)_top_$* MODEL_CORNER=$* MODEL_FILE=$@ \
+	    VIEWS_COMMAND="$(VIEWS_COMMAND)" MARK_ESTIMATES=$(MARK_ESTIMATES) \
 	    $(PNR_CMD) flow/views_model.tcl,$(VIEWS_RUN)/model_$*.log)
 
 # The layout's own timing at the ports, one session for each corner, for the check of the
@@ -83,15 +109,15 @@ $(VIEWS_RUN)/reference_func.sdc: $(VIEWS_RUN)/model_func.sdc
 	{ echo "# $< without port budgets, for the check of the timing models"; \
 	    grep -vE '^[[:space:]]*set_(input|output)_delay' $<; } > $@
 
-$(VIEWS_RUN)/reference_%.txt: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef $(VIEWS_RUN)/reference_func.sdc \
+$(VIEWS_RUN)/reference_%.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef $(VIEWS_RUN)/reference_func.sdc \
     flow/views_reference.tcl
-	$(call run_logged,INPUT_DB=$(RELEASE_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef \
+	$(call run_logged,INPUT_DB=$(VIEWS_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef \
 	    SDC_FILE=$(VIEWS_RUN)/reference_func.sdc REFERENCE_FILE=$@ \
 	    $(PNR_CMD) flow/views_reference.tcl,$(VIEWS_RUN)/reference_$*.log)
 
 # Constraints, written out flat with the port budgets resolved on this layout
-$(VIEWS_DIR)/nht_%.sdc: $(RELEASE_DB) $(VIEWS_DIR)/nht_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
-	$(call run_logged,INPUT_DB=$(RELEASE_DB) SPEF_FILE=$(VIEWS_DIR)/nht_ss.spef SDC_FILE=constraints/nht_$*.sdc \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
+	$(call run_logged,INPUT_DB=$(VIEWS_DB) SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef SDC_FILE=constraints/nht_$*.sdc \
 	    VIEW_SDC=$@ $(PNR_CMD) flow/views_sdc.tcl,$(VIEWS_RUN)/sdc_$*.log)
 
 # Read-back checks
@@ -103,10 +129,10 @@ CHECK_INPUTS := $(VIEW_FILES) $(VIEW_REFERENCES) $(VIEWS_RUN)/model_func.sdc \
 
 define check_views
 	@rm -f $(3) $(3).part $(3).lib
-	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(RELEASE_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
+	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(VIEWS_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
 	    OBSTRUCTED_LAYERS="$(OBSTRUCTED_LAYERS)" SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" \
 	    $(PNR_CMD) flow/views_check_lef.tcl,$(3).part)
-	$(call run_logged,VIEW_NETLIST=$(VIEWS_DIR)/nht.v PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
+	$(call run_logged,VIEW_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
 	    VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS="$(2)" VIEW_REFERENCES="$(VIEW_REFERENCES)" \
 	    MODEL_SDC=$(VIEWS_RUN)/model_func.sdc ARC_TOLERANCE=$(ARC_TOLERANCE) CHECK_DIR=$(VIEWS_RUN) \
 	    UNCHECKED_INPUTS="$(UNCHECKED_INPUTS)" NO_HOLD_INPUTS="$(NO_HOLD_INPUTS)" \
@@ -116,11 +142,11 @@ define check_views
 endef
 
 $(VIEWS_RUN)/check.log: $(CHECK_INPUTS)
-	$(call check_views,$(VIEWS_DIR)/nht.lef,$(VIEW_LIB_FILES),$@)
+	$(call check_views,$(VIEWS_DIR)/$(VIEWS_NAME).lef,$(VIEW_LIB_FILES),$@)
 
 # The same checks on other files, such as a damaged copy of a view, to see them fail:
 # make views_check_copy CHECKED_LEF=FILE or CHECKED_LIBS="SS TT FF"
-CHECKED_LEF ?= $(VIEWS_DIR)/nht.lef
+CHECKED_LEF ?= $(VIEWS_DIR)/$(VIEWS_NAME).lef
 CHECKED_LIBS ?= $(VIEW_LIB_FILES)
 views_check_copy: $(CHECK_INPUTS)
 	$(call check_views,$(CHECKED_LEF),$(CHECKED_LIBS),$(VIEWS_RUN)/check_copy.log)

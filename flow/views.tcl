@@ -1,4 +1,4 @@
-# Abstract, netlist and parasitics of nht for the chip
+# Abstract, netlist and parasitics of one level for the chip
 
 read_db $::env(INPUT_DB)
 foreach lib $::env(LIB_FILES) {
@@ -59,11 +59,11 @@ if {$stray || ![llength $pin_boxes]} {
 # Abstract
 # Every layer in use is closed over the whole die, then the supply layers are opened again.
 # The header replaces the writer's own, so that the committed copy can equal the built one.
-set lef_file $::env(VIEWS_DIR)/nht.lef
+set lef_file $::env(VIEWS_DIR)/$::env(VIEWS_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef_file.part
 set in [open $lef_file.part]
 set out [open $lef_file w]
-puts $out "# Abstract of $::env(TOP), written by make views (flow/views.tcl) from the final layout; do not edit"
+puts $out "# Abstract of $::env(TOP), written by $::env(VIEWS_COMMAND) (flow/views.tcl) from the final layout; do not edit"
 if {[gets $in line] >= 0 && ![string match #* $line]} {
     puts $out $line
 }
@@ -89,8 +89,8 @@ puts "views: obstructions opened on $dropped of the supply layers $supply_layers
 
 # Netlist
 # Fill and tap cells have no Liberty view, so they are left out for the chip's timing.
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(VIEWS_DIR)/nht.v
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(VIEWS_DIR)/$::env(VIEWS_NAME).v
 
 # Parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_DIR)/nht_ss.spef
+write_spef $::env(VIEWS_DIR)/$::env(VIEWS_NAME)_ss.spef

@@ -1,4 +1,4 @@
-# Timing model of nht at one corner
+# Timing model of one level at one corner
 
 read_db $::env(INPUT_DB)
 foreach lib $::env(CORNER_LIB_FILES) {
@@ -12,17 +12,108 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Model
-# The header replaces the writer's own, so that the committed copy can equal the built one.
 set model_file $::env(MODEL_FILE)
 write_timing_model -library_name $::env(MODEL_NAME) -cell_name $::env(TOP) $model_file.part
+
+proc on_sram {pin} {
+    if {[catch {get_property [$pin instance] ref_name} master]} {
+        return 0
+    }
+    return [expr {$master eq $::env(MACRO_MASTER)}]
+}
+
+# Arcs that rest on the SRAM's typical-only view
+# A port's setup or hold arc rests on it where the port's worst path ends at an SRAM pin, an
+# output's clock-to-output arc where its worst path starts at one. A clock's minimum period is
+# the period less the worst slack between its own registers; the value that the writer gave
+# must equal that within 0.1 ps, or the path behind it is not known.
+set estimates {}
+if {$::env(MARK_ESTIMATES)} {
+    foreach port [all_inputs] {
+        foreach delay {max min} type {setup_rising hold_rising} {
+            foreach path [find_timing_paths -path_delay $delay -from $port -group_path_count 1] {
+                if {[on_sram [get_property $path endpoint]]} {
+                    dict set estimates "[get_full_name $port] $type" "its worst path ends at the SRAM"
+                }
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        foreach delay {max min} {
+            foreach path [find_timing_paths -path_delay $delay -to $port -group_path_count 1] {
+                if {[on_sram [get_property $path startpoint]]} {
+                    dict set estimates "[get_full_name $port] rising_edge" "its worst path starts at the SRAM"
+                }
+            }
+        }
+    }
+
+    set periods {}
+    set in [open $model_file.part]
+    set pin ""
+    while {[gets $in line] >= 0} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing_type : minimum_period;} $line]} {
+            gets $in line
+            gets $in line
+            if {![regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+                error "views: no minimum period of $pin in $model_file.part"
+            }
+            dict set periods $pin $value
+        }
+    }
+    close $in
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {![dict exists $periods $name]} {
+            continue
+        }
+        set registers [all_registers -clock $name]
+        set paths [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1]
+        if {![llength $paths]} {
+            error "views: no path between the registers of $name for its minimum period"
+        }
+        set path [lindex $paths 0]
+        set computed [expr {[get_property $clock period] - [get_property $path slack]}]
+        if {abs($computed - [dict get $periods $name]) > 0.1} {
+            error "views: the minimum period of $name is [dict get $periods $name] ps, its worst register path gives $computed ps"
+        }
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[on_sram $start] || [on_sram $end]} {
+            dict set estimates "$name minimum_period" "set by the path from [get_full_name $start] to [get_full_name $end]"
+        }
+    }
+    puts "views: [dict size $estimates] arcs rest on the SRAM's typical-only view"
+}
+
+# Header and marks
+# The header replaces the writer's own, so that the committed copy can equal the built one.
+set header "Timing model of $::env(TOP) in func mode at [string toupper $::env(MODEL_CORNER)],\
+    written by $::env(VIEWS_COMMAND) (flow/views_model.tcl) from the final layout; do not edit"
+if {$::env(MARK_ESTIMATES)} {
+    set summary [expr {[dict size $estimates] ? "Arcs marked estimate rest on the typical-only view of the SRAM\
+        $::env(MACRO_MASTER), derated by 10%: [join [dict keys $estimates] {, }]." : "No arc starts or ends at an\
+        SRAM pin, so none rests on the typical-only view of $::env(MACRO_MASTER)."}]
+    append header ". $summary"
+}
 set in [open $model_file.part]
 set out [open $model_file w]
-puts $out "/* Timing model of $::env(TOP) in func mode at [string toupper $::env(MODEL_CORNER)],\
-    written by make views (flow/views_model.tcl) from the final layout; do not edit */"
+puts $out "/* $header */"
 if {[gets $in line] >= 0 && ![string match /\** $line]} {
     puts $out $line
 }
-fcopy $in $out
+set pin ""
+while {[gets $in line] >= 0} {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[dict size $estimates] && [regexp {^\s*comment : "";} $line]} {
+        set line "  comment : \"estimates where marked: [join [dict keys $estimates] {, }]\";"
+    }
+    puts $out $line
+    if {[regexp {^(\s*)timing_type : (\S+);} $line -> indent type] && [dict exists $estimates "$pin $type"]} {
+        puts $out "$indent/* estimate: [dict get $estimates "$pin $type"], whose view is typical only */"
+    }
+}
 close $in
 close $out
 file delete $model_file.part
