@@ -16,13 +16,40 @@ proc microns {value} {
     return [format %.3f [expr {double($value) / $::units}]]
 }
 
-# Die of the final layout
+# Die and signal pins of the final layout
+# Each signal pin's shape is kept as its layer and centre in the die's coordinates.
 set def [open $::env(DIE_DEF)]
+set def_pins {}
+set section ""
 while {[gets $def line] >= 0} {
     regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_units
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x0 die_y0 die_x1 die_y1]} break
+    regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x0 die_y0 die_x1 die_y1
+    if {[regexp {^PINS \d+ ;} $line]} {
+        set section pins
+        continue
+    }
+    if {$section ne "pins"} continue
+    if {[regexp {^END PINS} $line]} break
+    if {[regexp {^\s*- (\S+) } $line -> pin_name]} {
+        set pin_layer ""
+        set pin_use SIGNAL
+    }
+    regexp {\+ USE (\S+)} $line -> pin_use
+    if {$pin_layer eq "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> pin_layer x0 y0 x1 y1]} {
+        set offset_x [expr {($x0 + $x1) / 2.0}]
+        set offset_y [expr {($y0 + $y1) / 2.0}]
+    }
+    if {[regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient] && $pin_use eq "SIGNAL"} {
+        if {$orient ne "N" && ($offset_x != 0 || $offset_y != 0)} {
+            error "$pin_name in $::env(DIE_DEF) has an off-centre shape in orientation $orient, which this check does not turn"
+        }
+        dict set def_pins $pin_name [list $pin_layer [expr {$x + $offset_x - $die_x0}] [expr {$y + $offset_y - $die_y0}]]
+    }
 }
 close $def
+if {![dict size $def_pins]} {
+    error "no signal pins in $::env(DIE_DEF)"
+}
 if {![info exists def_units] || ![info exists die_x1]} {
     error "no units or die area in $::env(DIE_DEF)"
 }
@@ -81,6 +108,7 @@ proc expected {name} {
 
 set names {}
 set groups {}
+set lef_pins {}
 foreach term [$master getMTerms] {
     set name [$term getName]
     if {[$term getSigType] in {POWER GROUND}} continue
@@ -114,7 +142,35 @@ foreach term [$master getMTerms] {
     if {$touched ne $edge} {
         fail "$name touches the edges {$touched}, the floorplan places it on the $edge edge"
     }
+    set box [lindex $boxes 0]
+    dict set lef_pins $name [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+
+# Pins against the layout
+# Each signal pin must stand where the final layout has it, on the same layer, so that the
+# abstract keeps the layout's order of pins along every edge.
+set moved 0
+dict for {name place} $lef_pins {
+    if {![dict exists $def_pins $name]} {
+        fail "$name is not a pin of the layout"
+        incr moved
+        continue
+    }
+    lassign $place layer x y
+    lassign [dict get $def_pins $name] def_layer def_x def_y
+    if {$layer ne $def_layer || $x != $def_x || $y != $def_y} {
+        fail "$name at [microns $x], [microns $y] um on $layer, the layout has it at [microns $def_x], [microns $def_y] um on $def_layer"
+        incr moved
+    }
+}
+foreach name [dict keys $def_pins] {
+    if {![dict exists $lef_pins $name]} {
+        fail "the layout's pin $name is missing"
+        incr moved
+    }
+}
+puts "signal pins at the layout's places: [expr {[dict size $lef_pins] - $moved}] of [dict size $def_pins]"
 
 # Pins by edge and pipe, with the layers and the span of their centres
 puts "signal pins [llength $names]"
