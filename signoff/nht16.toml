@@ -90,3 +90,12 @@ reason = "the slave ignores the protection types, and every accepted write write
 [[timing.offset]]
 name = ["*u_ingress.credit_*"]
 reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
+
+# Hand-off views of nht16, committed in views/ and rebuilt by make DESIGN=nht16 views
+[[rebuilt]]
+committed = "views/nht16.lef"
+built = "build/nht16/views/nht16.lef"
+
+[[rebuilt]]
+committed = "views/nht16_*.lib"
+built = "build/nht16/views/nht16_*.lib"
