@@ -18,6 +18,11 @@ foreach path [concat $::env(INPUT_DB) $::env(SPEF_FILE) $::env(SDC_FILE) $::env(
     }
 }
 
+# Parasitics older than the layout were extracted from an earlier one.
+if {[file mtime $::env(SPEF_FILE)] < [file mtime $::env(INPUT_DB)]} {
+    give_up "$::env(SPEF_FILE) is older than $::env(INPUT_DB)"
+}
+
 # One corner per session: with both corners loaded, the fast one would get slow delays.
 read_db $::env(INPUT_DB)
 foreach lib $::env(CORNER_LIB_FILES) {
@@ -206,7 +211,7 @@ foreach cell [all_registers -cells] {
 dict set far_ends srams $srams
 
 set figures [dict create corner $::env(CORNER) layout $::env(INPUT_DB) spef $::env(SPEF_FILE) \
-    layout_sha256 [lindex [exec sha256sum $::env(INPUT_DB)] 0] \
+    layout_sha256 [lindex [exec sha256sum $::env(INPUT_DB)] 0] spef_sha256 [lindex [exec sha256sum $::env(SPEF_FILE)] 0] \
     periods [dict create core_clk [get_property [get_clocks core_clk] period] \
         cfg_clk [get_property [get_clocks cfg_clk] period]]]
 dict for {name group} $groups {
@@ -293,6 +298,76 @@ dict set figures core_flops [summary $core_flops]
 dict set figures srams [summary $core_srams]
 dict set figures cfg_sinks [summary [concat $cfg_flops $cfg_srams]]
 dict set figures cfg_flops [summary $cfg_flops]
+
+if {[info exists ::env(LAYOUT_DEF)] && $::env(LAYOUT_DEF) ne ""} {
+    dict set figures def $::env(LAYOUT_DEF)
+    dict set figures def_sha256 [lindex [exec sha256sum $::env(LAYOUT_DEF)] 0]
+}
+
+# Clock gates
+# Where the tree builder may copy clock gates, the flops are grouped by the gate nearest above
+# their clock pins, and the gates by the RTL gate instance that they stand for (its last name
+# before u_icg). The synthesized netlist gives the gates of each kind before the tree.
+proc gate_kind {name} {
+    if {[regexp {([A-Za-z0-9]+_gate)[._]u_icg$} [plain_name $name] -> kind]} {
+        return $kind
+    }
+    return other
+}
+
+if {[info exists ::env(CLOCK_GATE_COPIES)] && $::env(CLOCK_GATE_COPIES)} {
+    if {![info exists ::env(GATE_NETLIST)] || ![file exists $::env(GATE_NETLIST)]} {
+        give_up "no synthesized netlist for the clock gate counts"
+    }
+    set netlist_gates {}
+    set netlist [open $::env(GATE_NETLIST)]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*ICG\S*\s+(\S+)\s*\(} $line -> name]} {
+            dict incr netlist_gates [gate_kind $name]
+        }
+    }
+    close $netlist
+    if {![dict size $netlist_gates]} {
+        give_up "no clock gate in $::env(GATE_NETLIST)"
+    }
+    set layout_gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict incr layout_gates [gate_kind [$inst getName]]
+        }
+    }
+    set gated {}
+    set ungated {}
+    foreach pin $unshifted {
+        set net [[sta::sta_to_db_pin [pin_of $pin]] getNet]
+        set gate ""
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gate [$driver getName]
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$gate eq ""} {
+            lappend ungated $pin
+        } else {
+            dict lappend gated [gate_kind $gate] $pin
+        }
+    }
+    dict set figures gates ungated [summary $ungated]
+    foreach kind [lsort [dict keys $gated]] {
+        dict set figures gates kinds $kind [summary [dict get $gated $kind]]
+        dict set figures gates kinds $kind netlist [expr {[dict exists $netlist_gates $kind] ? [dict get $netlist_gates $kind] : 0}]
+        dict set figures gates kinds $kind layout [expr {[dict exists $layout_gates $kind] ? [dict get $layout_gates $kind] : 0}]
+    }
+    dict set figures gates netlist [tcl::mathop::+ {*}[dict values $netlist_gates]]
+    dict set figures gates layout [tcl::mathop::+ {*}[dict values $layout_gates]]
+}
 
 dict for {name group} $groups {
     dict set figures groups $name [dict remove $group pins]
