@@ -264,7 +264,12 @@ define gds_stream
 	mv $(2:.gds=.part.gds) $(2)
 endef
 
-$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/gds_merge.py
+# The stream follows the content of its DEF and script, so that a fresh checkout does not
+# stream a layout again.
+$(NHT_BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) flow/gds_merge.py,GDS_ALLOW_EMPTY)
+
+$(FINAL_GDS): $(NHT_BUILD)/final/gds_inputs.sha256
 	$(call gds_stream,$(FINAL_DEF),$@)
 
 # Pictures

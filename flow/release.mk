@@ -84,7 +84,10 @@ $(RELEASE_DB): $(RELEASE_BUILD)/metal/nht.def flow/metal_eco_final.tcl $(PNR_HOO
 
 $(RELEASE_DEF): $(RELEASE_DB)
 
-$(RELEASE_GDS): $(RELEASE_DB) $(RELEASE_DEF) flow/gds_merge.py
+$(RELEASE_BUILD)/final/gds_inputs.sha256: $(RELEASE_DEF) FORCE
+	$(call content_stamp,$(RELEASE_DEF) flow/gds_merge.py,GDS_ALLOW_EMPTY)
+
+$(RELEASE_GDS): $(RELEASE_BUILD)/final/gds_inputs.sha256
 	$(call gds_stream,$(RELEASE_DEF),$@)
 
 # Slack at the registers behind the changed nets, before and after the ECO

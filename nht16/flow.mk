@@ -29,7 +29,7 @@ SPARE_COUNT := 935
 # Sign-off and target checks
 # The derivative has no ECO: sign-off reads its own synthesis and final layout, and the target
 # checks take their RTL and netlists from here.
-SIGNOFF_INPUTS = $(FINAL_GDS) $(SYNTH_NETLIST) $(FINAL_DEF)
+SIGNOFF_INPUTS = $(FINAL_GDS) views $(SYNTH_NETLIST) $(FINAL_DEF)
 RELEASE_CHECKS :=
 CHECKS_BUILD = $(NHT_BUILD)/checks
 TARGETS_LAYOUT = $(FINAL_DEF)
