@@ -37,10 +37,13 @@ include model/model.mk
 # patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
 # without the release's own checks. Before them, the derivative's own RTL files are compared with
 # the release sources.
-# The two levels run side by side in make processes of their own, CI_JOBS steps at a time.
-# The release sources are patched once before them, and the levels take them as they are,
+# Each level runs in a make process of its own, and its steps run as soon as the steps that
+# they build on have passed, CI_JOBS steps at a time over both levels. The early sign-off, with
+# six timing runs of a single thread each, is the longest chain. It starts as soon as its level
+# is placed, so it is listed first and takes a free job slot before the other steps.
+# The release sources are patched once before the levels, and the levels take them as they are,
 # since two processes that both recheck the stamp would race on it.
-CI_JOBS ?= 2
+CI_JOBS ?= 6
 CI_LEVEL_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_SRC)/inputs.sha256
 
 ci:
@@ -50,7 +53,7 @@ ci:
 ci_nht ci_nht16:
 	$(CI_LEVEL_MAKE) DESIGN=$(patsubst ci_%,%,$@) ci_level
 
-ci_level: ci_function ci_flow ci_early
+ci_level: ci_early ci_flow ci_function
 
 # Each step prints its start and end, with the load average, and its seconds.
 define ci_step
@@ -60,7 +63,7 @@ define ci_step
 	exit $$status
 endef
 
-.PHONY: ci_level ci_global_place ci_gates ci_equiv ci_place ci_base ci_release
+.PHONY: ci_level ci_global_place ci_gates ci_equiv ci_place ci_base ci_release_synth ci_release
 
 ci_function: release_sources
 	$(call ci_step,$(DESIGN) function,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(THREADS) \
@@ -70,7 +73,7 @@ ci_function: release_sources
 # A step builds on the files of the steps that it follows, which its make takes as they are
 # (-o), so that steps running side by side never recheck one stamp together.
 # The equivalence proof fails CI when it does not end EQUIVALENT.
-ci_flow: ci_gates ci_equiv ci_place $(if $(RELEASE_CHECKS),ci_base ci_release)
+ci_flow: ci_place $(if $(RELEASE_CHECKS),ci_base ci_release) ci_gates ci_equiv
 
 ci_global_place:
 	$(call ci_step,$(DESIGN) synthesis to global placement,$(CI_LEVEL_MAKE) $(GLOBAL_PLACE_DB))
@@ -85,14 +88,20 @@ ci_equiv: ci_global_place
 ci_place: ci_global_place
 	$(call ci_step,$(DESIGN) placement and check,$(CI_LEVEL_MAKE) -o $(GLOBAL_PLACE_DB) check)
 
-# Release 1.2: the base rebuilt to its final layout, and the patched netlist proved
+# Release 1.2: the base rebuilt to its final layout, the release's synthesis, which the proof
+# takes its hints from, and the proof of the patched netlist
 ci_base: ci_place
 	$(call ci_step,$(DESIGN) base,$(CI_LEVEL_MAKE) -o $(PLACE_DB) base_check)
 
-ci_release: ci_base release_sources
-	$(call ci_step,$(DESIGN) release proof,$(CI_LEVEL_MAKE) -o $(FINAL_DB) -o $(RELEASE_BUILD)/base/check.log release_equiv)
+ci_release_synth: release_sources
+	$(call ci_step,$(DESIGN) release synthesis,$(CI_LEVEL_MAKE) $(RELEASE_SYNTH_NETLIST))
 
-ci_early: ci_flow
+ci_release: ci_base ci_release_synth
+	$(call ci_step,$(DESIGN) release proof,$(CI_LEVEL_MAKE) -o $(FINAL_DB) -o $(RELEASE_BUILD)/base/check.log \
+	    -o $(RELEASE_SYNTH_NETLIST) release_equiv)
+
+# The early sign-off reads the placed DEF, the constraints and the design file alone.
+ci_early: ci_place
 	$(call ci_step,$(DESIGN) early sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DB:.odb=.def) -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci_early_$(DESIGN))
 
