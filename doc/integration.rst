@@ -2,88 +2,199 @@
 Integration notes
 =================
 
-Biberach-NHT is delivered as one hard block, ``nht_top``, with 14 SRAM banks
-and 7,168 table entries. The chip sees it through the ports that Biberach-NHT
-ports and registers specifies and through the views that ``make views``
-writes from the final layout. Release 1.2 is the layout of release 1.1
-(run 29) with a metal-only change that makes error injection one-shot and
-sets the revision in ID (section Revisions). Its sign-off is run 31, and
-every figure on this page comes from it unless the table names another run.
-Release 1.1 added spare cells and an ECO stage to the layout of release 1.0
-(run 25). This page lists what the chip top must provide and what it can
-expect.
+Biberach-NHT is delivered as one hard block, ``nht_top``, at two levels.
+Release 1.2 is level ``nht`` with 14 SRAM banks and 7,168 table entries, and
+it stays the signed-off product of that size. Version 2.0 is level
+``nht16``, the derivative with 16 banks that hold the whole table of 8,192
+entries on an outline of its own (the plan, Derivative nht16). Version 2.0 is
+still to be released. The chip sees either level through the ports that
+Biberach-NHT ports and registers specifies and through the views that
+``make views`` and ``make DESIGN=nht16 views`` write from the final layouts.
 
-Revisions
-=========
+Release 1.2 is the layout of release 1.1 (run 29) with a metal-only change
+that makes error injection one-shot and sets the revision in ID (section
+Levels and revisions). Its sign-off is run 31, and every figure of release
+1.2 on this page comes from it unless the table names another run. Release
+1.1 added spare cells and an ECO stage to the layout of release 1.0 (run 25).
+Version 2.0 is the final layout of the derivative's second full pass, whose
+final DEF has the SHA-256 digest f46f6036. Its sign-off figures come from
+run 39, and the figures that we measured on that layout name the make target
+and script that made them. This page lists what the chip top must provide
+and what it can expect from each level.
+
+Levels and revisions
+====================
 
 ID[7:0] holds the revision of the silicon, and every metal change steps it.
-Software can tell the two revisions apart by reading ID. The ports, pins and
-outline are those of release 1.1, which sign-off's frozen check holds (run
-31). The views are rebuilt from the layout of release 1.2 and list the supply
-pins first. The sign-off timing of the two releases agrees to 0.01 ps.
+PARAMS gives the number of entries in [31:16] and the number of banks in
+[4:0]. Version 2.0 has the register block of release 1.2 and reads the same
+ID, so software tells the levels apart by PARAMS and the revisions of a
+level by ID.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 18 56
+   :widths: 9 9 13 13 16 40
 
-   * - Release
+   * - Version
+     - Level
      - ID
+     - PARAMS
      - Masks changed
      - Register behaviour
    * - 1.1
+     - ``nht``
      - 0x4E48_5401
+     - 0x1C00_000E
      - (all)
      - INJECT stays armed for every later row write until it is rewritten
    * - 1.2
+     - ``nht``
      - 0x4E48_5402
+     - 0x1C00_000E
      - M1 to M4, V1 to V3
      - INJECT is one-shot: the row write that used it clears enable A,
        enable B and both entry selects as it completes (Biberach-NHT ports
        and registers, section Table commands)
+   * - 2.0
+     - ``nht16``
+     - 0x4E48_5402
+     - 0x2000_0010
+     - (all, a layout of its own)
+     - as release 1.2
 
-A driver that has to serve both revisions writes INJECT before each row
-write that injects and clears it after, which gives the same result on both.
+A driver that has to serve every version writes INJECT before each row write
+that injects and clears it after, which gives the same result on all three.
+A driver that reads PARAMS 0x2000_0010 may use every 13-bit index and name
+banks 0 to 15 in table commands. With 0x1C00_000E the indexes from 0x1C00 up
+are out of range, and a command that names bank 14 or 15 gets SLVERR
+(Biberach-NHT ports and registers, sections Out-of-range index and AXI
+behaviour).
 
-The derivative ``nht16`` (16 banks, 8,192 entries) reads the same ID as
-release 1.2 and PARAMS 0x2000_0010, against 0x1C00_000E for ``nht``, so a
-driver tells the levels apart by PARAMS. It has the same ports and pin
-order on an outline of 342.360 x 215.460 um (the plan, Derivative nht16). Its
-second full pass passes sign-off and every target check but global routing,
-which leaves four gcell edges one track over (run 39). It has no hand-off
-views yet, so these notes and the views describe release 1.2 alone.
+The ports, pins and outline of release 1.2 are those of release 1.1, which
+sign-off's frozen check holds (run 31). The views are rebuilt from the layout
+of release 1.2 and list the supply pins first. The sign-off timing of the two
+releases agrees to 0.01 ps.
+
+Differences between the levels
+------------------------------
+
+The two levels have the same ports, clocks, modes, port budgets and targets,
+and the same function apart from the table size. Everything that the chip
+sees differently is listed here and detailed in the sections below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.2 (``nht``)
+     - Version 2.0 (``nht16``)
+   * - SRAM banks, table entries
+     - 14, 7,168
+     - 16, 8,192
+   * - Bank of index i (the plan, Index mapping)
+     - 2 * ((i[12:10] + i[3:1]) mod 7) + i[0], indexes from 0x1C00 up out
+       of range and counted in RANGE
+     - i[3:0] ^ i[7:4] ^ i[11:8], every index in range
+   * - PARAMS, ID
+     - 0x1C00_000E, 0x4E48_5402
+     - 0x2000_0010, 0x4E48_5402
+   * - Signal ports and their order in the netlist and LEF
+     - 431
+     - the same, with the supply pins listed last in the LEF
+   * - Pin positions
+     - section Floorplan and pins
+     - other positions, and another order in most groups
+   * - Outline
+     - 321.462 x 201.960 um
+     - 342.360 x 215.460 um
+   * - Cells synthesized, placed
+     - 56,497, 79,631
+     - 66,328, 98,365
+   * - Scan flops, spare flops
+     - 9,461, 98
+     - 10,090, 116
+   * - Clock gates in the layout
+     - 182, as synthesized
+     - 770, copied by the tree builder from the 200 of the netlist
+   * - Credit registers
+     - 112
+     - 128
+   * - ``core_clk`` insertion delay at SS, ideal edge, mean and latest
+     - 269.6 ps, 313.8 ps (run 29)
+     - 263.6 ps, 307.5 ps
+   * - Supply straps per net on M8, M9
+     - 9, 15
+     - 10, 16
+   * - Static IR drop at SS, worse rail
+     - 1.56% (9.8 mV)
+     - 1.42% (9.0 mV)
+   * - Power in the ``workload`` run at TT
+     - 123.0 mW, of it 103.0 mW the SRAMs
+     - 144.4 mW, of it 117.7 mW the SRAMs
+   * - Spare cells
+     - 780, of them 771 left
+     - 935, all left
+   * - Library names of the timing models
+     - ``nht_top_ss``, ``nht_top_tt``, ``nht_top_ff``
+     - ``nht16_top_ss``, ``nht16_top_tt``, ``nht16_top_ff``
+   * - Sign-off
+     - run 31, SIGNOFF PASS, every target met
+     - run 39, SIGNOFF PASS, every target met but global routing, which
+       leaves four gcell edges under bank 15 one track over
 
 Views
 =====
 
+The views of release 1.2 are written to ``build/nht_1_2/views`` and those of
+version 2.0 to ``build/nht16/views``. Every file name carries the level.
+
 .. list-table::
    :header-rows: 1
+   :widths: 20 24 20 36
 
    * - View
+     - Files, release 1.2 and ``nht16``
      - Written by
      - Notes
    * - GDS
+     - ``nht.gds``, ``nht16.gds``
      - ``make views``
      - the final layout merged with the kit's cell layouts, with the SRAM as
        a black box (Limits of the views)
    * - LEF
+     - ``nht.lef``, ``nht16.lef``
      - ``make views``, committed in ``views/``
      - abstract with signal pins on M4 (west and east) and M5 (north) and
        supply pins on M8 and M9
    * - Liberty, one file per corner (SS, TT, FF)
+     - ``nht_ss.lib`` and so on, ``nht16_ss.lib`` and so on
      - ``make views``, committed in ``views/``
      - timing models of func mode, each corner written in a session of its
        own, so that the fast model does not take slow delays
    * - netlist
+     - ``nht.v``, ``nht16.v``
      - ``make views``
      - the routed netlist, with the scan chains stitched
    * - SPEF, one file per corner
+     - ``nht_ss.spef`` and so on, ``nht16_ss.spef`` and so on
      - ``make views``
      - extracted from the final layout. ASAP7 has one set of RC rules, so
        the three files are the same extraction.
    * - SDC, one file per mode
+     - ``nht_func.sdc``, ``nht_shift.sdc``, ``nht16_func.sdc``,
+       ``nht16_shift.sdc``
      - ``make views``
      - ``func`` and ``shift``, written flat from the block's constraints with
        the port budgets resolved on the final layout
+
+Add ``DESIGN=nht16`` to each make command for version 2.0. The views of both
+levels describe one cell named ``nht_top``, so a chip reads the views of one
+level only. The models of version 2.0 mark each arc that rests on the SRAM's
+typical-only timing view as an estimate, which on its layout is only the
+minimum period of ``core_clk``. The models of release 1.2 were handed off
+without the marks. The LEF of version 2.0 lists the supply pins after the
+signal pins.
 
 The committed LEF and Liberty files must equal the ones that ``make views``
 builds from the final layout, and sign-off compares the two.
@@ -98,12 +209,20 @@ Clocks
 ``core_clk`` rising edges, because paths between the two are timed as
 synchronous one-cycle paths and there is no synchronizer between them.
 ``scan_clk`` (200 MHz) is only used in shift mode. The three clocks enter on
-the north edge about 9 um west of its middle.
+the north edge, about 9 um west of its middle in release 1.2 and about 12 um
+west of it in ``nht16``.
 
-Inside the block each functional clock passes a clock mux, which selects
-``scan_clk`` when ``scan_mode`` is high, and then a tree of SLVT buffers and
-clock gates. The tree balances every register and SRAM clock pin of a clock
-to one arrival, apart from the credit registers of the skew schedule below.
+Inside the block each functional clock passes a clock mux
+(``u_core_clock_mux.u_mux`` and ``u_cfg_clock_mux.u_mux``), which selects
+``scan_clk`` when ``scan_mode`` is high. The mux output is the root of a tree
+of SLVT buffers and clock gates. The root of ``cfg_clk`` is delayed by
+buffers until its mean lies within 40 ps of that of ``core_clk`` (seven
+``BUFx4_ASAP7_75t_SL`` in release 1.2, six in ``nht16``). The tree balances
+every register and SRAM clock pin of a clock to one arrival, apart from the
+credit registers of the skew schedule below. In ``nht16`` the tree builder copied the clock
+gates whose registers spread over a large area, such as the slot gates of the
+reorder buffers, so its layout holds 770 gates where the netlist has 200, and
+each copy clocks a local group of its gate's registers (run 39).
 
 Insertion delay
 ---------------
@@ -111,78 +230,117 @@ Insertion delay
 The timing models carry the insertion delay of ``core_clk`` and ``cfg_clk``
 as clock-tree arcs at their clock pins. The earliest and latest columns below
 are those arcs at a clock edge with no slew. They grow with the slew at the
-pin, by about 8 ps at SS for a 40 ps slew. The mean columns and all figures
-of ``scan_clk`` are in no view. We measured them on the netlist and extraction
+pin, by about 8 ps at SS for a 40 ps slew at both levels. The mean columns
+and all figures of ``scan_clk`` are in no view. ``make insertion``
+(``flow/report_insertion.tcl``) measures them on the netlist and extraction
 of the views in OpenSTA, one corner per session, ``scan_clk`` with
-``scan_mode`` high and the clock gates open. The same sessions gave the
-models' arcs back within 0.2 ps and without derates, so the arcs carry none.
+``scan_mode`` high and the clock gates open. The same sessions give the
+models' arcs back within 0.25 ps and without derates, so the arcs carry
+none. The figures of release 1.2 are those of run 29, which ``make
+insertion`` gives again within 0.05 ps on the views of release 1.2. Those of
+``nht16`` come from ``make DESIGN=nht16 insertion`` on the views of its
+final layout (DEF f46f6036).
 
-.. list-table:: Clock insertion delay at an ideal edge, rising, no derates (run 29)
+.. list-table:: Clock insertion delay at an ideal edge, rising, no derates, in ps
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Earliest (ps)
-     - Mean of the flops (ps)
-     - Latest (ps)
+     - 1.2 earliest
+     - 1.2 mean of the flops
+     - 1.2 latest
+     - ``nht16`` earliest
+     - ``nht16`` mean of the flops
+     - ``nht16`` latest
    * - ``core_clk``
      - SS
      - 233.6
      - 269.6
      - 313.8
+     - 238.1
+     - 263.6
+     - 307.5
    * - ``core_clk``
      - TT
      - 185.9
      - 208.0
      - 241.6
+     - 183.5
+     - 204.1
+     - 236.1
    * - ``core_clk``
      - FF
      - 158.9
      - 175.3
      - 203.7
+     - 154.0
+     - 172.7
+     - 198.6
    * - ``cfg_clk``
      - SS
      - 253.3
      - 258.5
      - 264.0
+     - 238.0
+     - 246.0
+     - 251.8
    * - ``cfg_clk``
      - TT
      - 192.6
      - 196.4
      - 201.0
+     - 185.3
+     - 191.4
+     - 195.9
    * - ``cfg_clk``
      - FF
      - 158.5
      - 161.8
      - 166.3
+     - 156.4
+     - 161.7
+     - 165.6
    * - ``scan_clk``, shift mode
      - SS
      - 262.8
      - 298.8
      - 343.7
+     - 265.3
+     - 290.8
+     - 335.6
    * - ``scan_clk``, shift mode
      - TT
      - 206.2
      - 228.0
      - 262.2
+     - 202.5
+     - 223.0
+     - 255.4
    * - ``scan_clk``, shift mode
      - FF
      - 173.9
      - 190.3
      - 219.0
+     - 168.5
+     - 186.9
+     - 213.1
 
 The earliest figure is the early arrival at the earliest sink, and the latest
-is the late arrival at the latest sink. At SS and TT the latest sink of
-``core_clk`` and of ``scan_clk`` is a credit register. At FF it is a bank or
-configuration register, less than 0.5 ps later than the latest credit
-register. The mean takes each flop midway between its early and late arrival.
+is the late arrival at the latest sink. The mean takes each flop midway
+between its early and late arrival, and leaves the SRAM clock pins out. In
+release 1.2 the latest sink of ``core_clk`` and of ``scan_clk`` is a credit
+register at SS and TT. At FF it is a bank or configuration register, less
+than 0.5 ps later than the latest credit register. In ``nht16`` it is a
+credit register at every corner, and the earliest ``core_clk`` sink is a
+queue register of bank 8.
 
 The block's port budgets are placed at that mean arrival of each clock's
 registers, so the chip's tree must balance each clock pin such that this mean
 lines up with the chip's own registers at the block's ports. A tree that
 balances to the models' latest arc instead would clock the block's port
-registers about 44 ps ahead of the chip's at SS, more than the 42 ps (5% of
-the period) that the block's own sign-off allows its port registers.
+registers about 44 ps ahead of the chip's at SS at either level (44.2 ps in
+release 1.2, 43.9 ps in ``nht16``), more than the 42 ps (5% of the period)
+that the block's own sign-off allows its port registers.
 
 The block's own reports give the same tree with the ``BUFx2_ASAP7_75t_R``
 driving cell of the constraints at the clock pins, which the models leave out.
@@ -191,7 +349,7 @@ flow's clock report of the timing stage takes each register midway between
 its early and late arrival with the 5% derates. The skew schedule takes the
 late arrival without derates.
 
-.. list-table:: Insertion delay in the block's reports (run 29)
+.. list-table:: Insertion delay in the block's reports of release 1.2 (run 29)
    :header-rows: 1
 
    * - Figure
@@ -219,89 +377,173 @@ late arrival without derates.
      - 168.1
      - Skew schedule
 
+The timing stage's clock report has not been run on ``nht16``. The ECO
+stage of ``nht16`` reports its unshifted ``core_clk`` registers at 270.7 ps
+on average at SS, on the flow's extraction with the derates (run 39), and the
+skew schedule gives both corners (Skew schedule, section Derivative nht16).
+
 The specification limits the ``core_clk`` insertion delay to 350 ps at SS.
 The clock check of ``make targets``, whose figure counts for that target,
 reads sign-off's own SS parasitics of the final layout. On those of run 29
 it measures 290.9 ps on average and 325.6 ps at the latest sink, a credit
 register, and puts the ``cfg_clk`` mean 21.2 ps before the ``core_clk`` mean
-against the specification's 80 ps.
+against the specification's 80 ps. On those of run 39 it measures 279.7 ps
+on average and 314.5 ps at the latest sink of ``nht16``, again a credit
+register, with the ``cfg_clk`` mean 21.5 ps before that of ``core_clk``.
 
 Clock crossings
 ---------------
 
 The paths between ``core_clk`` and ``cfg_clk`` are timed inside the block
 with the two edges aligned at the clock pins. The timing models hold no arc
-between the two clocks, so the chip's own timing cannot check these paths. We
-timed them in the same OpenSTA sessions with the derates and the clock
-uncertainty of the functional constraints:
+between the two clocks, so the chip's own timing cannot check these paths.
+``make insertion`` times them in the same OpenSTA sessions with the derates
+and the clock uncertainty of the functional constraints:
 
-.. list-table:: Worst crossing paths at aligned clock pins (run 29)
+.. list-table:: Worst crossing paths at aligned clock pins, in ps
    :header-rows: 1
 
    * - From
      - To
-     - Hold slack at FF (ps)
-     - Setup slack at SS (ps)
+     - Hold slack at FF, 1.2 (run 29)
+     - Setup slack at SS, 1.2 (run 29)
+     - Hold slack at FF, ``nht16``
+     - Setup slack at SS, ``nht16``
    * - ``core_clk``
      - ``cfg_clk``
      - 41.6
      - 112.2
+     - 34.5
+     - 118.2
    * - ``cfg_clk``
      - ``core_clk``
      - 51.8
      - 95.1
+     - 36.7
+     - 135.1
+
+On the views of release 1.2 the same sessions give the figures of run 29
+within 0.1 ps, but for the setup slack from ``core_clk`` to ``cfg_clk``, which
+is 107.7 ps there. In ``nht16`` the worst hold paths end at the read data
+register of the AXI slave (``u_cfg.rdata_reg``) and at
+``g_bank[8].u_bank.res_table``.
 
 A skew between the two clock pins moves one of the two hold slacks down by
 the same amount. The chip must therefore deliver both edges to the pins with
 the same insertion delay, and keep any difference between them well inside
-41 ps at FF.
+41 ps at FF for release 1.2 and inside 34 ps for ``nht16``.
+
+Port budgets
+------------
+
+Both levels take the same budgets, placed at the mean arrival of the clock of
+each port. The SDC views give each budget a reference pin, the clock pin of
+the register nearest that mean at every corner, so the chip's tools need no
+mean of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Reference pin of the SDC view, 1.2 and ``nht16``
+   * - ``req_valid``, ``req_index``, and ``scan_in`` in func mode
+     - ``core_clk``
+     - input delay 380 ps, 0 ps minimum
+     - ``g_bank[6].u_bank.g_queue[2].u_queue.tail_entry[4]``,
+       ``g_rob[2].u_rob.release_data[33]``
+   * - ``req_ready``, ``rsp_*``, and ``scan_out`` in func mode
+     - ``core_clk``
+     - output delay 340 ps, 0 ps minimum
+     - as above
+   * - AXI4-Lite inputs and outputs
+     - ``cfg_clk``
+     - input and output delay 760 ps, 0 ps minimum
+     - ``u_cfg.cmd_data1[32]``, ``u_cfg.cmd_data0[6]``
+   * - ``scan_in``, ``scan_out`` and every functional port, in shift mode
+     - ``scan_clk``
+     - input and output delay 760 ps, 0 ps minimum
+     - ``g_bank[3].u_bank.g_queue[1].u_queue.tail_entry[16]``,
+       ``g_rob[2].u_rob.release_data[37]``
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - 840 ps from the pin to the first synchronizer stage, no hold check
+     -
+
+Sign-off holds every port register within 5% of the period of its clock's
+mean arrival, apart from the credit registers, whose offset is scheduled. In
+``nht16`` that mean is 271.3 ps for ``core_clk`` and 253.7 ps for ``cfg_clk``
+at SS, and the port registers lie within 13.9 ps and 3.9 ps of it (run 39).
+Release 1.2 has 24.4 ps for ``core_clk`` (run 31).
 
 Skew schedule
 =============
 
-The schedule has one group. The 112 ingress credit registers
-(``*u_ingress.credit_*``, 28 in each ingress) are planned 30 ps after the
-other registers. They end the hash of ``req_index``, the longest input stage,
-and the paths that start at them have over 300 ps to spare.
+The schedule has one group at each level. The ingress credit registers
+(``*u_ingress.credit_*``), 112 in release 1.2 (28 in each ingress) and 128
+in ``nht16`` (32 in each), are planned 30 ps after the other registers. They
+end the hash of ``req_index``, the longest input stage, and the paths that
+start at them have over 300 ps to spare. In ``nht16`` the 16-bank hash is
+longer, and the input stage does not close without the offset (the plan,
+Derivative nht16).
 
 Each credit register has a delay buffer of its own on its clock pin, which
 clocks no other sink. The buffer comes in three threshold flavours of one
 footprint, and the ECO stage gives each buffer the flavour that lands its
 register nearest the plan on the routed layout. In run 29, 55 buffers are
 ``BUFx2_ASAP7_75t_SL``, 55 are ``BUFx2_ASAP7_75t_R`` and 2 are
-``BUFx2_ASAP7_75t_L``. The plan follows from the worst credit register. The
-offset that a register needs is its achieved offset less its setup slack at
-SS plus the flow's setup margin of 20 ps, and the worst one needed +27.2 ps
-in run 27. The plan of +30 ps keeps that margin with 2.8 ps to spare (the
-plan, Skew schedule).
+``BUFx2_ASAP7_75t_L``. In run 39 of ``nht16``, 68 are ``BUFx2_ASAP7_75t_R``
+and 60 are ``BUFx2_ASAP7_75t_L``. The plan follows from the worst credit
+register. The offset that a register needs is its achieved offset less its
+setup slack at SS plus the flow's setup margin of 20 ps, and the worst one
+needed +27.2 ps in run 27. The plan of +30 ps keeps that margin with 2.8 ps to
+spare (the plan, Skew schedule).
 
-.. list-table:: Credit registers from the mean of the unshifted flops (run 29)
+.. list-table:: Credit registers from the mean of the unshifted flops
    :header-rows: 1
 
-   * - Source
+   * - Level, source
      - Planned (ps)
      - SS mean (ps)
      - SS range (ps)
      - FF mean (ps)
      - FF range (ps)
-   * - flow's clock report, as the ECO stage sets it
+   * - 1.2, flow's clock report, as the ECO stage sets it (run 29)
      - +30
      - +30.6
      - +27.0 to +34.2
      - +18.4
      - +15.3 to +22.5
-   * - Skew schedule
+   * - 1.2, Skew schedule (run 29)
      - +30
      - +32.8
      - +28.8 to +36.8
      - +19.4
      - +16.1 to +23.9
-   * - clock check of ``make targets``, sign-off's parasitics
+   * - 1.2, clock check of ``make targets``, sign-off's parasitics (run 29)
      - +30
      - +31.4
      - +28.0 to +35.1
      -
      -
+   * - ``nht16``, ECO stage report (run 39)
+     - +30
+     - +30.1
+     - +25.4 to +33.9
+     -
+     -
+   * - ``nht16``, clock check of ``make targets``, sign-off's parasitics
+       (run 39)
+     - +30
+     - +30.9
+     - +26.0 to +35.3
+     -
+     -
+
+The skew schedule gives the FF figures of ``nht16`` (Skew schedule, section
+Derivative nht16).
 
 For the chip's own paths this group matters only at the request inputs. The
 credit registers end every path from ``req_valid`` and ``req_index`` and
@@ -313,11 +555,12 @@ the scan ports see no offset either.
 
 All other registers sit on the clock mean. Sign-off holds every register on
 a port path within 5% of the period of its clock's mean arrival at each
-corner, which is 42 ps for ``core_clk`` and 84 ps for ``cfg_clk``. The latest
-of them is a credit register at +36.4 ps at SS, and the ``cfg_clk`` port
-registers lie within 2.3 ps of their mean (Skew schedule, section Port
-registers). Views before run 23 clocked the bank result registers 120 ps
-early and the port registers 20 ps early. Neither offset remains.
+corner, which is 42 ps for ``core_clk`` and 84 ps for ``cfg_clk`` (section
+Port budgets). In release 1.2 the latest of them is a credit register at
++36.4 ps at SS, and the ``cfg_clk`` port registers lie within 2.3 ps of their
+mean (Skew schedule, section Port registers). Views before run 23 clocked the
+bank result registers 120 ps early and the port registers 20 ps early.
+Neither offset remains.
 
 Timing model
 ============
@@ -332,16 +575,30 @@ must agree with the block's own timing within 8 ps at every corner. On run 29
 the largest difference was 4.9 ps, a hold time of ``req_index[23]`` at SS that
 the model gives longer than the layout, and every setup time and
 clock-to-output agreed within 0.9 ps (Target checks, section Hand-off views).
+On the layout of ``nht16`` the largest difference is 1.2 ps, a setup time of
+``req_index[6]`` at SS, and every other arc agrees within 0.9 ps (``make
+DESIGN=nht16 views``, DEF f46f6036).
 
-The models of run 29 give a minimum period of 814.9 ps for ``core_clk`` at
-SS, 595.2 ps at TT and 488.5 ps at FF. At SS it comes from the bank loop,
-whose worst path ends at an SRAM address pin, so it is an estimate (Limits of
-the views).
+.. list-table:: Figures of the timing models
+   :header-rows: 1
 
-The area of the models is the Liberty area of the block's cells and SRAMs
-(30,502 um2 in run 29), not its outline, which the LEF gives (321.462 x
-201.960 um).
-The models give no leakage or power.
+   * - Figure
+     - Release 1.2 (run 29)
+     - ``nht16`` (DEF f46f6036)
+   * - ``core_clk`` minimum period at SS, TT, FF
+     - 814.9, 595.2, 488.5 ps
+     - 804.1, 593.3, 491.3 ps
+   * - Area (Liberty area of the cells and SRAMs)
+     - 30,502 um2
+     - 35,366 um2
+   * - Outline (in the LEF)
+     - 321.462 x 201.960 um
+     - 342.360 x 215.460 um
+
+At SS the minimum period comes from the bank loop, whose worst path ends at
+an SRAM address pin, so it is an estimate at both levels (Limits of the
+views). The area of the models is not the outline, which the LEF gives. The
+models give no leakage or power.
 
 Resets
 ======
@@ -350,7 +607,8 @@ Resets
 driven from any clock or none. Each passes a two-flop synchronizer clocked by
 ``cfg_clk``, and both clocks must run while either reset is asserted. They
 can be applied alone or together, and neither alone disturbs the other domain
-beyond the rules of Biberach-NHT ports and registers (section Resets).
+beyond the rules of Biberach-NHT ports and registers (section Resets). The
+levels do not differ here.
 
 .. list-table:: Minimum reset length at the pin
    :header-rows: 1
@@ -363,10 +621,11 @@ beyond the rules of Biberach-NHT ports and registers (section Resets).
      - 4 ``cfg_clk`` cycles
 
 The four-state reset check of ``make targets`` holds the pins low for exactly
-these lengths and found no control output unknown afterwards (run 29). After
-the core reset ends at synchronizer edge E, ``req_ready`` is high in cycle E
-and the first lookup can be accepted at E+1. The first AXI transfer after
-either reset is accepted at the second ``cfg_clk`` edge after E.
+these lengths and found no control output unknown afterwards (run 29, and
+run 39 for ``nht16``). After the core reset ends at synchronizer edge E,
+``req_ready`` is high in cycle E and the first lookup can be accepted at E+1.
+The first AXI transfer after either reset is accepted at the second
+``cfg_clk`` edge after E.
 
 Modes and scan
 ==============
@@ -394,8 +653,9 @@ In func mode the scan outputs follow the last flop of each chain and carry no
 meaning.
 
 Every functional flop is a scan flop, and the clock gates take ``scan_en`` on
-their scan enable, so all 9,461 flops shift. The 98 spare flops have their
-clock tied low and are on no chain (section Spare cells). The eight chains run from ``scan_in[k]`` to
+their scan enable, so all flops shift, 9,461 in release 1.2 and 10,090 in
+``nht16``. The spare flops (98 and 116) have their clock tied low and are on
+no chain (section Spare cells). The eight chains run from ``scan_in[k]`` to
 ``scan_out[k]``. Each holds the flops of one clock and one offset group,
 stitched by location in vertical stripes that are walked north to south in
 bands of alternating direction. The ports, west to east, take the chains in
@@ -407,59 +667,87 @@ Every SDFH scan flop drives only ``QN``, so each flop inverts the shift data,
 and repair added inverters on some chain nets. A chain inverts end to end
 where the count of its inverting stages is odd. The scan shift check of
 ``make targets`` shifted a pattern through all eight chains on the final
-layout:
+layout of each level:
 
-.. list-table:: Scan chains (run 29)
+.. list-table:: Scan chains (release 1.2 run 29, ``nht16`` run 39)
    :header-rows: 1
 
    * - Chain
-     - Flops
      - Clock
-     - Inverting stages
-     - ``scan_out`` against ``scan_in``
+     - 1.2 flops
+     - 1.2 inverting stages
+     - 1.2 ``scan_out`` against ``scan_in``
+     - ``nht16`` flops
+     - ``nht16`` inverting stages
+     - ``nht16`` ``scan_out`` against ``scan_in``
    * - 0
-     - 1,515
      - ``core_clk``
+     - 1,515
      - 1,517
      - inverted
+     - 1,618
+     - 1,620
+     - not inverted
    * - 1
-     - 1,516
      - ``core_clk``
+     - 1,516
      - 1,524
+     - not inverted
+     - 1,618
+     - 1,622
      - not inverted
    * - 2
-     - 1,516
      - ``core_clk``
+     - 1,516
      - 1,524
      - not inverted
+     - 1,618
+     - 1,652
+     - not inverted
    * - 3
-     - 254
      - ``cfg_clk``
+     - 254
      - 268
      - not inverted
+     - 254
+     - 256
+     - not inverted
    * - 4
-     - 1,516
      - ``core_clk``
+     - 1,516
      - 1,536
      - not inverted
+     - 1,618
+     - 1,684
+     - not inverted
    * - 5
-     - 1,516
      - ``core_clk``
+     - 1,516
      - 1,528
      - not inverted
+     - 1,618
+     - 1,636
+     - not inverted
    * - 6
-     - 1,514
      - ``core_clk``
+     - 1,514
      - 1,590
      - not inverted
+     - 1,616
+     - 1,636
+     - not inverted
    * - 7
+     - ``core_clk``, the credit registers with one unshifted register at
+       each end
      - 114
-     - ``core_clk``, the 112 credit registers with one unshifted register at each end
      - 120
+     - not inverted
+     - 130
+     - 130
      - not inverted
 
 Chain lengths and inversions follow the layout, so the tester patterns must
-take them from the netlist of the release.
+take them from the netlist of the level and release.
 
 The table SRAMs are clocked by ``scan_clk`` in shift mode, and nothing blocks
 their write enables while the flops shift, so a shift can write any row. The
@@ -469,91 +757,128 @@ must be applied before func mode.
 Floorplan and pins
 ==================
 
-The outline is a rectangle 1.6 times wider than tall, 321.462 x 201.960 um.
+The outline of each level is a rectangle 1.6 times wider than tall,
+321.462 x 201.960 um for release 1.2 and 342.360 x 215.460 um for ``nht16``.
 Requests and ``req_ready`` are on the west edge and results on the east edge,
 each pipe within its own quarter of the core height, pipe 0 northmost on both
 edges. AXI, clocks, resets and scan pins are on the north edge near its
-middle. Every signal pin is a 0.024 x 0.084 um shape at the edge. The order of
-the bits within a pipe's group is the pin placer's and is not sorted, so it
-must be taken from the LEF.
+middle. Every signal pin is a 0.024 x 0.084 um shape at the edge.
 
-.. list-table:: Signal pins in the LEF, from its lower left corner (run 29)
+The two levels have the same signal ports on the same edges and layers, in
+the same order in the netlist and the LEF. The pin placer put them at other
+positions on the larger outline of ``nht16``, and the order of the bits along
+the edge differs between the levels in six of the eight pipe groups and on
+the north edge. The order of the bits within a pipe's group is the pin
+placer's and is not sorted, so it must be taken from the LEF of the level.
+``make pins`` (``flow/report_pins.tcl``) lists the pins of a level's hand-off
+layout with their order along each edge. The ``nht16`` figures below come
+from it on DEF f46f6036, and on the layout of release 1.2 it gives the
+figures of run 29 again.
+
+.. list-table:: Signal pins in the LEF, from its lower left corner (release 1.2 run 29, ``nht16`` DEF f46f6036)
    :header-rows: 1
 
    * - Edge
      - Layer
      - Ports
      - Pins
-     - Span (um)
+     - Span, 1.2 (um)
+     - Span, ``nht16`` (um)
    * - west
      - M4
      - ``req_valid``, ``req_ready``, ``req_index`` of pipe 0
      - 15
      - y 150.540 to 151.884
+     - y 160.716 to 162.060
    * - west
      - M4
      - the same of pipe 1
      - 15
      - y 102.924 to 105.516
+     - y 120.492 to 125.484
    * - west
      - M4
      - the same of pipe 2
      - 15
      - y 99.564 to 100.908
+     - y 106.380 to 107.724
    * - west
      - M4
      - the same of pipe 3
      - 15
      - y 50.028 to 51.372
+     - y 53.388 to 54.732
    * - east
      - M4
      - ``rsp_valid``, ``rsp_uncorrectable``, ``rsp_data`` of pipe 0
      - 59
      - y 150.540 to 156.108
+     - y 160.716 to 166.284
    * - east
      - M4
      - the same of pipe 1
      - 59
      - y 101.004 to 119.916
+     - y 115.596 to 132.396
    * - east
      - M4
      - the same of pipe 2
      - 59
      - y 80.076 to 100.908
+     - y 97.740 to 107.724
    * - east
      - M4
      - the same of pipe 3
      - 59
      - y 44.748 to 51.372
+     - y 49.164 to 54.732
    * - north
      - M5
      - AXI4-Lite, clocks, resets, scan
      - 135
      - x 130.764 to 190.668
+     - x 141.228 to 201.132
 
-.. list-table:: Control pins on the north edge (run 29)
+The spans run from the centre of the first pin to that of the last. On the
+north edge of ``nht16`` the scan outputs and ``cfg_rst_n`` stand among the
+AXI pins, and the AXI pins run on to the east end of the group.
+
+.. list-table:: Control pins on the north edge, west to east within each row
    :header-rows: 1
 
    * - Pin
-     - x (um)
-   * - ``scan_in[7]`` to ``scan_in[0]``, west to east
+     - x, 1.2 (um)
+     - x, ``nht16`` (um)
+   * - ``scan_in[7]`` to ``scan_in[0]``
      - 130.764 to 131.436
+     - 141.324 to 141.996
    * - ``scan_en``
      - 135.660
+     - 141.228
    * - ``scan_mode``
      - 151.788
+     - 158.604
    * - ``scan_clk``
      - 151.884
+     - 158.700
    * - ``core_rst_n``
      - 151.980
+     - 158.988
    * - ``core_clk``
      - 152.076
+     - 158.892
    * - ``cfg_rst_n``
      - 152.172
+     - 191.340
    * - ``cfg_clk``
      - 152.268
-   * - ``scan_out[7]`` to ``scan_out[0]``, west to east
+     - 158.796
+   * - ``scan_out[7]`` to ``scan_out[0]``
      - 189.996 to 190.668
+     - 190.572 to 191.244
+
+The middle of the north edge is at x 160.731 um in release 1.2 and at
+x 171.180 um in ``nht16``.
 
 Signal routing inside the block uses M1 to M7. The LEF abstract closes M1 to
 M7 and the threshold-voltage layers over the whole outline, so the chip
@@ -566,29 +891,36 @@ Power
 
 VDD and VSS are block pins on the straps of the block's grid. The straps of
 the two nets alternate, 3.2 um apart from centre to centre, and every pair
-repeats at 21.6 um.
+repeats at 21.6 um. ``nht16`` keeps the grid of the base on its larger
+outline, which gives it one more strap pair on each layer.
 
-.. list-table:: Supply pins (run 29)
+.. list-table:: Supply pins (release 1.2 run 29, ``nht16`` DEF f46f6036)
    :header-rows: 1
 
    * - Pin
      - Layer
-     - Straps
+     - Direction
+     - Straps per net, 1.2 and ``nht16``
      - Width (um)
      - Pitch (um)
-     - Extent (um)
+     - Extent, 1.2 (um)
+     - Extent, ``nht16`` (um)
    * - VDD, VSS
      - M8
-     - 9 each, horizontal
+     - horizontal
+     - 9, 10
      - 1.6
      - 21.6
      - x 1.998 to 319.464
+     - x 1.998 to 340.362
    * - VDD, VSS
      - M9
-     - 15 each, vertical
+     - vertical
+     - 15, 16
      - 1.6
      - 21.6
      - y 1.881 to 200.079
+     - y 1.881 to 213.579
 
 Sign-off analyses the block's own static IR drop at SS with 4 mW for each
 SRAM and the logic's power from the activity of the ``workload`` run. The
@@ -597,33 +929,45 @@ drops of the block and the chip's grid add, so the limit is shared between
 them, and the chip must keep its own drop to the block's pins below 3% minus
 the block's share.
 
-.. list-table:: Static IR drop per rail at SS
+.. list-table:: Static IR drop per rail at SS, with ideal supplies at the M9 pin shapes of each net
    :header-rows: 1
 
-   * - Share
-     - Limit
-     - Measured
-   * - block, at its M8 and M9 pins
-     - part of 3% (18.9 mV)
-     - VDD 8.5 mV (1.34%), VSS 9.8 mV (1.56%), about half of the 3%, in the
-       sign-off of run 29 with ideal supplies at the 15 M9 pin shapes of each
-       net
-   * - chip grid, up to the block's pins
-     - 3% less the block's figure
-     - chip's own analysis
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Left for the chip's grid, worse rail
+   * - release 1.2
+     - 29
+     - 8.5 mV (1.34%)
+     - 9.8 mV (1.56%)
+     - 9.1 mV (1.44%)
+   * - ``nht16``
+     - 39
+     - 9.0 mV (1.42%)
+     - 8.6 mV (1.36%)
+     - 9.9 mV (1.58%)
+
+At both levels the block takes about half of the 3%. In ``nht16`` the sixteen
+SRAMs draw 64 mW in the analysis, against 56 mW, and the die has 14% more
+area with one more strap pair each way. The chip's own analysis covers its
+grid up to the block's pins.
 
 Spare cells
 ===========
 
-The layout carries 780 spare cells, so that a fix found after release can be
-made in metal alone (the plan, Spare cells). Global placement adds them right
-after the scan chains are stitched. Each region of the floorplan gets spares
-in proportion to the cells that it holds, and within a region they stand in
-clusters among the logic, never on an SRAM. A cell belongs to the region of
-the register or SRAM that it serves, so the spares of a bank channel follow
-the logic of its two banks wherever it was placed.
+Each level carries spare cells, so that a fix found after release can be
+made in metal alone (the plan, Spare cells). Release 1.2 has 780 and
+``nht16`` 935, about 1% of the cells that each places. Global placement adds
+them right after the scan chains are stitched. Each region of the floorplan
+gets spares in proportion to the cells that it holds, and within a region
+they stand in clusters among the logic, never on an SRAM. A cell belongs to
+the region of the register or SRAM that it serves, so the spares of a bank
+channel follow the logic of its two banks wherever it was placed. ``nht16``
+has no lone bank at the end of a row, so its regions are the eight channels
+of bank pairs and no pin face of a single bank.
 
-.. list-table:: Spare cells by region (run 29, cells counted at global placement)
+.. list-table:: Spare cells by region, release 1.2 (run 29, cells counted at global placement)
    :header-rows: 1
 
    * - Region
@@ -687,48 +1031,130 @@ the logic of its two banks wherever it was placed.
      - 780
      - 84
 
-.. list-table:: Spare cell kinds (run 29)
+.. list-table:: Spare cells by region, ``nht16`` (run 39, cells counted at global placement)
+   :header-rows: 1
+
+   * - Region
+     - Placed cells
+     - Spares
+     - Clusters
+   * - return crossbar
+     - 49,276
+     - 545
+     - 56
+   * - reorder-buffer column
+     - 5,019
+     - 55
+     - 6
+   * - channel of banks 0 and 1
+     - 3,449
+     - 38
+     - 5
+   * - table port
+     - 3,172
+     - 35
+     - 4
+   * - channel of banks 10 and 11
+     - 3,144
+     - 35
+     - 4
+   * - channel of banks 4 and 5
+     - 2,946
+     - 32
+     - 4
+   * - channel of banks 8 and 9
+     - 2,935
+     - 32
+     - 4
+   * - channel of banks 12 and 13
+     - 2,885
+     - 32
+     - 4
+   * - channel of banks 6 and 7
+     - 2,876
+     - 32
+     - 4
+   * - channel of banks 2 and 3
+     - 2,861
+     - 32
+     - 4
+   * - channel of banks 14 and 15
+     - 2,768
+     - 31
+     - 4
+   * - ingress strip
+     - 1,739
+     - 19
+     - 1
+   * - AXI slave and top-level logic
+     - 1,521
+     - 17
+     - 1
+   * - total
+     - 84,591
+     - 935
+     - 101
+
+``make DESIGN=nht16 spares`` (``flow/report_spares.tcl``) counts the spares
+again on the final layout of ``nht16`` (DEF f46f6036). All 935 and their 101
+tie cells are in place, by region as above, every spare input is on its
+cluster's tie net, and every spare gate keeps its do-not-touch flag.
+
+.. list-table:: Spare cell kinds
    :header-rows: 1
 
    * - Cell
      - Flavour
-     - Count
+     - 1.2 (run 29)
+     - ``nht16`` (run 39)
    * - ``NAND2x1_ASAP7_75t_R``
      - RVT
      - 102
+     - 121
    * - ``NOR2x1_ASAP7_75t_R``
      - RVT
      - 101
+     - 119
    * - ``AOI21x1_ASAP7_75t_R``
      - RVT
      - 50
+     - 59
    * - ``OAI21x1_ASAP7_75t_R``
      - RVT
      - 48
+     - 59
    * - ``AOI22x1_ASAP7_75t_R``
      - RVT
      - 47
+     - 57
    * - ``OAI22x1_ASAP7_75t_R``
      - RVT
      - 47
+     - 57
    * - ``AO22x1_ASAP7_75t_R``
      - RVT
      - 48
+     - 57
    * - ``XOR2x1_ASAP7_75t_R``
      - RVT
      - 44
+     - 56
    * - ``INVx2_ASAP7_75t_L``
      - LVT
      - 100
+     - 119
    * - ``BUFx2_ASAP7_75t_L``
      - LVT
      - 95
+     - 115
    * - ``SDFHx1_ASAP7_75t_R``
      - RVT
      - 98
-   * - ``TIELOx1_ASAP7_75t_R``
+     - 116
+   * - ``TIELOx1_ASAP7_75t_R``, one per cluster, not a spare
      - RVT
-     - 84, one per cluster, not a spare
+     - 84
+     - 101
 
 The spares are named ``spare_<region>_<n>`` and their ties
 ``spare_tie_<region>_<n>``. One ``TIELOx1`` in each cluster holds every input
@@ -741,7 +1167,9 @@ no scan chain, and they start and end no timing path. No spare is SLVT.
 
 Release 1.2 takes nine of the spares and one tie (the plan, Metal changes).
 The spares left by region are listed below. The spare gates that a fix takes
-lose their do-not-touch flag.
+lose their do-not-touch flag. ``flow/report_spares.tcl`` finds the same
+count on the database of release 1.2. That database is read back from its
+DEF, which carries no do-not-touch flag, so none of its spare gates has one.
 
 .. list-table:: Spares left after release 1.2 (run 30)
    :header-rows: 1
@@ -767,27 +1195,72 @@ lose their do-not-touch flag.
      - 9
      - 771
 
-A later fix works as release 1.2 did. It adds a folder under ``eco/`` with
-the RTL and testbench patches and a netlist patch, and the flow rebuilds the
-base, checks its digest, applies the patch and routes the changed nets alone
-on the layers that the fix may change. A spare flop that a fix uses takes
-its clock from the nearest leaf buffer of the register tree and stays off the
-scan chains.
+Metal changes
+=============
+
+Release 1.2 was made in metal alone, and a later fix at either level works
+the same way (the plan, Metal changes). The fix adds a folder under ``eco/``
+with the RTL and testbench patches and a netlist patch. The flow rebuilds the
+final layout of the level, checks its DEF digest against the signed-off one,
+applies the netlist patch to a copy of the database and routes the changed
+nets alone on the layers that the fix may change, with every other net held
+as fixed wiring. The routed nets are then spliced into the patched DEF, which
+keeps every cell, fill and tap cell, pin and supply wire. A spare flop that a
+fix uses takes its clock from the nearest leaf buffer of the register tree and
+stays off the scan chains. For release 1.2 these steps are ``make
+base_check``, ``make metal_eco`` and ``make gds`` (``flow/release.mk``,
+``flow/metal_eco.tcl``, run 30). The fix steps ID[7:0], and the pair of
+PARAMS and ID names the silicon.
+
+No metal change has been made or tried on ``nht16``. The stage scripts
+(``flow/metal_eco.tcl``, ``flow/netlist_patch.tcl``, ``flow/def_splice.py``
+and ``flow/metal_eco_final.tcl``) find the spares and the changed nets by
+name and query, and would serve ``nht16`` as they are. The make file of the
+release is written for release 1.2, and these parts of the flow would have to
+be pointed at ``nht16``:
+
+* ``flow/release.mk`` names the folder ``eco/release_1_2``, the build folder
+  ``build/nht_1_2`` (``RELEASE_BUILD``) and the layers of that fix, and it
+  copies and patches the base's RTL only. A fix of ``nht16`` needs its own
+  folder and build folder, and its RTL patch must apply to the derivative's
+  file list, which includes ``nht16/rtl/``.
+* The digest file of the fix must hold f46f6036, and a clean build of the
+  derivative's release commit must give that DEF again before the patch is
+  applied. Only the base has been shown to rebuild bit for bit so far.
+* ``nht16/flow.mk`` sets no release checks, and its sign-off inputs, target
+  checks and netlists name the final layout. They would name the patched
+  layout, its synthesis and the patched RTL, as the base's settings do.
+* ``flow/views.mk`` writes the views of a derivative from its final layout
+  and would take the patched database instead.
+* Sign-off needs a configuration for the change with the same limits and a
+  ``[frozen]`` table against the final DEF of version 2.0, and a design file
+  that names the patched copy of the RTL, as ``eco/release_1_2/design.json``
+  does for release 1.2. The present configuration of ``nht16`` freezes
+  nothing.
+
+A fix keeps its new wires on the layers of the nets that it changes, so that
+the masks above them stay as they are. The spares' pins are on M1, and the
+nets that release 1.2 changed lay on M1 to M4, so that fix was held to M2 to
+M4 and left every mask from V4 up as it was. The fix of release 1.2 took six
+spares of the AXI slave and three of the table port. In ``nht16`` these two
+regions hold 17 spares in one cluster and 35 in four, and every spare gate of
+its final database keeps its do-not-touch flag (``make DESIGN=nht16
+spares``).
 
 ECO stage
 =========
 
-The flow runs an ECO stage on the routed database, between routing and fill
-(the plan, ECO stage). It extracts the layout with the flow's own rules and
-times both modes at SS and FF in one session. It first sets the flavour of
-each credit delay buffer, then repairs slew, setup and hold, and routes again
-only the nets that reach a new or changed cell. A routed cell never moves.
-The credit delay buffers change only their flavour, which keeps the width,
-and every other routed cell is held against resizing, because a wider cell of
-the same footprint would push its routed neighbours aside. Repair therefore
-only adds buffers. The stage fails if a routed cell has moved, on any end
-that still misses its margin, on a slew or capacitance violation and on any
-router violation.
+The flow runs an ECO stage on the routed database of each level, between
+routing and fill (the plan, ECO stage). It extracts the layout with the
+flow's own rules and times both modes at SS and FF in one session. It first
+sets the flavour of each credit delay buffer, then repairs slew, setup and
+hold, and routes again only the nets that reach a new or changed cell. A
+routed cell never moves. The credit delay buffers change only their flavour,
+which keeps the width, and every other routed cell is held against resizing,
+because a wider cell of the same footprint would push its routed neighbours
+aside. Repair therefore only adds buffers. The stage fails if a routed cell
+has moved, on negative setup or hold slack in either mode, on a slew or
+capacitance violation and on any router violation.
 
 .. list-table:: Margins of the ECO stage
    :header-rows: 1
@@ -801,42 +1274,61 @@ router violation.
    * - hold at FF, both modes
      - 20 ps
 
-The stage writes its report to ``build/nht/eco/eco.txt``. Routing had left
-hold at FF short of the margin, and the stage added hold buffers only:
+The stage writes its report to ``build/nht/eco/eco.txt`` and
+``build/nht16/eco/eco.txt``. Routing had left hold at FF short of the margin
+at both levels, and the stage added hold buffers only:
 
-.. list-table:: ECO stage report (run 29)
+.. list-table:: ECO stage report (release 1.2 run 29, ``nht16`` run 39)
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - 1.2 before
+     - 1.2 after
+     - ``nht16`` before
+     - ``nht16`` after
    * - setup at SS, func
      - 25.06 ps
      - 23.88 ps
+     - 35.90 ps
+     - 35.65 ps
    * - hold at FF, func
      - 7.54 ps, 177 ends under 20 ps
      - 20.05 ps, none under 20 ps
+     - 14.41 ps, 120 ends under 20 ps
+     - 19.81 ps, 1 end under 20 ps
    * - hold at FF, shift
      - 7.54 ps, 182 ends under 20 ps
      - 20.05 ps, none under 20 ps
+     - 14.41 ps, 120 ends under 20 ps
+     - 19.81 ps, 1 end under 20 ps
    * - credit offsets at SS
      - +29.8 ps, +20.0 to +40.0
      - +30.6 ps, +27.0 to +34.2
+     - +25.8 ps, +21.0 to +31.4
+     - +30.1 ps, +25.4 to +33.9
    * - slew and capacitance violations
+     - 0
+     - 0
      - 0
      - 0
    * - cells added, cells changed
      -
      - 197 hold buffers, 110 credit delay buffers of another flavour
+     -
+     - 131 hold buffers, 68 credit delay buffers of another flavour
    * - nets routed again
      -
      - 514
+     -
+     - 339
 
-Sign-off holds the stage to the routed database. The ``[frozen]`` table of
-its configuration starts from the routed DEF and keeps the ports, logic,
-placement, pins, pin order and outline, so no routed cell may move or go. The
-clock tree is not held, because the credit delay buffers belong to it. In
-the sign-off of run 29 the check passed on all six items.
+Sign-off holds the stage of release 1.2 to the routed database. The
+``[frozen]`` table of its configuration starts from the routed DEF and keeps
+the ports, logic, placement, pins, pin order and outline, so no routed cell
+may move or go. The clock tree is not held, because the credit delay buffers
+belong to it. In the sign-off of run 29 the check passed on all six items.
+The configuration of ``nht16`` has no such table, and its sign-off judged the
+final layout without it (run 39).
 
 A late fix from the chip team follows the same path. It is written as a
 scripted ECO on the routed database, which uses the spare cells and keeps
@@ -853,8 +1345,8 @@ The SRAM (``fakeram_256x128``) has one timing view, typical at 0.70 V and
 instead. Every figure of a path through an SRAM is therefore an estimate,
 such as the models' minimum period and the block's internal setup and hold
 at the SRAM pins. The port arcs of the models do not pass through an SRAM,
-but the clock tree in them also drives the 14 SRAM clock pins, whose load
-comes from the same view.
+but the clock tree in them also drives the SRAM clock pins (14 in release
+1.2, 16 in ``nht16``), whose load comes from the same view.
 
 The timing models cover func mode only, with ``scan_en`` and ``scan_mode``
 held low. They hold no shift or capture mode, and ``scan_clk``, ``scan_en``
@@ -862,13 +1354,14 @@ and ``scan_mode`` have no arcs. The arcs at ``scan_in`` and ``scan_out`` are
 on ``core_clk``, as func mode times them. Shift mode must be timed on the
 netlist and SPEF views with the flat ``shift`` SDC. That SDC holds
 ``scan_en`` at 1, and with the enable held high OpenSTA 3.1 passes only the
-falling edge through the ``ICGx4`` clock gates, so 6,496 of the 9,461 flops
-get no rising clock and go untimed. Sign-off and the router time them. A
+falling edge through the clock gates. Then 6,496 of the 9,461 flops of
+release 1.2 and 6,912 of the 10,090 flops of ``nht16`` get no rising clock
+and go untimed (``make insertion``). Sign-off and the router time them. A
 chip that times shift mode in OpenSTA should leave ``scan_en`` free, as the
 figures of ``scan_clk`` above do.
 
 The kit has no layout of the SRAM. The GDS holds each SRAM as an empty cell,
-``fakeram_256x128``, at its place, and the merge of run 29 reported it as
-the only cell without layout. The chip must insert the SRAM layout there, or
-keep the SRAMs as black boxes in its own DRC and LVS, as the block's
-LVS does.
+``fakeram_256x128``, at its place, and the merges of run 29 and run 39
+reported it as the only cell without layout. The chip must insert the SRAM
+layout there, or keep the SRAMs as black boxes in its own DRC and LVS, as the
+block's LVS does.
