@@ -122,7 +122,7 @@ sees differently is listed here and detailed in the sections below.
      - 128
    * - ``core_clk`` insertion delay at SS, ideal edge, mean and latest
      - 269.6 ps, 313.8 ps (run 29)
-     - 263.6 ps, 307.5 ps
+     - 263.6 ps, 307.5 ps (``make insertion``)
    * - Supply straps per net on M8, M9
      - 9, 15
      - 10, 16
@@ -133,8 +133,8 @@ sees differently is listed here and detailed in the sections below.
      - 123.0 mW, of it 103.0 mW the SRAMs
      - 144.4 mW, of it 117.7 mW the SRAMs
    * - Spare cells
-     - 780, of them 771 left
-     - 935, all left
+     - 780, of them 771 left (run 30)
+     - 935, all left (``make spares``)
    * - Library names of the timing models
      - ``nht_top_ss``, ``nht_top_tt``, ``nht_top_ff``
      - ``nht16_top_ss``, ``nht16_top_tt``, ``nht16_top_ff``
