@@ -1,6 +1,7 @@
 include = "signoff/nht.limits.toml"
 # Release 1.2: the final layout of release 1.1 with the metal-only ECO of eco/release_1_2, whose
-# RTL and testbench are the tree's with the ECO's patches, in a copy that make builds.
+# RTL and testbench are the tree's with the ECO's patches, in a copy that make builds. Its bench
+# is that patched copy of tb/ (build/nht_1_2/src/tb), which the derivative nht16 runs too.
 design = "eco/release_1_2/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned

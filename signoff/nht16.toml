@@ -1,7 +1,8 @@
 include = "signoff/nht16.limits.toml"
 # Derivative nht16: sixteen banks and the whole table on an outline of its own. Its RTL is the
 # tree's shared units with the register block of release 1.2, at NUM_BANKS = 16 (nht16/design.json),
-# and its bench is that of release 1.2.
+# and its bench is that of release 1.2: the tree's tb/ with the ECO's testbench patch, in the copy
+# that make builds (build/nht_1_2/src/tb).
 design = "nht16/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned

@@ -2650,6 +2650,7 @@ module nht_tb;
         row_t bad_row;
         int busy_bank;
         bit [12:0] busy [$];
+        bit [12:0] own [$];
         bit [12:0] mixed [$];
         bit [11:0] counters [5];
         longint clear_edge [5];
@@ -2676,9 +2677,16 @@ module nht_tb;
         clear_counters();
 
         // three pipes keep one bank busy, the fourth brings ECC and range events
-        set_pool(0, busy, 100);
-        set_pool(1, busy, 100);
-        set_pool(2, busy, 100);
+        // Each busy pipe gets entries of its own. Queue heads that name one entry are served by
+        // one read, so with a shared pool a cycle could pass with no head left waiting or no
+        // pipe holding, and the checks below need both in the two cycles after each clear.
+        for (int p = 0; p < 3; p++) begin
+            own.delete();
+            for (int e = p; e < busy.size(); e += 3) begin
+                own.push_back(busy[e]);
+            end
+            set_pool(p, own, 100);
+        end
         set_pool(3, mixed, 100);
         event_log = 1;
         cycles(60);

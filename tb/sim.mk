@@ -13,7 +13,8 @@ SIM_BINARY := $(SIM_BUILD)/verilator/nht_tb
 # Registers and memories start random, as in the gate-level runs.
 SIM_VERILATOR_FLAGS := --binary --timing --assert -j $(SIM_THREADS) --x-assign unique --x-initial unique \
 	-Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-LATCH
-SIM_RUN_FLAGS = +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) +period_ns=$(SIM_PERIOD_NS)
+SIM_SEED_FLAGS = +seed=$(1) +verilator+rand+reset+2 +verilator+seed+$(1) +period_ns=$(SIM_PERIOD_NS)
+SIM_RUN_FLAGS = $(call SIM_SEED_FLAGS,$(SEED))
 
 # A run passes when its last line of its own is BENCH PASS; the simulator's closing lines
 # start with a dash.
@@ -35,4 +36,22 @@ sim: $(SIM_BINARY)
 	  else echo "FAIL $$test: $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$(echo $(TEST) | wc -w) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
+	test $$failed -eq 0
+
+# Seed sweep: make sim_seeds TEST=name SEEDS="1 2 3"
+SEEDS ?= 1 2 3
+
+.PHONY: sim_seeds
+sim_seeds: $(SIM_BINARY)
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; start=$$(date +%s.%N); \
+	for seed in $(SEEDS); do \
+	  for test in $(TEST); do \
+	    log=$(SIM_BUILD)/logs/$$test.$$seed.log; \
+	    $(SIM_BINARY) +test=$$test $(call SIM_SEED_FLAGS,$$seed) > $$log 2>&1; \
+	    if $(call SIM_VERDICT,$$log); then echo "PASS $$test seed $$seed"; \
+	    else echo "FAIL $$test seed $$seed: $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "$$(($$(echo $(SEEDS) | wc -w) * $$(echo $(TEST) | wc -w))) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
 	test $$failed -eq 0
