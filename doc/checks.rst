@@ -319,11 +319,27 @@ copy of the RTL whose 16-bank hash answers those indexes as out of range it fail
 cycle 66,400 with a result of data 0 and flag 1, as it should.
 
 The derivative's bench gives the same four survivors as the base (numbered 11, 17, 21 and 24
-in its draw), 26 of 30 and 20 of 20 killed, with 100% of lines and branches. The ``counter_clear``
-run fails its own check of the traffic around a counter clear at 16 banks with seeds 4 and 23
-of 24 tried ("no events counted in cycle 900 or 901"): three pipes on one bank sometimes leave
-no waiting queue head in those two cycles. The count itself matches. Sign-off runs seed 1,
-which passes, and the stimulus is not changed, since that would change the 14-bank run too.
+in its draw), 26 of 30 and 20 of 20 killed, with 100% of lines and branches.
+
+The ``counter_clear`` run clears each counter in mid-traffic. Besides the count, it checks that
+events are counted in both cycles after the lost pair (h+1 and h+2), so that a clear window
+shifted by one cycle would show. For the HOLD and WAIT counters three pipes keep one bank busy,
+and until run 41 they drew their indexes from one pool, the 16 entries of that bank. Queue heads
+that name one entry are served by one read, so now and then two heads went together while the
+third pipe's request was an arrival at an empty queue, which is not a wait. Such a cycle gives
+no WAIT event, and the extra reads also let the queues drain until no pipe held a request for a
+cycle or two. The check then failed ("no events counted in cycle 900 or 901") on CNT_WAIT or
+CNT_HOLD for 56 of the seeds 1 to 1,000 at 14 banks and 49 at 16 banks, seeds 4 and 23 among
+them. The count itself always matched. The bank hash plays no part, because the pool lies in one
+bank at either bank count.
+
+Each busy pipe now draws from entries of its own (every third entry of the pool), so no two
+candidates at the busy bank name one entry and the bank serves one request per cycle against
+three offered. In run 41 all of the seeds 1 to 1,000 pass at both bank counts, and an
+instrumented copy of the bench found no cycle of the traffic without a WAIT and a HOLD event.
+Before, 2.2% of the cycles had no WAIT event and 0.4% no HOLD event. Sign-off's bench passes
+at both levels after the change, and both keep 26 of 30 and 20 of 20 mutants killed, with the
+same survivors and 100% of lines and branches (run 41).
 
 Surviving mutants
 =================
