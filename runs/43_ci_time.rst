@@ -4,7 +4,7 @@ Run 43: CI brought under 20 minutes
 CI (``.ci/run``, which runs ``make ci THREADS=8``) had taken 1,285 s on a fresh clone with the
 machine to itself, against an aim of 1,200 s. To see where the time went, each step of CI now
 prints its start, its end with the 1-minute load average, and its seconds, and ``.ci/run``
-prints the load at the start and the total at the end. Both runs below were made on a fresh
+prints the load at the start and the total at the end. The runs below were made on a fresh
 clone in CI's environment, with other jobs on the machine, so the load stands beside every
 figure.
 
@@ -44,7 +44,8 @@ with the same settings and thread counts: the stages at 8 threads, sign-off at `
 Results
 -------
 
-Seconds of each step, with the load average at its end. The release proof of the first run
+Seconds of each step, with the load average at its end: before, after the change, and on a
+fresh clone of the commit that adds this record (final). The release proof of the first run
 includes the release's synthesis (18 s), which is a step of its own in the second.
 
 .. list-table::
@@ -55,91 +56,127 @@ includes the release's synthesis (18 s), which is a step of its own in the secon
      - Load
      - After (s)
      - Load
+     - Final (s)
+     - Load
    * - sources and derivative check
      - 1
      - 6.6
      - 1
      - 4.4
+     - 1
+     - 3.1
    * - nht function
      - 404
      - 22.5
      - 822
      - 34.8
+     - 629
+     - 32.0
    * - nht16 function
      - 409
      - 21.1
      - 845
      - 31.3
+     - 639
+     - 29.7
    * - nht synthesis to global placement
      - 47
      - 17.2
      - 111
      - 28.8
+     - 73
+     - 20.4
    * - nht16 synthesis to global placement
      - 59
      - 17.1
      - 150
      - 33.6
+     - 110
+     - 26.5
    * - nht gates
      - 8
      - 16.8
      - 29
      - 33.1
+     - 20
+     - 26.3
    * - nht16 gates
      - 8
      - 16.2
      - 23
      - 35.8
+     - 22
+     - 29.0
    * - nht equivalence
      - 28
      - 17.1
      - 78
      - 36.1
+     - 66
+     - 29.7
    * - nht16 equivalence
      - 36
      - 19.4
      - 83
      - 34.8
+     - 57
+     - 30.1
    * - nht placement and check
      - 37
      - 18.8
      - 104
      - 34.8
+     - 86
+     - 29.0
    * - nht16 placement and check
      - 36
      - 15.9
      - 117
      - 33.4
+     - 93
+     - 29.3
    * - nht base (clock tree to final layout)
      - 417
      - 14.7
      - 763
      - 13.1
+     - 578
+     - 15.3
    * - nht release synthesis
      - (in the proof)
      -
      - 23
      - 9.6
+     - 19
+     - 6.0
    * - nht release proof
      - 54
      - 17.9
      - 28
      - 12.4
+     - 19
+     - 14.1
    * - nht early sign-off
      - 576
      - 8.8
      - 921
      - 7.6
+     - 715
+     - 6.9
    * - nht16 early sign-off
      - 712
      - 24.2
      - 921
      - 6.7
+     - 722
+     - 5.2
    * - total
      - 1,574
      - mean 19
      - 1,192
      - mean 30
+     - 929
+     - mean 26
 
 The second run met a whole sign-off of another build on the machine, with the load at 28 to 42
 for its first ten minutes, so every step took about twice as long as in the first. The total
@@ -147,9 +184,12 @@ still fell by 382 s, because the chain is now the longest single path, nht16's s
 placement and early sign-off (150 + 117 + 921 s), instead of the sum of a level's steps. CI
 used some 8,900 CPU seconds, 7.5 cores on average, and its processes held 17 GB at most.
 
-Both levels built the same files as in the first run: every netlist, DEF and content stamp under
-``build/nht``, ``build/nht16`` and ``build/nht_1_2`` (66 files) has the same SHA-256 digest in
-both clones, only the logs differ, and the base check passed::
+The final run, at a mean load of 26 (at most 37.5), took 929 s. The same chain ended it, nht16's
+synthesis, placement and early sign-off (110 + 93 + 722 s), and CI used some 8,500 CPU seconds.
+
+Both levels built the same files in all three runs: every netlist, DEF and content stamp under
+``build/nht``, ``build/nht16`` and ``build/nht_1_2`` (37 files) has the same SHA-256 digest in
+every clone, only the logs differ, and the base check passed::
 
    base: build/nht/final/nht.def equals the final layout of release 1.1 (46b73ee986a4ac08...)
 
@@ -178,7 +218,7 @@ register block's revision set back to 0x01, it fails::
 Not checked
 -----------
 
-Neither run had the machine to itself, so the time of the new schedule alone was not measured.
+No run had the machine to itself, so the time of the new schedule alone was not measured.
 It is at least the CI's 8,900 CPU seconds over 15 cores, about 590 s, an estimate. For about ten
 minutes of the second run the function checks (``-j 8`` each), the early sign-offs (six timing
 runs each) and the base's stages (8 threads) ran together, which asks for more than 15 threads.
