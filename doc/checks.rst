@@ -203,6 +203,8 @@ pins, taking the core and the north span from the floorplan's own settings:
   results on the east edge, both on M4, each pin within the quarter of the core's height
   that belongs to its pipe, pipe 0 at the top. Every other signal pin stands on the north
   edge on M5, within 30 um of the core's middle.
+* Every signal pin stands where the final DEF of its level has it, on the same layer, so that
+  the abstract keeps the layout's order of the pins along each edge.
 * VDD and VSS have shapes on M8 and M9 and on no other layer.
 * Each of M1 to M7 is closed by one obstruction over the whole outline, and M8 and M9 carry
   no obstruction.
@@ -443,7 +445,15 @@ models                   FF model written with the SS libraries           613 ar
                                                                           383.8 ps, FF clock-to-output not below TT
 models                   TT layout timing with one value read ``n/a``     unparsed line, the check stops
 models                   an FF model path that does not exist             OpenSTA cannot read the file
+abstract, ``nht16``      LEF copy with rsp_data[0] and rsp_data[1]        rsp_data[0] at 342.318, 161.772 um on M4, the layout
+                         swapped                                          has it at 342.318, 160.716 um on M4
+models, ``nht16``        TT model copy with one pin renamed               nht16_top_tt/nht_top has no Reg Clk to Q arc at
+                                                                          rsp_valid[2]
 =======================  ===============================================  =====================================================
+
+The two ``nht16`` rows were run on the views of its final layout (DEF f46f6036, run 39) with
+``make DESIGN=nht16 views_check_copy``. The views of both levels pass the same checks, each
+against its own final DEF.
 
 Running the checks
 ==================

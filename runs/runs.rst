@@ -419,3 +419,33 @@ standard cells without fill.
      - 0
      - 11,239
      - commit 1034ae3, fresh clone in CI's environment, --record: SIGNOFF PASS nht, 29 passed (lock not applicable on the clone, passes in the tree), all targets met; figures equal run 31
+   * - 41
+     - counter_clear_seeds
+     - testbench (RTL), both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - counter_clear busy pipes given entries of their own: seeds 1 to 1,000 fail 56 (14 banks) and 49 (16 banks) before, 0 after; sign-off bench passes at both levels, mutants 26 of 30 and 20 of 20, coverage 100% at both
+   * - 42
+     - nht16_global_route_demand
+     - final layout (nht16, pass 12), sign-off timing
+     - +26.4
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - -
+     - rows cut under the last pair of the south row: 0 edges at global route, but setup +3.2 ps after repair against +21.8 ps and +26.4 ps at sign-off against +31.4 ps, so not taken; under the last two pairs 4 edges, under the whole row -144.9 ps
+   * - 43
+     - ci_time
+     - CI on fresh clones (both levels)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - each CI step timed; steps start when their inputs pass, 6 at a time; early sign-off after placement: 1,574 s -> 929 s (mean load 19 -> 26), builds identical file for file; derivative sources check added and seen failing
