@@ -476,7 +476,8 @@ Sign-off holds every port register within 5% of the period of its clock's
 mean arrival, apart from the credit registers, whose offset is scheduled. In
 ``nht16`` that mean is 271.3 ps for ``core_clk`` and 253.7 ps for ``cfg_clk``
 at SS, and the port registers lie within 13.9 ps and 3.9 ps of it (run 39).
-Release 1.2 has 24.4 ps for ``core_clk`` (run 31).
+Release 1.2 has 23.8 ps for ``core_clk`` at SS, and 24.4 ps at most over
+its clocks and corners, which is ``scan_clk`` at FF (run 44).
 
 Skew schedule
 =============

@@ -208,11 +208,11 @@ On the tree it passes::
 On damaged copies, one with ``SLOT_COUNT`` of the top changed from 14 to 16 and one with the
 register block's revision set back to 0x01, it fails::
 
-   $ make derivative_sources DERIVATIVE_TOP=/tmp/h2/nht_top_damaged.sv
-   derivative sources: /tmp/h2/nht_top_damaged.sv line 50 differs from build/nht_1_2/src/rtl/nht_top.sv: localparam int SLOT_COUNT = 16;
+   $ make derivative_sources DERIVATIVE_TOP=/tmp/nht_top_damaged.sv
+   derivative sources: /tmp/nht_top_damaged.sv line 50 differs from build/nht_1_2/src/rtl/nht_top.sv: localparam int SLOT_COUNT = 16;
    make: *** [checks/derivative_sources.mk:16: derivative_sources] Error 1
-   $ make derivative_sources DERIVATIVE_CFG=/tmp/h2/nht_cfg_damaged.sv
-   derivative sources: /tmp/h2/nht_cfg_damaged.sv line 72 differs from build/nht_1_2/src/rtl/nht_cfg.sv: localparam logic [31:0] ID_VALUE = 32'h4E48_5401;
+   $ make derivative_sources DERIVATIVE_CFG=/tmp/nht_cfg_damaged.sv
+   derivative sources: /tmp/nht_cfg_damaged.sv line 72 differs from build/nht_1_2/src/rtl/nht_cfg.sv: localparam logic [31:0] ID_VALUE = 32'h4E48_5401;
    make: *** [checks/derivative_sources.mk:16: derivative_sources] Error 1
 
 Not checked
@@ -222,3 +222,14 @@ No run had the machine to itself, so the time of the new schedule alone was not 
 It is at least the CI's 8,900 CPU seconds over 15 cores, about 590 s, an estimate. For about ten
 minutes of the second run the function checks (``-j 8`` each), the early sign-offs (six timing
 runs each) and the base's stages (8 threads) ran together, which asks for more than 15 threads.
+
+Commit ``42081af``, which holds the schedule and every change of release 2.0, passed
+``.ci/run`` on a fresh clone in 1,072 s while the recorded sign-off of run 44 ran beside it
+(load 3.2 at the start and up to 35 during the function checks)::
+
+   nht16 synthesis to global placement: end 09:36:32, load 27.68, 105 s
+   nht16 placement and check: end 09:37:52, load 27.98, 80 s
+   nht16 function: end 09:44:47, load 31.89, 600 s
+   nht base: end 09:48:21, load 15.31, 664 s
+   nht16 early sign-off: end 09:52:34, load 11.73, 882 s
+   ci: end 09:52:34,  load average: 11.73, 17.08, 17.39, 1072 s
