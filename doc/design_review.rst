@@ -338,7 +338,9 @@ by a reviewer who had only the requirements and the changed plan.
        SRAM are cut out and nothing is kept back on M6.
      - global routing of run 33: 72 overflowed edges at the first route,
        none after the fixes, 0 router violations; run 39: four edges one
-       track over after repair, 0 router violations (pending list)
+       track over after repair, 0 router violations (pending list); run
+       42: cutting the rows under the last pair too gave none, at 5 ps
+       less setup at sign-off, and was not taken
    * - N3
      - The repository now holds two designs, while the requirements ask for
        one design in one repository.
