@@ -449,3 +449,13 @@ standard cells without fill.
      - -
      - -
      - each CI step timed; steps start when their inputs pass, 6 at a time; early sign-off after placement: 1,574 s -> 929 s (mean load 19 -> 26), builds identical file for file; derivative sources check added and seen failing
+   * - 44
+     - release_2_0
+     - whole sign-off and release runs (both levels)
+     - +31.4
+     - 0
+     - +17.9
+     - 4
+     - 0
+     - 13,351
+     - commit e42eb5d, fresh clone beside the lock, CI's environment: make signoff --record gave SIGNOFF PASS nht 30 and nht16 29, all targets met; --release gave SIGNOFF PASS nht16 30 and nht 31 with the record judged; both layouts bit for bit (f46f6036, base 46b73ee9), figures of the first columns for nht16, release 1.2 as run 31

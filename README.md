@@ -11,8 +11,8 @@ layout:
 
 | Level | Banks, entries | Cells after synthesis | Stage |
 |---|---|---|---|
-| `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off |
-| `nht16`, derivative | 16, 8,192 | 66,328 | second full pass: SIGNOFF PASS, all targets met but global-route overflow (4 edges) |
+| `nht16`, version 2.0 | 16, 8,192 | 66,328 | signed off (run 44) |
+| `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off (runs 31 and 44) |
 
 ![Final layout of release 1.2, cells coloured by unit](doc/images/nht_layout.png)
 
@@ -31,124 +31,132 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 for chip integration, [doc/skew_schedule.rst](doc/skew_schedule.rst) the skew schedule with its
 achieved arrivals, [doc/design_review.rst](doc/design_review.rst) the reviews of the plan,
 [doc/model_check.rst](doc/model_check.rst) the protocol models and [doc/checks.rst](doc/checks.rst)
-the project's own target checks. The hand-off LEF and Liberty views of release 1.2 are in
+the project's own target checks. The hand-off LEF and Liberty views of both levels are in
 [views/](views/), and the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
 
-**Version 1.2 is commit `10631ba`, and it is signed off.** Release 1.2 is the final layout of
-release 1.1 with a metal-only change: error injection is one-shot and ID[7:0] holds the revision,
-0x02 (design review E1 and E2). Every cell, fill and tap cell of release 1.1 stays in place, and
-only the masks M1 to M4 and V1 to V3 change. On a fresh clone of commit `0e939ff`,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1 from its RTL, checked that its final DEF
-equals the signed-off one, applied the change and gave `SIGNOFF PASS nht: 30 passed`, with the
-frozen check judged against the final layout of release 1.1 (base layers, ports, pins, pin order,
-outline and every layer from V4 up: 17 of 17), equiv and rtl judged against the RTL of release
-1.2, and every project target check passed (run 31, [runs/31_release_1_2.rst](runs/31_release_1_2.rst)).
-Commit `10631ba` adds the recorded figures in [runs/signoff.csv](runs/signoff.csv); between
-the two commits only documents and the `make release_sim` target changed. `signoff run
-signoff/nht.toml --release` on the same build, at commit `10631ba`, then gave
-`SIGNOFF PASS nht: 31 passed`, the record check included. The figures below come from run 31.
-The derivative changed shared scripts and the testbench, so release 1.2 was signed off again on
-a fresh clone of commit `20f628a` with `make signoff_level DESIGN=nht SIGNOFF_FLAGS=--record`:
-the base rebuilt bit for bit, `SIGNOFF PASS nht: 30 passed`, all targets met, and the recorded
-figures equal run 31's (run 37). The derivative's second pass changed the clock tree and
-floorplan stages again, under settings that the base does not take, and a fresh clone of commit
-`1034ae3`, built in CI's environment, gave the same: the base bit for bit, `SIGNOFF PASS nht: 29
-passed` with the lock check not applicable on a clone that stands apart from the lock (it passes
-in the working tree), all targets met and the recorded figures unchanged (run 40). Later commits
-change no script or setting value of release 1.2's build: the make file of the tool commands
-turned the tree-hook setting into a default that a level may replace, with the base's value
-unchanged, and `make base_check` still finds the base bit for bit.
-Release 1.1 (commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
+**Version 2.0 is level `nht16` at commit `e42eb5d`, and it is signed off.** On a fresh clone of
+that commit, beside the project's lock and in CI's environment, `make signoff
+SIGNOFF_FLAGS=--record` built both levels from their RTL and gave `SIGNOFF PASS nht16: 29 passed`,
+with the goals check judging the die area, the views held by the rebuilt check, and every
+project target check met. `signoff run signoff/nht16.toml --release` on the same build then
+gave `SIGNOFF PASS nht16: 30 passed`, the record check included (run 44,
+[runs/44_release_2_0.rst](runs/44_release_2_0.rst)). The layout is that of run 39, rebuilt bit
+for bit (final DEF `f46f6036`). Later commits change documents only.
 
-**Changes since 1.1** (commit `1fe5611`):
+**Version 1.2 stays signed off.** The same clone gave `SIGNOFF PASS nht: 30 passed` and, with
+`--release`, `SIGNOFF PASS nht: 31 passed`: the base rebuilt bit for bit (`46b73ee9`), the
+frozen check 17 of 17 against the final layout of release 1.1, and every project target check
+met, with the figures of run 31 (run 44). Its bench gained the `counter_clear` change below, so
+the bench check was judged again. Release 1.2's history: first signed off at commit `10631ba`
+(run 31), signed off again at commits `20f628a` (run 37) and `1034ae3` (run 40). Release 1.1
+(commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
+
+### Version 2.0: level nht16
+
+`nht16` is the specification's planned size: sixteen banks and the whole table of 8,192
+entries, so that every 13-bit index has an entry, with release 1.2's function on an outline of
+its own (the plan, Derivative nht16). Software tells it from release 1.2 by PARAMS, 0x2000_0010
+against 0x1C00_000E; ID reads 0x4E48_5402 on both. Its design file
+[nht16/design.json](nht16/design.json) lists the shared units of `rtl/` and two files of its own
+in [nht16/rtl/](nht16/rtl/): release 1.2's register block and the top with 16 banks, which CI
+holds to release 1.2's copies (`make derivative_sources`). The stage scripts are shared, with
+the derivative's settings in [nht16/flow.mk](nht16/flow.mk) (`make DESIGN=nht16 <stage>`,
+build folder `build/nht16`).
+
+* Outline: die 342.360 x 215.460 um (73,764.9 um2), fixed at the RTL freeze (run 34) and judged
+  by sign-off's goals check against the specification's limits.
+* Clock tree: the tree builder copies the clock gates of this level (`CLOCK_GATE_COPIES`, 770
+  gates out of 200), and a tree hook resizes the buffers that the copies' test enables get (run
+  39). The skew schedule with its achieved arrivals, credit registers included, is in
+  [doc/skew_schedule.rst](doc/skew_schedule.rst).
+* Views: LEF and Liberty at SS, TT and FF in [views/](views/) (`nht16.lef`, `nht16_*.lib`), built
+  by `make DESIGN=nht16 views` and held by sign-off's rebuilt check. The models mark the
+  minimum period of `core_clk` as an estimate, since it runs through the SRAM's typical-only
+  view. Netlist, SPEF per corner and SDC per mode stay in `build/nht16/views`.
+* Integration: [doc/integration.rst](doc/integration.rst) covers both levels: pins and sides,
+  clock latencies for the chip's tree, port budgets, power pins and IR drop, views, the 935
+  spare cells by region and how a metal-only change would be made on this layout.
+
+**Closed in version 2.0:**
+
+* Sign-off's goals check judges the outline of `nht16` (73,764.9 um2 in [73,764, 73,765]).
+* Hand-off views of `nht16`, held by `[[rebuilt]]` in [signoff/nht16.toml](signoff/nht16.toml),
+  and an abstract check that now also holds every signal pin to its place in the final DEF.
+* The skew schedule of `nht16`: credit registers +30.9 ps on average (+26.0 to +35.3) against a
+  plan of +30 ps, on sign-off's SS parasitics.
+* The `counter_clear` run failed its own traffic check on about 5% of seeds at both bank
+  counts, since two queue heads that named one entry were served by one read. Each busy pipe
+  now has entries of its own, and the run passes seeds 1 to 1,000 at 14 and 16 banks, with the
+  check unchanged (run 41).
+* CI checks that the derivative's own RTL equals release 1.2's, and was seen to fail on changed
+  copies. `make ci` prints the start, end, load and seconds of each step, and its steps run as
+  soon as the steps they build on have passed, six at a time over both levels. On a fresh clone
+  it took 929 s, and 1,072 s with the release sign-off running beside it (run 43). No check moved
+  out of CI.
+
+**Open:**
+
+* Global routing of `nht16` ends with 4 gcell edges one track over their adjusted capacity
+  after repair, in the strip under bank 15, with 0 router violations
+  ([signoff/pending](signoff/pending)). This misses the specification's "no overflow". Most of
+  the 68 nets through those edges are repair-buffer chains that carry the results of banks 8 to
+  13 east under the south row. Cutting the rows under the last pair removed them and the
+  overflow, but the new placement lost 5 ps of setup at sign-off and 19 ps after repair on
+  global routes, so it was not taken (run 42).
+* Global routing of the base layout leaves one M2 gcell edge one track over, in the strip
+  between the core and the north die edge; detailed routing is clean there (run 27).
+* Capture mode is not signed off, as the specification allows.
+* Four mutants survive at each level (26 of 30 killed). Working them through the RTL shows no
+  port difference under the specified resets (Target checks, section Surviving mutants), which
+  is reasoning, not a proof.
+* Sign-off's `rtl` check rests 314 of 30,610 compare points of release 1.2, all behind the
+  SEC-DED encoders and decoders, on random cycles rather than a proof (runs 27, 29 and 31).
+* The testbench has no make target at 16 banks: `make sim` and `make release_sim` run the
+  14-bank RTL, and the 16-bank seed sweep of run 41 ran on a hand-made copy of the release
+  sources with the derivative's two files.
+* Release 1.2's Liberty does not mark its SRAM-bound minimum period as an estimate, as
+  `nht16`'s does; its committed views are kept as signed off.
+* The spare cells of release 1.2's database, which is read back from its DEF, carry no
+  do-not-touch flag, which a second metal change on it would have to set again.
+* The `req_index` input stage could be made shorter by a credit select formed ahead for each
+  bank, which would remove the credit offset (the plan, Skew schedule); that RTL change is not
+  made.
+
+### Release 1.2
+
+Release 1.2 is the final layout of release 1.1 with a metal-only change: error injection is
+one-shot and ID[7:0] holds the revision, 0x02 (design review E1 and E2). Every cell, fill and
+tap cell of release 1.1 stays in place, and only the masks M1 to M4 and V1 to V3 change. The
+tree keeps the RTL, testbench and scripts of release 1.1, and the change lives in
+[eco/release_1_2/](eco/release_1_2/): an RTL patch and a testbench patch that make applies to a
+copy, and a netlist patch that takes nine spare cells and one tie (the plan, Metal changes).
+The same netlist patch is proved in CI against the RTL of release 1.2 and applied to the final
+database by `make metal_eco`, which routes the 19 changed nets alone on M2 to M4 (run 30). Both
+levels run release 1.2's bench, the patched copy in `build/nht_1_2/src/tb`.
+
+Changes since 1.1 (commit `1fe5611`):
 
 * INJECT is one-shot: the row write that used it clears enable A, enable B and both entry
   selects as its OKAY response is raised; an entry read or a command that ends in SLVERR leaves
   them (Biberach-NHT ports and registers, section Table commands).
 * ID reads 0x4E48_5402; ID[7:0] is the revision and steps with every metal change.
-* The tree keeps the RTL, testbench and scripts of release 1.1, and the change lives in
-  [eco/release_1_2/](eco/release_1_2/): an RTL patch and a testbench patch that make applies to a
-  copy, and a netlist patch that takes nine spare cells and one tie (the plan, Metal changes).
-  The same netlist patch is proved in CI against the RTL of release 1.2 and applied to the final
-  database by `make metal_eco`, which routes the 19 changed nets alone on M2 to M4 (run 30).
 * The testbench gains `inject_once` (also run at the end of `ecc`) and a revision check; both
   fail on the RTL of release 1.1 and pass on release 1.2. The command handshake model checks the
   INJECT flag.
 
 Every figure that was met at 1.1 is still met, and the sign-off figures are those of run 29
 within 0.01 ps of hold and 0.02% of wire length. The changed paths keep over 100 ps of setup at
-SS and 37 ps of hold at FF (run 30).
-
-**Not covered.** Capture mode is not signed off, as the specification allows. Four mutants
-survive (26 of 30 killed); working them through the RTL shows no port difference under the
-specified resets (Target checks, section Surviving mutants), which is reasoning, not a proof.
-Sign-off's `rtl` check rests 314 of 30,610 compare points, all behind the SEC-DED encoders and
-decoders, on random cycles rather than a proof (runs 27, 29 and 31). Global routing of the base
-layout leaves one M2 gcell edge one track over its adjusted capacity, in the strip between the
-core and the north die edge; detailed routing is clean there (run 27), and the metal change
-does not route it again. The `req_index` input stage could be made shorter by a credit select
-formed ahead for each bank, which would remove the credit offset (the plan, Skew schedule);
-that RTL change is not made. The shift-mode gap of hold at SS between the flow and sign-off is
-the extraction, as in functional mode (run 35): on release 1.2's layout the flow reads 1.8 ps
-more than sign-off, so at SS it is no longer the pessimistic side, and hold there does not bind
-(+37.2 ps). Why release 1.0 read 6.1 ps the other way was not traced again. The views list the supply pins first, since the release
-database is read from its DEF.
-
-### Derivative nht16
-
-`nht16` is the specification's planned size: sixteen banks and the whole table of 8,192 entries,
-so that every 13-bit index has an entry, on an outline of its own and with release 1.2's
-function (the plan, Derivative nht16). Its design file [nht16/design.json](nht16/design.json)
-lists the shared units of `rtl/`, which stay the sources of release 1.1 byte for byte, and two
-files of its own in [nht16/rtl/](nht16/rtl/): release 1.2's register block and the top with 16
-banks. The stage scripts are shared, with the derivative's settings in
-[nht16/flow.mk](nht16/flow.mk) (`make DESIGN=nht16 <stage>`, build folder `build/nht16`), and
-`make base_check` shows that the base still rebuilds bit for bit.
-
-It has reached its second full pass. The figures come from run 39, on the tree of commit
-`6872968`:
-
-* Synthesis: 66,328 cells, 10,090 registers (66,042 at the trial of run 01). Placed timing at
-  SS: +27.6 ps with the 30 ps credit offset, which stays because the input stage had +3.9 ps
-  without it (run 32).
-* Outline at RTL freeze: die 342.360 x 215.460 um (73,765 um2), 46% at the floorplan (run 34).
-* Clock tree: the first pass missed the insertion delay (376.0 ps at the latest sink, run 33),
-  because the reorder-buffer slot gates needed two or three tree levels below them. The clock
-  tree stage now lets the tree builder copy the clock gates of the derivative
-  (`CLOCK_GATE_COPIES`, not set for the base): 770 gates out of 200, and the tree ends at
-  279.7 ps on average and 314.5 ps at its latest sink on sign-off's parasitics.
-  The derivative's tree hook also resizes the buffers that the copies' test enables get and
-  repairs the scan_en tree above them, which sign-off's slew check had failed on the first
-  layout of this pass (0.53 ns against 0.32).
-* Global routing: the copied gates' nets took the last tracks where the last channel's wires run
-  east under and over bank 15. The rows under that SRAM are cut out and nothing is kept back
-  on M6; 4 gcell edges stay one track over their adjusted capacity after repair, in the strip
-  under bank 15, with 0 router violations. This misses the specification's "no overflow" and
-  stands in the pending list.
-* `signoff run signoff/nht16.toml --record`: `SIGNOFF PASS nht16: 28 passed` (frozen,
-  antenna, rebuilt, levels, faults and record not applicable), setup +31.4 ps and hold +17.9 ps
-  in both modes, IR drop 1.42%, DRC and LVS pass, 98,365 cells placed. The figures are recorded
-  in runs/signoff.csv. The first layout of this pass failed only the electrical check, on the
-  scan_en tree (0.53 ns of slew against 0.32 ns).
-* Target checks: all met (`make targets DESIGN=nht16` on sign-off's SS parasitics):
-  insertion delay 279.7 ps mean and 314.5 ps latest against 350 ps, cfg_clk -21.5 ps from
-  core_clk, skew 33.3 ps, credit offset +30.9 ps (+26.0 to +35.3), 4.62% hold buffers, 15.57%
-  SLVT, scan shift, reset and uncontended path. The insertion-delay row of the pending list is
-  removed.
-* Bench at 16 banks: 3.998 lookups per cycle, latency 18, every index from 0x1C00 up reads its
-  entry with RANGE at zero; mutants 26 of 30 and 20 of 20, coverage 100%.
-
-Open for nht16: the global-route edges, which stand in [signoff/pending](signoff/pending); the
-`counter_clear` stimulus, which fails its own traffic check at 16 banks on 2 of 24 seeds (seed 1,
-which sign-off runs, passes); and the die-area goal, which is still to join the specification's
-limits of nht16, so that sign-off's goals check does not yet judge the outline. The design
-review of its plan is rows N1 to N13.
+SS and 37 ps of hold at FF (run 30). The views of release 1.2 list the supply pins first, since
+its database is read from its DEF. The shift-mode gap of hold at SS between the flow and
+sign-off is the extraction, as in functional mode (run 35): on release 1.2's layout the flow
+reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why release 1.0 read
+6.1 ps the other way was not traced again.
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 31) | nht16 (run 39) | Source | Met, 1.2 / nht16 |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 44, as run 31) | nht16 (run 44, as run 39) | Source | Met, 1.2 / nht16 |
 |---|---|---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +31.4 / +146.3 / +204.9 ps | sign-off slack | yes / yes |
 | Setup, shift, SS | >= 0 | +762.7 ps | +725.4 ps | sign-off slack | yes / yes |
@@ -158,7 +166,7 @@ review of its plan is rows N1 to N13.
 | cfg_clk against core_clk | within 80 ps | -21.2 ps | -21.5 ps | `make targets` | yes / yes |
 | Skew among flops without offset | <= 80 ps | 54.7 ps | 33.3 ps | `make targets` | yes / yes |
 | Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +30.9 ps (+26.0 to +35.3) | `make targets` | yes / yes |
-| Port registers from the clock mean | 5% of the period | 24.4 ps | 13.9 ps | sign-off clocks | yes / yes |
+| Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps) | 23.8 ps | 13.9 ps | sign-off clocks | yes / yes |
 | Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | sign-off clocks | yes / yes |
 | Hold buffers | < 10% of cell area | 5.18% | 4.62% | `make targets` | yes / yes |
 | SLVT cells | <= 25% | 8.60% | 15.57% | `make targets` | yes / yes |
@@ -167,8 +175,8 @@ review of its plan is rows N1 to N13.
 | Uncontended path | <= 10 cycles | 3 | 3 | `make targets` | yes / yes |
 | Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | testbench workload | yes / yes |
 | Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.4% routed) | `make targets` | yes / yes |
-| Outline | die 64,922 to 64,923 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze; goal not yet in the limits | sign-off goals | yes / - |
-| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout) | 4 edges, 1 track each, under bank 15 | flow, route stage | no / no |
+| Outline | die 64,922 to 64,923 um2; nht16 73,764 to 73,765 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze (run 34) | sign-off goals | yes / yes |
+| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout, run 27) | 4 edges, 1 track each, under bank 15 (runs 39 and 42) | flow, route stage | no / no |
 | Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,365 placed | sign-off size | yes / yes |
 | Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes |
 | Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes |
@@ -188,8 +196,9 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both levels side by side: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof, the floorplan and scan check and sign-off's early run on the placed design; for release 1.2 also the base check and the proof of the patched netlist |
+| `make ci` | the test command, for both levels: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof, the floorplan and scan check and sign-off's early run on the placed design; for release 1.2 also the base check and the proof of the patched netlist; the check of the derivative's own RTL against release 1.2's (`make derivative_sources`). Each step prints its seconds and the load |
 | `make sim`, `make sim TEST=name SEED=n` | testbench runs on the RTL of release 1.1 in the tree |
+| `make sim_seeds TEST=name SEEDS="1 2 ..."` | one testbench run over many seeds |
 | `make model` | the two protocol models (outside CI) |
 | `make synth` ... `make final` | the flow of release 1.1 stage by stage: `synth floorplan pdn global_place place cts route eco final` |
 | `make release_1_1` | the final layout and GDS of release 1.1 |
@@ -199,8 +208,9 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then its target checks; `make signoff_level DESIGN=nht16` runs one level |
 | `make DESIGN=nht16 synth` ... `final`, `make DESIGN=nht16 targets` | the derivative's flow stage by stage, and its target checks |
 | `make targets` | the targets of the specification that sign-off does not measure |
-| `make views`, `make views_commit` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode for integration, with their checks; copy the checked LEF and Liberty into `views/` |
-| `make doc/skew_schedule.rst doc/images/nht_layout.png` | the skew schedule and the picture, from the final layout |
+| `make views`, `make views_commit`; `make DESIGN=nht16 views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of a level for integration, with their checks; copy the checked LEF and Liberty into `views/` |
+| `make DESIGN=nht16 integration_figures` | the clock latencies, spare cells and pin spans of a level that the integration notes give (`insertion`, `spares`, `pins`) |
+| `make doc/skew_schedule.rst doc/images/nht_layout.png doc/images/nht16_layout.png` | the skew schedule of both levels and the pictures, from the final layouts |
 
 `build/` holds every result and is never committed; each stage reruns when the content of its
 inputs changes.
