@@ -1,13 +1,38 @@
 # Testbench runs in Verilator: make sim, or make sim TEST=name SEED=n
+# make DESIGN=nht16 sim runs the derivative's RTL in a build folder of its own.
 
-SIM_BUILD ?= build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.840
 SIM_TESTS := workload repeat_one conflict table ecc core_reset cfg_reset both_resets saturate axi_errors hazards \
 	counter_clear
-TEST ?= $(SIM_TESTS)
 SEED ?= 1
+
+# Sources of a derivative
+# A derivative's RTL and bench are those of its design file, the bench being release 1.2's
+# patched copy with its one-shot injection test. The cell and SRAM models come from tb/. The
+# file list is rewritten only when it changes, so a changed list rebuilds the binary.
+# SIM_RTL_FILES runs other RTL, such as a damaged copy, to see the bench fail.
+ifneq ($(filter-out design.json,$(DESIGN_FILE)),)
+SIM_BUILD ?= build/tb_$(DESIGN)
+SIM_FILE_LIST := $(SIM_BUILD)/files.f
+SIM_RTL_FILES ?= $(RTL_FILES)
+SIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+SIM_SOURCES := $(SIM_RTL_FILES) $(filter tb/models/%,$(shell grep -v '^\s*$$' tb/files.f)) $(SIM_BENCH_FILES)
+SIM_INCLUDE := $(dir $(firstword $(SIM_BENCH_FILES)))
+TEST ?= $(RELEASE_SIM_TESTS)
+
+$(SIM_FILE_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_SOURCES) > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+else
+SIM_BUILD ?= build/tb
+SIM_FILE_LIST := tb/files.f
 SIM_SOURCES := $(shell grep -v '^\s*$$' tb/files.f)
+SIM_INCLUDE := tb
+TEST ?= $(SIM_TESTS)
+endif
+
 SIM_BINARY := $(SIM_BUILD)/verilator/nht_tb
 
 # Registers and memories start random, as in the gate-level runs.
@@ -21,9 +46,9 @@ SIM_RUN_FLAGS = $(call SIM_SEED_FLAGS,$(SEED))
 SIM_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS' \
 	&& ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)
 
-$(SIM_BINARY): tb/files.f $(SIM_SOURCES) tb/sim.mk
+$(SIM_BINARY): $(SIM_FILE_LIST) $(SIM_SOURCES) tb/sim.mk
 	@mkdir -p $(SIM_BUILD)
-	verilator $(SIM_VERILATOR_FLAGS) --top-module nht_tb -Itb -f tb/files.f --Mdir $(SIM_BUILD)/verilator -o nht_tb
+	verilator $(SIM_VERILATOR_FLAGS) --top-module nht_tb -I$(SIM_INCLUDE) -f $(SIM_FILE_LIST) --Mdir $(SIM_BUILD)/verilator -o nht_tb
 
 .PHONY: sim
 sim: $(SIM_BINARY)
