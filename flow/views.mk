@@ -35,6 +35,11 @@ VIEW_LIBS_ff := $(FAST_LIB_FILES)
 # Release 1.2 was handed off without the marks, and its committed models stay as they were.
 MARK_ESTIMATES ?= $(if $(filter nht,$(DESIGN)),0,1)
 
+# Leakage
+# At 1 each timing model carries the block's leakage power at its corner, and the check reads it
+# back. Release 1.2 was handed off without it, and its committed models stay as they were.
+MODEL_LEAKAGE ?= $(if $(filter nht,$(DESIGN)),0,1)
+
 VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
 VIEW_FILES := $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEW_LIB_FILES) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef) \
@@ -100,7 +105,7 @@ $(VIEWS_RUN)/model_func.sdc: $(SDC_FUNC)
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef $(VIEWS_RUN)/model_func.sdc flow/views_model.tcl
 	$(call run_logged,INPUT_DB=$(VIEWS_DB) CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef \
 	    SDC_FILE=$(VIEWS_RUN)/model_func.sdc MODEL_NAME=$(VIEWS_NAME)_top_$* MODEL_CORNER=$* MODEL_FILE=$@ \
-	    VIEWS_COMMAND="$(VIEWS_COMMAND)" MARK_ESTIMATES=$(MARK_ESTIMATES) \
+	    VIEWS_COMMAND="$(VIEWS_COMMAND)" MARK_ESTIMATES=$(MARK_ESTIMATES) MODEL_LEAKAGE=$(MODEL_LEAKAGE) \
 	    $(PNR_CMD) flow/views_model.tcl,$(VIEWS_RUN)/model_$*.log)
 
 # The layout's own timing at the ports, one session for each corner, for the check of the
@@ -125,10 +130,18 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef
 # whose ports must match the netlist and the abstract, and whose arcs the layout's own timing.
 VIEW_REFERENCES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN)/reference_$(corner).txt)
 CHECK_INPUTS := $(VIEW_FILES) $(VIEW_REFERENCES) $(VIEWS_RUN)/model_func.sdc \
-    flow/views_check_lef.tcl flow/views_check_lib.tcl
+    flow/views_check_lef.tcl flow/views_check_lib.tcl flow/views_check_leakage.tcl
+
+# Leakage of the models, one OpenSTA session each. With several corners loaded, OpenSTA's power
+# report gave the first model's leakage for whichever corner was asked first, and zero for the rest.
+define check_leakage
+	status=0; for lib in $(1); do VIEW_LIB=$$lib CHECK_DIR=$(VIEWS_RUN) \
+	    $(LIBERTY_CHECK_CMD) flow/views_check_leakage.tcl || status=1; done > $(2) 2>&1; \
+	    [ $$status = 0 ] || { tail -30 $(2); exit 1; }
+endef
 
 define check_views
-	@rm -f $(3) $(3).part $(3).lib
+	@rm -f $(3) $(3).part $(3).lib $(3).leakage
 	$(call run_logged,VIEW_LEF=$(1) DIE_DEF=$(VIEWS_DEF) PIN_LIST=$(VIEWS_RUN)/lef_pins.txt \
 	    OBSTRUCTED_LAYERS="$(OBSTRUCTED_LAYERS)" SUPPLY_PIN_LAYERS="$(SUPPLY_PIN_LAYERS)" \
 	    $(PNR_CMD) flow/views_check_lef.tcl,$(3).part)
@@ -138,6 +151,8 @@ define check_views
 	    UNCHECKED_INPUTS="$(UNCHECKED_INPUTS)" NO_HOLD_INPUTS="$(NO_HOLD_INPUTS)" \
 	    $(LIBERTY_CHECK_CMD) flow/views_check_lib.tcl,$(3).lib)
 	cat $(3).lib >> $(3).part && rm $(3).lib
+	$(if $(filter 1,$(MODEL_LEAKAGE)),$(call check_leakage,$(2),$(3).leakage))
+	$(if $(filter 1,$(MODEL_LEAKAGE)),cat $(3).leakage >> $(3).part && rm $(3).leakage)
 	mv $(3).part $(3)
 endef
 

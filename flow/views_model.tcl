@@ -87,6 +87,37 @@ if {$::env(MARK_ESTIMATES)} {
     puts "views: [dict size $estimates] arcs rest on the SRAM's typical-only view"
 }
 
+# Leakage
+# The power report needs no activity for leakage. It takes every input high half the time,
+# carries that through the cells and registers, and weighs each leakage state of a cell by the
+# product of its pins' probabilities.
+set leakage ""
+if {$::env(MODEL_LEAKAGE)} {
+    report_power
+    set scene [sta::cmd_scene]
+    set leakage 0.0
+    set sram_leakage 0.0
+    set srams 0
+    foreach instance [get_cells *] {
+        set watts [lindex [sta::instance_power $instance $scene] 2]
+        set leakage [expr {$leakage + $watts}]
+        if {[get_property $instance ref_name] eq $::env(MACRO_MASTER)} {
+            set sram_leakage [expr {$sram_leakage + $watts}]
+            incr srams
+        }
+    }
+    set corner [string toupper $::env(MODEL_CORNER)]
+    puts [format "views: leakage at %s %.3f mW, of which %.3f mW in %d SRAMs" $corner [expr {$leakage * 1e3}] \
+        [expr {$sram_leakage * 1e3}] $srams]
+    if {!($leakage > 0)} {
+        error "views: no leakage power at $corner"
+    }
+    set leakage_comment [format "Leakage power of every instance of the final layout at %s, %.3f mW, as the power\
+        report gives it with every input high half the time. The SRAM %s has a single typical Liberty view,\
+        which serves all three corners, so its %d instances add the same %.3f mW at SS, TT and FF." \
+        $corner [expr {$leakage * 1e3}] $::env(MACRO_MASTER) $srams [expr {$sram_leakage * 1e3}]]
+}
+
 # Header and marks
 # The header replaces the writer's own, so that the committed copy can equal the built one.
 set header "Timing model of $::env(TOP) in func mode at [string toupper $::env(MODEL_CORNER)],\
@@ -104,16 +135,33 @@ if {[gets $in line] >= 0 && ![string match /\** $line]} {
     puts $out $line
 }
 set pin ""
+set leakage_unit ""
+set leakage_written 0
 while {[gets $in line] >= 0} {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     if {[dict size $estimates] && [regexp {^\s*comment : "";} $line]} {
         set line "  comment : \"estimates where marked: [join [dict keys $estimates] {, }]\";"
     }
     puts $out $line
+
+    # The leakage goes into the cell in the library's own unit, which the writer declares.
+    regexp {^\s*leakage_power_unit : "?(\d+)([pnum]?W)"?;} $line -> leakage_unit_count leakage_unit
+    if {$leakage ne "" && [regexp {^(\s*)cell\s*\(} $line -> indent]} {
+        if {$leakage_unit eq ""} {
+            error "views: no leakage_power_unit before the cell in $model_file.part"
+        }
+        set watts [expr {$leakage_unit_count * [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3 W 1} $leakage_unit]}]
+        puts $out "$indent  /* $leakage_comment */"
+        puts $out [format "%s  cell_leakage_power : %.10g;" $indent [expr {$leakage / $watts}]]
+        incr leakage_written
+    }
     if {[regexp {^(\s*)timing_type : (\S+);} $line -> indent type] && [dict exists $estimates "$pin $type"]} {
         puts $out "$indent/* estimate: [dict get $estimates "$pin $type"], whose view is typical only */"
     }
 }
 close $in
 close $out
+if {$leakage ne "" && $leakage_written != 1} {
+    error "views: leakage written into $leakage_written cells of $model_file"
+}
 file delete $model_file.part
