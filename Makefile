@@ -9,12 +9,14 @@ SIGNOFF_OUT := build/signoff
 
 help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
+	@echo "make DESIGN=nht16 sim | sim TEST=name   release 1.2's testbench on the derivative's RTL"
 	@echo "make model                 protocol models (outside CI)"
 	@echo "make synth | floorplan | pdn | global_place | place | check   stages of release 1.1"
 	@echo "make release_1_1           final layout and GDS of release 1.1"
 	@echo "make base_check | metal_eco | gds | release_equiv | eco_paths | release_sim   release 1.2"
 	@echo "make views | views_commit  hand-off views; copy the checked LEF and Liberty into views/"
 	@echo "make insertion | spares | pins   figures of the integration notes from the views and their layout"
+	@echo "make power | power POWER_SIGNOFF=DIR   power by group, unit and corner, on a sign-off run's activity"
 	@echo "make doc/skew_schedule.rst doc/images/nht_layout.png   documents drawn from the final layout"
 	@echo "make targets               targets of the specification that sign-off does not measure"
 	@echo "make DESIGN=nht16 synth | floorplan | ... | final   stages of the derivative nht16"
@@ -26,6 +28,7 @@ help:
 include flow/flow.mk
 include flow/views.mk
 include flow/integration.mk
+include flow/power.mk
 include flow/skew.mk
 include checks/targets.mk
 include checks/derivative_sources.mk

@@ -459,3 +459,13 @@ standard cells without fill.
      - 0
      - 13,351
      - commit e42eb5d, fresh clone beside the lock, CI's environment: make signoff --record gave SIGNOFF PASS nht 30 and nht16 29, all targets met; --release gave SIGNOFF PASS nht16 30 and nht 31 with the record judged; both layouts bit for bit (f46f6036, base 46b73ee9), figures of the first columns for nht16, release 1.2 as run 31
+   * - 45
+     - power_by_group
+     - power of the final layouts (both levels)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - make power on sign-off's activity and SS parasitics: release 2.0 144.413 mW at SS (sign-off 144.414), logic and clock 26.72 mW (clock network 9.84, repair buffers 7.96, logic 5.31, registers 3.29), leakage 3.658 / 2.302 / 2.215 mW at SS / TT / FF; release 1.2 123.009 mW (sign-off 123.010)
