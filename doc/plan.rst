@@ -1214,6 +1214,38 @@ rebuilt the same final layout with them. The die area joins the
 specification's limits of ``nht16`` as a goal, and until it stands there the
 fixed settings and the floorplan check hold the outline.
 
+Power recovery
+--------------
+
+Release 2.0 drew 144.4 mW at SS on the workload, 117.7 mW of it in the
+SRAMs (run 45). Of the 26.7 mW of logic and clock, the clock network took
+9.8 mW, the repair and port buffers 8.0 mW, the combinational logic 5.3 mW
+and the registers 3.3 mW. Leakage was 3.7 mW, of which 1.3 mW in SLVT cells,
+and SLVT cells were 15.6% of the total against 8.6% in release 1.2. Most of
+those SLVT cells had setup slack to spare: synthesis, repair and the ECO
+pick the fastest flavour where they size for delay or slew, and nothing gave
+it back once the paths closed.
+
+Release 2.1 adds a recovery stage between the ECO and the fill. On the
+routed database, with the flow's own extraction, it gives every cell with
+spare setup slack the next slower flavour (SLVT to LVT, then LVT to RVT).
+The flavours of a cell share its outline and pins, so no wire changes and
+no cell moves. The clock network is held, from the clock ports to the
+register clock pins, because its delays set the insertion delay, the skew
+and the credit offsets. The cells are taken in steps from the most slack
+down, and in turns within a step, every eighth cell at a time, so that a
+path seldom has all its cells changed at once. After each turn the changed
+cells whose paths fell under the ECO's setup margin (20 ps at SS, both
+modes) get their flavour back, and so do changed cells that load a driver
+on a path under the margin. A changed driver that breaks a slew or
+capacitance limit gets its flavour back too. A slower flavour only adds
+delay, so hold can only gain, and the stage reports it.
+
+The clock network, the largest group, was tried as well. Fewer gate copies
+(only the reorder-buffer slot gates copied) and LVT tree buffers each took
+the insertion delay past its 350 ps limit, and smaller repair buffers gave
+nothing measurable (run 46).
+
 Verification
 ============
 

@@ -140,6 +140,19 @@ ECO_SLEW_MARGIN := $(ROUTE_SLEW_MARGIN)
 # Flavours of the credit delay buffer, of one footprint, from which the ECO picks for each register
 CREDIT_DELAY_CELLS := $(foreach vt,SL L R,BUFx2_ASAP7_75t_$(vt))
 
+# Power recovery settings
+# At 1 a recovery stage on the routed database gives cells with spare setup slack a slower
+# threshold flavour before the fill (flow/recover.tcl); the base goes from its ECO to the fill.
+POWER_RECOVERY ?= 0
+RECOVER_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+# Setup slack in ps that a cell needs to be tried in each step of the recovery, from the most
+# slack down
+RECOVER_STEPS ?= 200 150 110 80 60 45 35 30 26
+# Each step changes its cells in this many turns, every n-th cell in a turn.
+RECOVER_TURNS ?= 8
+# At 1 the buffers at the leaves of the clock tree take the LVT flavour first.
+RECOVER_CLOCK_LEAVES ?= 1
+
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Stream settings
@@ -156,7 +169,7 @@ export ASYNC_RESETS PORT_BUFFER FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_M
 export CREDIT_GROUP CREDIT_OFFSET CREDIT_DELAY_CELL CREDIT_FANOUT TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT HOLD_MARGIN
 export CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLEW_MARGIN FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN CREDIT_DELAY_CELLS SDC_FUNC SDC_SHIFT
-export SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE
+export SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE RECOVER_SETUP_MARGIN RECOVER_STEPS RECOVER_TURNS RECOVER_CLOCK_LEAVES
 
 SYNTH_SETTINGS := TOP NUM_BANKS DONT_USE_CELLS LIB_FILES
 FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH \
@@ -173,6 +186,7 @@ ROUTE_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_
     SETUP_MARGIN HOLD_MARGIN
 ECO_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LIB_FILES FAST_LIB_FILES CREDIT_GROUP CREDIT_OFFSET \
     CREDIT_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN MACRO_MASTER TIMED_PORTS
+RECOVER_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LIB_FILES FAST_LIB_FILES CREDIT_GROUP MACRO_MASTER RECOVER_SETUP_MARGIN RECOVER_STEPS RECOVER_TURNS RECOVER_CLOCK_LEAVES
 FINAL_SETTINGS := FILL_CELLS
 
 # Stage outputs
@@ -184,6 +198,8 @@ PLACE_DB := $(NHT_BUILD)/place/place.odb
 CTS_DB := $(NHT_BUILD)/cts/cts.odb
 ROUTE_DB := $(NHT_BUILD)/route/route.odb
 ECO_DB := $(NHT_BUILD)/eco/eco.odb
+RECOVER_DB := $(NHT_BUILD)/recover/recover.odb
+FINAL_INPUT_DB := $(if $(filter 1,$(POWER_RECOVERY)),$(RECOVER_DB),$(ECO_DB))
 FINAL_DB := $(NHT_BUILD)/final/nht.odb
 FINAL_DEF := $(NHT_BUILD)/final/nht.def
 FINAL_GDS := $(NHT_BUILD)/final/nht.gds
@@ -209,7 +225,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts route eco final gds timing pictures check flow_ci FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco recover final gds timing pictures check flow_ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -220,6 +236,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+recover: $(RECOVER_DB)
 final: $(FINAL_DB)
 gds: $(RELEASE_GDS)
 timing: $(TIMING_REPORTS) $(RELEASE_BUILD)/timing/clocks.txt
@@ -248,8 +265,11 @@ $(NHT_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 $(NHT_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
-$(NHT_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) flow/final.tcl,$(FINAL_SETTINGS))
+$(NHT_BUILD)/recover/inputs.sha256: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) flow/recover.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
+
+$(NHT_BUILD)/final/inputs.sha256: $(FINAL_INPUT_DB) FORCE
+	$(call content_stamp,$(FINAL_INPUT_DB) flow/final.tcl,$(FINAL_SETTINGS))
 
 $(FINAL_DEF): $(FINAL_DB)
 

@@ -123,3 +123,34 @@ RELEASE_SIM_TESTS = $(SIM_TESTS) inject_once
 release_sim: $(RELEASE_STAMP)
 	$(MAKE) --no-print-directory -C $(RELEASE_SRC) -f $(CURDIR)/tb/sim.mk sim SIM_BUILD=$(CURDIR)/$(RELEASE_BUILD)/tb \
 	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(RELEASE_SIM_TESTS))" SEED=$(SEED)
+
+# Release 2.0 of nht16
+# Release 2.1 adds the power recovery after the ECO, so the fill on the ECO's database without it
+# rebuilds release 2.0 in a folder of its own. Its DEF must equal the one that was signed off.
+ifdef RELEASE_2_0_DIGEST
+RELEASE_2_0_DEF ?= $(RELEASE_2_0_DIR)/nht.def
+
+.PHONY: release_2_0
+
+release_2_0: $(RELEASE_2_0_DIR)/check.log $(RELEASE_2_0_DIR)/nht.gds
+
+$(RELEASE_2_0_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) flow/final.tcl,$(FINAL_SETTINGS))
+
+$(RELEASE_2_0_DIR)/nht.odb: $(RELEASE_2_0_DIR)/inputs.sha256
+	$(call run_logged,INPUT_DB=$(ECO_DB) RESULT_DIR=$(@D) $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
+
+$(RELEASE_2_0_DIR)/nht.def: $(RELEASE_2_0_DIR)/nht.odb
+
+$(RELEASE_2_0_DIR)/check.log: $(RELEASE_2_0_DEF) $(RELEASE_2_0_DIGEST)
+	@expected=$$(grep -v '^#' $(RELEASE_2_0_DIGEST) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(RELEASE_2_0_DEF) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	    echo "release 2.0: $(RELEASE_2_0_DEF) is $$actual, release 2.0 is $${expected:-unknown}"; rm -f $@; exit 1; fi; \
+	echo "release 2.0: $(RELEASE_2_0_DEF) equals the final layout of release 2.0 ($$actual)" | tee $@
+
+$(RELEASE_2_0_DIR)/gds_inputs.sha256: $(RELEASE_2_0_DIR)/nht.def FORCE
+	$(call content_stamp,$(RELEASE_2_0_DIR)/nht.def flow/gds_merge.py,GDS_ALLOW_EMPTY)
+
+$(RELEASE_2_0_DIR)/nht.gds: $(RELEASE_2_0_DIR)/gds_inputs.sha256
+	$(call gds_stream,$(RELEASE_2_0_DIR)/nht.def,$@)
+endif

@@ -54,3 +54,14 @@ CLOCK_GATE_COPIES := 1
 # The tree builder's hook for copied gates also resizes the buffers that the copies' test
 # enables get, and repairs the scan_en tree above them (run 39).
 CLOCK_TREE_HOOK := tools/clock_tree_copies.tcl
+
+# Power recovery
+# Release 2.1 gives cells with spare setup slack on the routed database of release 2.0 a slower
+# threshold flavour, keeping the ECO's setup margin (flow/recover.tcl).
+POWER_RECOVERY := 1
+
+# Release 2.0
+# Its final layout is the fill on the ECO's database, without the recovery. make release_2_0
+# rebuilds it beside release 2.1 and compares its DEF with the one that was signed off.
+RELEASE_2_0_DIGEST := nht16/release_2_0.sha256
+RELEASE_2_0_DIR := $(NHT_BUILD)/release_2_0
