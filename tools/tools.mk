@@ -56,8 +56,12 @@ $(ECO_DB): $(NHT_BUILD)/eco/inputs.sha256
 	$(call run_logged,INPUT_DB=$(ROUTE_DB) RESULT_DIR=$(@D) \
 	    $(PNR_CMD) flow/eco.tcl,$(@D)/eco.log)
 
-$(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
+$(RECOVER_DB): $(NHT_BUILD)/recover/inputs.sha256
 	$(call run_logged,INPUT_DB=$(ECO_DB) RESULT_DIR=$(@D) \
+	    $(PNR_CMD) flow/recover.tcl,$(@D)/recover.log)
+
+$(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
+	$(call run_logged,INPUT_DB=$(FINAL_INPUT_DB) RESULT_DIR=$(@D) \
 	    $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
 
 # Timing of the final layout, one session for each mode and corner
