@@ -153,9 +153,43 @@ proc report_clock {out label} {
     flush $out
 }
 
+# A leaf whose sinks see more than the tree's slew aim at SS gets SLVT back, since the aim keeps
+# sign-off's clock-pin limit at TT. The leaves are checked again at the end of the stage, as
+# registers that change flavour load them a little differently.
+proc swap_leaf {inst master} {
+    set flag [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $flag
+}
+
+proc restore_fast_leaves {leaf_buffers} {
+    set restored 0
+    foreach entry $leaf_buffers {
+        lassign $entry inst size
+        if {[[$inst getMaster] getName] ne "${size}_ASAP7_75t_L"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+                if {$slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > $::env(CLOCK_MAX_SLEW)} {
+            swap_leaf $inst ${size}_ASAP7_75t_SL
+            incr restored
+        }
+    }
+    return $restored
+}
+
+set leaf_buffers {}
 if {$::env(RECOVER_CLOCK_LEAVES)} {
     report_clock $report before
-    set leaves 0
     foreach name [dict keys $seen] {
         set inst [$block findInst $name]
         if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]
@@ -171,14 +205,17 @@ if {$::env(RECOVER_CLOCK_LEAVES)} {
             }
         }
         if {$leaf} {
-            set flag [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
-            $inst setDoNotTouch $flag
-            incr leaves
+            lappend leaf_buffers [list $inst $size]
         }
     }
-    puts $report "clock tree leaf buffers made LVT: $leaves"
+    foreach entry $leaf_buffers {
+        lassign $entry inst size
+        swap_leaf $inst ${size}_ASAP7_75t_L
+    }
+
+    set kept_fast [restore_fast_leaves $leaf_buffers]
+    puts $report "clock tree leaf buffers made LVT: [expr {[llength $leaf_buffers] - $kept_fast}],\
+        kept SLVT for the slew aim: $kept_fast"
     report_clock $report after
 }
 
@@ -375,6 +412,11 @@ for {set pass 0} {$pass < 5} {incr pass} {
     }
 }
 puts $report "drivers restored for slew or capacitance: $restored"
+if {[llength $leaf_buffers]} {
+    set kept_fast [restore_fast_leaves $leaf_buffers]
+    puts $report "clock tree leaf buffers given SLVT back for the slew aim after the data path: $kept_fast"
+    report_clock $report final
+}
 
 # Outlines and places
 set swapped 0
