@@ -74,6 +74,6 @@ doc/skew_schedule.rst: FORCE
 	  echo '   flow/skew_report.tcl and flow/skew_arrivals.tcl. Do not edit.'; \
 	  echo; echo '============='; echo 'Skew schedule'; echo '============='; echo; \
 	  echo 'Both levels keep one schedule. The first part measures release 1.2 of the base nht (14 banks),'; \
-	  echo 'and the section Derivative nht16 measures nht16 (release 2.0, 16 banks).'; echo; \
+	  echo 'and the section Derivative nht16 measures nht16 (version 2.1, 16 banks).'; echo; \
 	  awk 'FNR == 1 && NR > 1 { print "" } { print }' $(SKEW_PARTS); } > $@.part
 	mv $@.part $@
