@@ -25,6 +25,14 @@ nht 1.2        release 1.2, DEF 9bca380d                  ``signoff run signoff/
                                                           power`` (1,087 s)
 =============  =========================================  ===========================================
 
+The commands were::
+
+   make DESIGN=nht16 release_2_0
+   make DESIGN=nht16 power POWER_DB=build/nht16/release_2_0/nht.odb \
+       POWER_DIR=build/nht16/release_2_0/power POWER_SIGNOFF=build/signoff/nht16
+   signoff run signoff/nht.toml --only power -j 4 --out build/signoff/power_nht
+   make power POWER_SIGNOFF=build/signoff/power_nht
+
 ASAP7 has one set of extraction rules, and sign-off's SS, TT and FF parasitics are the same file
 content, so the SS file serves all three corners. The totals agree with sign-off::
 

@@ -469,3 +469,33 @@ standard cells without fill.
      - -
      - -
      - make power on sign-off's activity and SS parasitics: release 2.0 144.413 mW at SS (sign-off 144.414), logic and clock 26.72 mW (clock network 9.84, repair buffers 7.96, logic 5.31, registers 3.29), leakage 3.658 / 2.302 / 2.215 mW at SS / TT / FF; release 1.2 123.009 mW (sign-off 123.010)
+   * - 46
+     - power_recovery
+     - recovery stage on the routed database; tree-stage trials
+     - +20.0
+     - 0
+     - +15.7
+     - -
+     - -
+     - -
+     - flow's extraction: flavours alone 27.14 -> 24.66 mW of logic and clock (sign-off 141.94 mW, goal 141.7); fewer gate copies and smaller tree buffers miss 350 ps at the tree stage; smaller repair buffers gain nothing; taken: tree leaves LVT, then the flavours, 24.37 mW, setup +20.0 ps, hold +15.7 ps (flow)
+   * - 47
+     - nht16_recovered_signoff
+     - whole sign-off of nht16 with all clock leaves LVT (DEF 33aa52b8)
+     - +15.2
+     - 0
+     - +15.0
+     - 4
+     - 0
+     - 13,351
+     - SIGNOFF FAIL: clock-pin slew at TT 64.1 ps against 60 on 3 registers behind one LVT leaf; power_mw 141.644 and leakage 2.468 mW met their goals; the stage now keeps leaves SLVT whose sinks exceed the 80 ps aim at SS
+   * - 48
+     - nht16_2_1_signoff
+     - whole sign-off and targets of nht16 version 2.1 (DEF f51576fc)
+     - +12.8
+     - 0
+     - +15.0
+     - 4
+     - 0
+     - 13,351
+     - SIGNOFF PASS nht16: 29 passed, all targets met, on the working build with --record; power_mw 141.637 (goal 141.7, 2.0 144.414), leakage 2.467 mW, SLVT 1.16%, insertion 324.6 ps latest, clock slew at TT 57.8 ps; not the release run

@@ -27,11 +27,11 @@ nht16,core_area_um2,71624.9
 nht16,die_area_um2,73764.9
 nht16,excepted_endpoints,8
 nht16,exceptions,8
-nht16,hold_slack_ns,0.017852
+nht16,hold_slack_ns,0.014987
 nht16,max_delays_ns,0.84
 nht16,period_ns,0.84
-nht16,power_mw,144.414
-nht16,setup_slack_ns,0.031383
+nht16,power_mw,141.637
+nht16,setup_slack_ns,0.012759
 nht16,synth_cells,66328
 nht16,timed_endpoints,46886
 nht16,wire_length_um,1.48042e+06
