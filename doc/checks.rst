@@ -289,31 +289,34 @@ Derivative nht16
 
 The same checks run on the derivative's final layout with ``make targets DESIGN=nht16``, which
 takes its RTL, synthesized netlist and layout from the derivative's settings and its clock
-figures from sign-off's SS parasitics of ``nht16``. The figures below come from run 39, the
-derivative's second full pass, whose tree builder copies the clock gates; run 33, the first
-pass, missed the insertion delay at 376.0 ps.
+figures from sign-off's SS parasitics of ``nht16``. The figures below come from run 48, version
+2.1, whose recovery stage gives the clock tree's leaves and the cells with spare slack slower
+threshold flavours; release 2.0's (run 39) stand beside them. Run 33, the first pass, missed the
+insertion delay at 376.0 ps.
 
-=====================================  ==========================  ================  ======
-Target                                 Limit (specification)       Measured          Result
-=====================================  ==========================  ================  ======
-core_clk insertion delay, latest sink  350 ps                      314.5 ps          met
-core_clk insertion delay, mean         (reported)                  279.7 ps
-cfg_clk mean against core_clk mean     80 ps                       -21.5 ps          met
-skew among unshifted core_clk flops    80 ps                       33.3 ps           met
-skew among cfg_clk flops               80 ps                       6.6 ps            met
-credit registers, offset               +30 ps planned, 20 ps       +30.9 ps          met
-credit registers, largest offset       150 ps                      35.3 ps           met
-hold buffer area                       under 10% of cell area      4.62%             met
-SLVT share                             25% of cells                15.57%            met
-utilization at the floorplan           46%                         46.4%             met
-utilization, final                     (reported)                  50.4%
-uncontended path                       10 cycles                   3 cycles          met
-control outputs after reset            never unknown               none unknown      met
-scan shift, 8 chains                   every chain shifts          10,090 flops      met
-=====================================  ==========================  ================  ======
+=====================================  ==========================  ===========  ===========  ======
+Target                                 Limit (specification)       2.0          2.1          Result
+=====================================  ==========================  ===========  ===========  ======
+core_clk insertion delay, latest sink  350 ps                      314.5 ps     324.6 ps     met
+core_clk insertion delay, mean         (reported)                  279.7 ps     283.9 ps
+cfg_clk mean against core_clk mean     80 ps                       -21.5 ps     -20.9 ps     met
+skew among unshifted core_clk flops    80 ps                       33.3 ps      41.3 ps      met
+skew among cfg_clk flops               80 ps                       6.6 ps       6.9 ps       met
+credit registers, offset               +30 ps planned, 20 ps       +30.9 ps     +36.7 ps     met
+credit registers, largest offset       150 ps                      35.3 ps      41.3 ps      met
+hold buffer area                       under 10% of cell area      4.62%        4.62%        met
+SLVT share                             25% of cells                15.57%       1.16%        met
+utilization at the floorplan           46%                         46.4%        46.4%        met
+utilization, final                     (reported)                  50.4%        50.4%
+uncontended path                       10 cycles                   3 cycles     3 cycles     met
+control outputs after reset            never unknown               none         none         met
+scan shift, 8 chains                   every chain shifts          10,090       10,090       met
+                                                                   flops        flops
+=====================================  ==========================  ===========  ===========  ======
 
-The SRAM clock pins arrive at 272.8 to 293.2 ps. Global routing of this layout ends with 4 gcell
-edges one track over their adjusted capacity, which the pending list holds (run 39).
+In version 2.1 the SRAM clock pins arrive at 279.4 to 301.1 ps (272.8 to 293.2 ps in 2.0).
+Global routing of this layout ends with 4 gcell edges one track over their adjusted capacity,
+which the pending list holds (run 39); the recovery changes no wire.
 
 At 16 banks the ``saturate`` run writes the 512 rows that hold indexes 0x1C00 to 0x1FFF, looks
 each of the 1,024 up on every pipe against the model and checks that CNT_RANGE stays zero. On a
@@ -449,10 +452,17 @@ abstract, ``nht16``      LEF copy with rsp_data[0] and rsp_data[1]        rsp_da
                          swapped                                          has it at 342.318, 160.716 um on M4
 models, ``nht16``        TT model copy with one pin renamed               nht16_top_tt/nht_top has no Reg Clk to Q arc at
                                                                           rsp_valid[2]
+leakage, ``nht16``       SS, TT and FF models without their leakage       FAIL nht16_top_<corner>/nht_top has no leakage power,
+                                                                          for each of the three
+leakage, ``nht16``       TT model with leakage 0, FF model without the    TT and FF fail, SS passes
+                         line
 =======================  ===============================================  =====================================================
 
-The two ``nht16`` rows were run on the views of its final layout (DEF f46f6036, run 39) with
-``make DESIGN=nht16 views_check_copy``. The views of both levels pass the same checks, each
+The ``nht16`` rows were run on the views of its final layout of version 2.0 (DEF f46f6036,
+run 39) with ``make DESIGN=nht16 views_check_copy``. The leakage check
+(``flow/views_check_leakage.tcl``) reads each ``nht16`` model back in an OpenSTA session of its
+own and fails where the model's leakage is missing or not positive. It runs only where the
+models carry leakage, which release 1.2's do not. The views of both levels pass the same checks, each
 against its own final DEF.
 
 Running the checks

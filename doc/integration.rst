@@ -4,32 +4,40 @@ Integration notes
 
 Biberach-NHT is delivered as one hard block, ``nht_top``, at two levels.
 Release 1.2 is level ``nht`` with 14 SRAM banks and 7,168 table entries, and
-it stays the signed-off product of that size. Version 2.0 is level
+it stays the signed-off product of that size. Version 2.1 is level
 ``nht16``, the derivative with 16 banks that hold the whole table of 8,192
-entries on an outline of its own (the plan, Derivative nht16). Version 2.0 is
-still to be released. The chip sees either level through the ports that
-Biberach-NHT ports and registers specifies and through the views that
-``make views`` and ``make DESIGN=nht16 views`` write from the final layouts.
+entries on an outline of its own (the plan, Derivative nht16). The chip sees
+either level through the ports that Biberach-NHT ports and registers
+specifies and through the views that ``make views`` and ``make DESIGN=nht16
+views`` write from the final layouts.
 
 Release 1.2 is the layout of release 1.1 (run 29) with a metal-only change
 that makes error injection one-shot and sets the revision in ID (section
 Levels and revisions). Its sign-off is run 31, and every figure of release
 1.2 on this page comes from it unless the table names another run. Release
 1.1 added spare cells and an ECO stage to the layout of release 1.0 (run 25).
-Version 2.0 is the final layout of the derivative's second full pass, whose
-final DEF has the SHA-256 digest f46f6036. Its sign-off figures come from
-run 39, and the figures that we measured on that layout name the make target
-and script that made them. This page lists what the chip top must provide
-and what it can expect from each level.
+
+Version 2.0 of ``nht16`` was the final layout of the derivative's second
+full pass, final DEF f46f6036, signed off in run 44. Version 2.1 is that
+layout with power recovered (the plan, Power recovery): 24,844 cells took a
+slower threshold flavour, and 406 leaf buffers of the clock tree the LVT
+one. Every wire, via, pin, cell place and fill cell is that of version 2.0,
+so only the threshold-voltage layers differ. Its final DEF has the digest
+f51576fc, and its sign-off is run 48. The figures of ``nht16`` on this page
+are those of version 2.1 where the recovery changes them (timing, clocks,
+power, IR drop, views), and those of version 2.0's layout elsewhere (pins,
+outline, grid, spares), which version 2.1 keeps. Figures that we measured
+name the make target and script that made them. This page lists what the
+chip top must provide and what it can expect from each level.
 
 Levels and revisions
 ====================
 
 ID[7:0] holds the revision of the silicon, and every metal change steps it.
 PARAMS gives the number of entries in [31:16] and the number of banks in
-[4:0]. Version 2.0 has the register block of release 1.2 and reads the same
-ID, so software tells the levels apart by PARAMS and the revisions of a
-level by ID.
+[4:0]. Versions 2.0 and 2.1 have the register block of release 1.2 and read
+the same ID, so software tells the levels apart by PARAMS and the revisions
+of a level by ID.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +69,14 @@ level by ID.
      - 0x2000_0010
      - (all, a layout of its own)
      - as release 1.2
+   * - 2.1
+     - ``nht16``
+     - 0x4E48_5402
+     - 0x2000_0010
+     - threshold-voltage layers only
+     - as release 1.2
 
+Version 2.1 changes no logic, so software reads it exactly as version 2.0.
 A driver that has to serve every version writes INJECT before each row write
 that injects and clears it after, which gives the same result on all three.
 A driver that reads PARAMS 0x2000_0010 may use every 13-bit index and name
@@ -88,7 +103,7 @@ sees differently is listed here and detailed in the sections below.
 
    * - Item
      - Release 1.2 (``nht``)
-     - Version 2.0 (``nht16``)
+     - Version 2.1 (``nht16``)
    * - SRAM banks, table entries
      - 14, 7,168
      - 16, 8,192
@@ -122,16 +137,16 @@ sees differently is listed here and detailed in the sections below.
      - 128
    * - ``core_clk`` insertion delay at SS, ideal edge, mean and latest
      - 269.6 ps, 313.8 ps (run 29)
-     - 263.6 ps, 307.5 ps (``make insertion``)
+     - 267.6 ps, 317.9 ps (``make insertion``)
    * - Supply straps per net on M8, M9
      - 9, 15
      - 10, 16
    * - Static IR drop at SS, worse rail
      - 1.56% (9.8 mV)
-     - 1.42% (9.0 mV)
-   * - Power in the ``workload`` run at TT
+     - 1.41% (8.9 mV) (run 48)
+   * - Power in the ``workload`` run at SS, sign-off's corner
      - 123.0 mW, of it 103.0 mW the SRAMs
-     - 144.4 mW, of it 117.7 mW the SRAMs
+     - 141.6 mW, of it 117.7 mW the SRAMs (run 48)
    * - Spare cells
      - 780, of them 771 left (run 30)
      - 935, all left (``make spares``)
@@ -147,7 +162,7 @@ Views
 =====
 
 The views of release 1.2 are written to ``build/nht_1_2/views`` and those of
-version 2.0 to ``build/nht16/views``. Every file name carries the level.
+version 2.1 to ``build/nht16/views``. Every file name carries the level.
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +203,12 @@ version 2.0 to ``build/nht16/views``. Every file name carries the level.
      - ``func`` and ``shift``, written flat from the block's constraints with
        the port budgets resolved on the final layout
 
-Add ``DESIGN=nht16`` to each make command for version 2.0. The views of both
+Add ``DESIGN=nht16`` to each make command for version 2.1. The views of both
 levels describe one cell named ``nht_top``, so a chip reads the views of one
-level only. The models of version 2.0 mark each arc that rests on the SRAM's
+level only. The models of version 2.1 mark each arc that rests on the SRAM's
 typical-only timing view as an estimate, which on its layout is only the
 minimum period of ``core_clk``. The models of release 1.2 were handed off
-without the marks. The LEF of version 2.0 lists the supply pins after the
+without the marks. The LEF of version 2.1 lists the supply pins after the
 signal pins.
 
 The committed LEF and Liberty files must equal the ones that ``make views``
@@ -238,8 +253,9 @@ of the views in OpenSTA, one corner per session, ``scan_clk`` with
 models' arcs back within 0.25 ps and without derates, so the arcs carry
 none. The figures of release 1.2 are those of run 29, which ``make
 insertion`` gives again within 0.05 ps on the views of release 1.2. Those of
-``nht16`` come from ``make DESIGN=nht16 insertion`` on the views of its
-final layout (DEF f46f6036).
+``nht16`` come from ``make DESIGN=nht16 insertion`` on the views of version
+2.1 (DEF f51576fc). Its LVT leaf buffers put the mean of ``core_clk`` at SS 4.0
+ps and the latest sink 10.4 ps later than in version 2.0 (263.6 and 307.5 ps).
 
 .. list-table:: Clock insertion delay at an ideal edge, rising, no derates, in ps
    :header-rows: 1
@@ -258,72 +274,72 @@ final layout (DEF f46f6036).
      - 269.6
      - 313.8
      - 238.1
-     - 263.6
-     - 307.5
+     - 267.6
+     - 317.9
    * - ``core_clk``
      - TT
      - 185.9
      - 208.0
      - 241.6
      - 183.5
-     - 204.1
-     - 236.1
+     - 206.5
+     - 242.0
    * - ``core_clk``
      - FF
      - 158.9
      - 175.3
      - 203.7
      - 154.0
-     - 172.7
-     - 198.6
+     - 174.1
+     - 202.0
    * - ``cfg_clk``
      - SS
      - 253.3
      - 258.5
      - 264.0
-     - 238.0
-     - 246.0
-     - 251.8
+     - 242.1
+     - 250.5
+     - 256.5
    * - ``cfg_clk``
      - TT
      - 192.6
      - 196.4
      - 201.0
-     - 185.3
-     - 191.4
-     - 195.9
+     - 187.9
+     - 194.3
+     - 198.9
    * - ``cfg_clk``
      - FF
      - 158.5
      - 161.8
      - 166.3
-     - 156.4
-     - 161.7
-     - 165.6
+     - 157.9
+     - 163.3
+     - 167.3
    * - ``scan_clk``, shift mode
      - SS
      - 262.8
      - 298.8
      - 343.7
-     - 265.3
-     - 290.8
-     - 335.6
+     - 265.5
+     - 294.8
+     - 345.9
    * - ``scan_clk``, shift mode
      - TT
      - 206.2
      - 228.0
      - 262.2
      - 202.5
-     - 223.0
-     - 255.4
+     - 225.4
+     - 261.3
    * - ``scan_clk``, shift mode
      - FF
      - 173.9
      - 190.3
      - 219.0
-     - 168.5
-     - 186.9
-     - 213.1
+     - 168.4
+     - 188.3
+     - 216.6
 
 The earliest figure is the early arrival at the earliest sink, and the latest
 is the late arrival at the latest sink. The mean takes each flop midway
@@ -338,9 +354,9 @@ The block's port budgets are placed at that mean arrival of each clock's
 registers, so the chip's tree must balance each clock pin such that this mean
 lines up with the chip's own registers at the block's ports. A tree that
 balances to the models' latest arc instead would clock the block's port
-registers about 44 ps ahead of the chip's at SS at either level (44.2 ps in
-release 1.2, 43.9 ps in ``nht16``), more than the 42 ps (5% of the period)
-that the block's own sign-off allows its port registers.
+registers 44.2 ps (release 1.2) or 50.3 ps (``nht16``) ahead of the chip's at
+SS, more than the 42 ps (5% of the period) that the block's own sign-off
+allows its port registers.
 
 The block's own reports give the same tree with the ``BUFx2_ASAP7_75t_R``
 driving cell of the constraints at the clock pins, which the models leave out.
@@ -599,7 +615,12 @@ DESIGN=nht16 views``, DEF f46f6036).
 At SS the minimum period comes from the bank loop, whose worst path ends at
 an SRAM address pin, so it is an estimate at both levels (Limits of the
 views). The area of the models is not the outline, which the LEF gives. The
-models give no leakage or power.
+models of version 2.1 carry the block's leakage at their corner as
+``cell_leakage_power``: 2.402, 2.100 and 2.086 mW at SS, TT and FF, of which
+2.062 mW is the SRAMs' at every corner (``make DESIGN=nht16 views``). The
+router's power report gives these with every input high half the time, which
+comes out below the leakage on the workload (section Power). The models of
+release 1.2 give no leakage or power.
 
 Resets
 ======
@@ -944,15 +965,57 @@ the block's share.
      - 9.8 mV (1.56%)
      - 9.1 mV (1.44%)
    * - ``nht16``
-     - 39
-     - 9.0 mV (1.42%)
-     - 8.6 mV (1.36%)
-     - 9.9 mV (1.58%)
+     - 48
+     - 8.9 mV (1.41%)
+     - 8.5 mV (1.35%)
+     - 10.0 mV (1.59%)
 
 At both levels the block takes about half of the 3%. In ``nht16`` the sixteen
 SRAMs draw 64 mW in the analysis, against 56 mW, and the die has 14% more
 area with one more strap pair each way. The chip's own analysis covers its
 grid up to the block's pins.
+
+Power on the workload
+---------------------
+
+``make power`` and ``make DESIGN=nht16 power`` cost every instance of the
+final layout on a sign-off run's extraction and workload activity, at SS,
+TT and FF, with the specification's 4 mW for each SRAM, and their SS totals
+equal sign-off's ``power_mw`` (runs 45 and 48). The chip's own power budget
+should use these figures; the timing models carry leakage only.
+
+.. list-table:: Power on the workload, mW
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - SS total
+     - of it SRAMs
+     - TT total
+     - Leakage SS
+     - Leakage TT
+     - Leakage FF
+   * - release 1.2
+     - 45
+     - 123.0
+     - 103.0
+     - 126.6
+     - 2.643
+     - 1.924
+     - 1.880
+   * - ``nht16`` 2.1
+     - 48
+     - 141.6
+     - 117.7
+     - 147.1
+     - 2.467
+     - 2.107
+     - 2.090
+
+The SRAMs' leakage, 1.805 mW for fourteen and 2.062 mW for sixteen, is the
+same at every corner, since the SRAM has one typical Liberty view. Leakage
+here follows the workload's state of each pin, and comes out above the
+models' figures, which take every input high half the time.
 
 Spare cells
 ===========
@@ -1225,16 +1288,17 @@ be pointed at ``nht16``:
   copies and patches the base's RTL only. A fix of ``nht16`` needs its own
   folder and build folder, and its RTL patch must apply to the derivative's
   file list, which includes ``nht16/rtl/``.
-* The digest file of the fix must hold f46f6036, and a clean build of the
-  derivative's release commit must give that DEF again before the patch is
-  applied. Only the base has been shown to rebuild bit for bit so far.
+* The digest file of the fix must hold f51576fc, the final DEF of version
+  2.1, and a clean build of the derivative's release commit must give that
+  DEF again before the patch is applied. ``make DESIGN=nht16 release_2_0``
+  does the same for version 2.0 (f46f6036).
 * ``nht16/flow.mk`` sets no release checks, and its sign-off inputs, target
   checks and netlists name the final layout. They would name the patched
   layout, its synthesis and the patched RTL, as the base's settings do.
 * ``flow/views.mk`` writes the views of a derivative from its final layout
   and would take the patched database instead.
 * Sign-off needs a configuration for the change with the same limits and a
-  ``[frozen]`` table against the final DEF of version 2.0, and a design file
+  ``[frozen]`` table against the final DEF of version 2.1, and a design file
   that names the patched copy of the RTL, as ``eco/release_1_2/design.json``
   does for release 1.2. The present configuration of ``nht16`` freezes
   nothing.

@@ -1226,25 +1226,39 @@ those SLVT cells had setup slack to spare: synthesis, repair and the ECO
 pick the fastest flavour where they size for delay or slew, and nothing gave
 it back once the paths closed.
 
-Release 2.1 adds a recovery stage between the ECO and the fill. On the
-routed database, with the flow's own extraction, it gives every cell with
-spare setup slack the next slower flavour (SLVT to LVT, then LVT to RVT).
-The flavours of a cell share its outline and pins, so no wire changes and
-no cell moves. The clock network is held, from the clock ports to the
-register clock pins, because its delays set the insertion delay, the skew
-and the credit offsets. The cells are taken in steps from the most slack
-down, and in turns within a step, every eighth cell at a time, so that a
-path seldom has all its cells changed at once. After each turn the changed
-cells whose paths fell under the ECO's setup margin (20 ps at SS, both
-modes) get their flavour back, and so do changed cells that load a driver
-on a path under the margin. A changed driver that breaks a slew or
-capacitance limit gets its flavour back too. A slower flavour only adds
-delay, so hold can only gain, and the stage reports it.
+Release 2.1 adds a recovery stage between the ECO and the fill. It works on
+the routed database with the flow's own extraction, and changes only the
+threshold flavours of cells. The flavours of a cell share its outline and
+pins, so no wire changes and no cell moves.
 
-The clock network, the largest group, was tried as well. Fewer gate copies
-(only the reorder-buffer slot gates copied) and LVT tree buffers each took
-the insertion delay past its 350 ps limit, and smaller repair buffers gave
-nothing measurable (run 46).
+The clock network is held as built, from the clock ports to the register
+clock pins, except for its leaves. The tree builder uses SLVT buffers for
+the insertion delay, and the buffers at the leaves, which drive register
+and SRAM clock pins or credit delay buffers and nothing else of the tree,
+carry a good part of its internal power. They take the LVT flavour first,
+which puts their sinks about 4 ps later at SS on average. A leaf whose
+sinks then see more than the tree's slew aim of 80 ps at SS keeps SLVT,
+because the aim is what keeps sign-off's clock-pin limit of 60 ps at TT
+(section Clock tree). Leaves that drive clock gates stay SLVT, since they
+would move the gated registers against the others.
+
+Every other cell with spare setup slack then takes the next slower flavour
+(SLVT to LVT, then LVT to RVT). The cells are taken in steps from the most
+slack down, and in turns within a step, every eighth cell at a time, so
+that a path seldom has all its cells changed at once. After each turn the
+changed cells whose paths fell under the ECO's setup margin (20 ps at SS,
+both modes) get their flavour back, and so do changed cells that load a
+driver on a path under the margin. A changed driver that breaks a slew or
+capacitance limit gets its flavour back too. A slower flavour only adds
+delay to the data paths, so hold can only gain there. The stage reports the
+clock arrivals and the margins before and after, and fails on a setup miss
+of its margin, a hold miss or a slew violation.
+
+The clock network's structure was tried as well. Fewer gate copies (only
+the reorder-buffer slot gates copied) and smaller tree buffers each took the
+insertion delay past its 350 ps limit at the tree stage, all tree buffers
+LVT took it past the limit on the routed layout, and smaller repair buffers
+gave nothing measurable (run 46).
 
 Verification
 ============

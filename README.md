@@ -11,7 +11,8 @@ layout:
 
 | Level | Banks, entries | Cells after synthesis | Stage |
 |---|---|---|---|
-| `nht16`, version 2.0 | 16, 8,192 | 66,328 | signed off (run 44) |
+| `nht16`, version 2.1 | 16, 8,192 | 66,328 | whole sign-off passes on the working build (run 48); release run not yet made |
+| `nht16`, version 2.0 | 16, 8,192 | 66,328 | signed off (run 44), rebuilt by `make DESIGN=nht16 release_2_0` |
 | `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off (runs 31 and 44) |
 
 ![Final layout of release 1.2, cells coloured by unit](doc/images/nht_layout.png)
@@ -36,24 +37,63 @@ the project's own target checks. The hand-off LEF and Liberty views of both leve
 
 ## Status
 
-**Version 2.0 is level `nht16` at commit `e42eb5d`, and it is signed off.** On a fresh clone of
-that commit, beside the project's lock and in CI's environment, `make signoff
-SIGNOFF_FLAGS=--record` built both levels from their RTL and gave `SIGNOFF PASS nht16: 29 passed`,
-with the goals check judging the die area, the views held by the rebuilt check, and every
-project target check met. `signoff run signoff/nht16.toml --release` on the same build then
-gave `SIGNOFF PASS nht16: 30 passed`, the record check included (run 44,
-[runs/44_release_2_0.rst](runs/44_release_2_0.rst)). The layout is that of run 39, rebuilt bit
-for bit (final DEF `f46f6036`). Later commits change documents only.
+**Version 2.1 is level `nht16` at commit `a00656b`: release 2.0 with its power recovered.** A
+recovery stage after the ECO gives 406 leaf buffers of the clock tree the LVT flavour and 24,844
+other cells a slower flavour where setup slack allows, without moving a cell or changing a wire
+(the plan, Power recovery; run 46). Sign-off's `power_mw` at its corner, SS, fell from 144.41
+to 141.64 mW, so logic and clock fell from 26.72 to 23.95 mW (-10.4%, the goal asks -10%), and the goals check now
+judges `power_mw` <= 141.7 mW and `leakage_power_mw` <= 3.658 mW. The whole sign-off of the
+working build, `make DESIGN=nht16 signoff_level SIGNOFF_FLAGS=--record`, gave `SIGNOFF PASS nht16: 29 passed` with
+every project target check met (run 48; final DEF `f51576fc`). The first recovered layout
+failed the clock-pin slew at TT on three registers and was corrected (run 47). **Not done yet:**
+the release run from a clean checkout of the release commit (`make signoff
+SIGNOFF_FLAGS=--record`, then `--release` for both levels), so version 2.1 is not released and
+the figures below are those of run 48. Commits after `a00656b` change records and documents
+only, apart from `runs/signoff.csv`, which run 48 wrote.
 
-**Version 1.2 stays signed off.** The same clone gave `SIGNOFF PASS nht: 30 passed` and, with
-`--release`, `SIGNOFF PASS nht: 31 passed`: the base rebuilt bit for bit (`46b73ee9`), the
-frozen check 17 of 17 against the final layout of release 1.1, and every project target check
-met, with the figures of run 31 (run 44). Its bench gained the `counter_clear` change below, so
-the bench check was judged again. Release 1.2's history: first signed off at commit `10631ba`
-(run 31), signed off again at commits `20f628a` (run 37) and `1034ae3` (run 40). Release 1.1
-(commit `1fe5611`, run 29) stays buildable with `make release_1_1`.
+**Version 2.0 stays buildable.** `make DESIGN=nht16 release_2_0` fills the ECO's database
+without the recovery, writes its GDS and compares the DEF with release 2.0's (`f46f6036`,
+[nht16/release_2_0.sha256](nht16/release_2_0.sha256)); it passed, and failed on a copy with one
+cell changed (run 46). Version 2.0 was signed off at commit `e42eb5d` (run 44).
 
-### Version 2.0: level nht16
+**Release 1.2 stays signed off** (run 44 at commit `e42eb5d`: the base bit for bit,
+`46b73ee9`, and the frozen check 17 of 17). The scripts that it shares changed since only under
+settings that the base does not set: its stage stamps are unchanged, its views come out byte for
+byte as committed, and CI's base check on a fresh clone of commit `a00656b` rebuilt the base to
+`46b73ee9`. Its whole sign-off was not run again at this commit. Release 1.1 (commit `1fe5611`,
+run 29) stays buildable with `make release_1_1`.
+
+### Power
+
+Power on the workload, from `make power` (`flow/report_power.tcl`, `flow/power_groups.py`) on
+each sign-off run's activity and parasitics; the totals agree with sign-off's `power_mw` within
+0.001%. SS is sign-off's corner for power. In mW:
+
+| Group | 1.2 SS (run 45) | 2.0 SS (run 45) | 2.1 SS (run 48) | 2.0 TT | 2.1 TT |
+|---|---|---|---|---|---|
+| SRAMs, with 4 mW each by the specification | 102.998 | 117.692 | 117.691 | 117.695 | 117.695 |
+| Clock network: tree buffers, clock gates, register clock pins | 7.021 | 9.840 | 9.386 | 11.893 | 11.576 |
+| Registers | 2.864 | 3.290 | 3.073 | 3.871 | 3.763 |
+| Combinational logic | 3.948 | 5.305 | 4.177 | 5.334 | 4.937 |
+| Hold buffers | 0.293 | 0.324 | 0.324 | 0.401 | 0.401 |
+| Repair and port buffers | 5.882 | 7.960 | 6.981 | 9.214 | 8.709 |
+| Spares and tie cells | 0.003 | 0.003 | 0.003 | 0.000 | 0.000 |
+| **Total** (sign-off `power_mw` at SS) | **123.009** (123.010) | **144.413** (144.414) | **141.637** (141.637) | 148.410 | 147.081 |
+| Logic and clock | 20.011 | 26.722 | 23.945 (-10.4%) | 30.714 | 29.385 |
+
+Leakage, in each total above, by corner (mW):
+
+| Level | SS | TT | FF | SLVT cells |
+|---|---|---|---|---|
+| Release 1.2 (run 45) | 2.643 | 1.924 | 1.880 | 8.60% |
+| Version 2.0 (run 45) | 3.658 | 2.302 | 2.215 | 15.57% |
+| Version 2.1 (run 48) | 2.467 | 2.107 | 2.090 | 1.16% |
+
+The SRAMs' 2.062 mW (1.805 mW at 14 banks) is the same at every corner, since the SRAM has one
+typical Liberty view. Three other changes to the clock tree were tried and missed the insertion
+delay (run 46).
+
+### Level nht16
 
 `nht16` is the specification's planned size: sixteen banks and the whole table of 8,192
 entries, so that every 13-bit index has an entry, with release 1.2's function on an outline of
@@ -69,15 +109,33 @@ build folder `build/nht16`).
   by sign-off's goals check against the specification's limits.
 * Clock tree: the tree builder copies the clock gates of this level (`CLOCK_GATE_COPIES`, 770
   gates out of 200), and a tree hook resizes the buffers that the copies' test enables get (run
-  39). The skew schedule with its achieved arrivals, credit registers included, is in
+  39). Since version 2.1 the leaf buffers are LVT where their sinks stay within the slew aim.
+  The skew schedule with its achieved arrivals, credit registers included, is in
   [doc/skew_schedule.rst](doc/skew_schedule.rst).
+* Power recovery: `flow/recover.tcl` runs between the ECO and the fill when `POWER_RECOVERY` is
+  1, which only `nht16` sets (`make DESIGN=nht16 recover`).
 * Views: LEF and Liberty at SS, TT and FF in [views/](views/) (`nht16.lef`, `nht16_*.lib`), built
   by `make DESIGN=nht16 views` and held by sign-off's rebuilt check. The models mark the
   minimum period of `core_clk` as an estimate, since it runs through the SRAM's typical-only
-  view. Netlist, SPEF per corner and SDC per mode stay in `build/nht16/views`.
+  view, and carry the block's leakage at their corner (2.400, 2.100 and 2.086 mW at SS, TT and
+  FF, with every input high half the time). Netlist, SPEF per corner and SDC per mode stay in
+  `build/nht16/views`.
+* Simulation: `make DESIGN=nht16 sim` runs release 1.2's locked testbench on the 16-bank RTL
+  (`sim_seeds` too), in `build/tb_nht16`.
 * Integration: [doc/integration.rst](doc/integration.rst) covers both levels: pins and sides,
   clock latencies for the chip's tree, port budgets, power pins and IR drop, views, the 935
   spare cells by region and how a metal-only change would be made on this layout.
+
+**Closed in version 2.1:**
+
+* Power by group, unit and corner for both levels (run 45), with release 2.0's and 1.2's
+  totals equal to sign-off's.
+* Logic and clock power down by 10.4% at SS, `power_mw` 141.64 mW against the goal of 141.7 mW,
+  leakage 2.467 mW against 3.658, SLVT cells 1.16% of the cells against 15.57% (runs 46 and 48).
+* Release 2.0 rebuilt bit for bit by `make DESIGN=nht16 release_2_0`, and its check seen failing.
+* Leakage in the `nht16` Liberty views, read back by a check that was seen failing.
+* A make target for the locked testbench on the 16-bank RTL: 13 of 13 tests at seed 1, and
+  `counter_clear` over seeds 1 to 20.
 
 **Closed in version 2.0:**
 
@@ -113,9 +171,12 @@ build folder `build/nht16`).
   is reasoning, not a proof.
 * Sign-off's `rtl` check rests 314 of 30,610 compare points of release 1.2, all behind the
   SEC-DED encoders and decoders, on random cycles rather than a proof (runs 27, 29 and 31).
-* The testbench has no make target at 16 banks: `make sim` and `make release_sim` run the
-  14-bank RTL, and the 16-bank seed sweep of run 41 ran on a hand-made copy of the release
-  sources with the derivative's two files.
+* Version 2.1's release run from a clean checkout is not yet made (see Status).
+* Setup at SS is thinner after the recovery: +12.8 ps at sign-off against +31.4 ps in 2.0,
+  though the stage kept 20 ps on the flow's extraction, since some long nets read more on
+  sign-off's extraction (run 46).
+* Fewer clock-gate copies or smaller tree buffers, which run 45 points to as the largest
+  remaining lever, each missed the 350 ps insertion delay at the tree stage (run 46).
 * Release 1.2's Liberty does not mark its SRAM-bound minimum period as an estimate, as
   `nht16`'s does; its committed views are kept as signed off.
 * The spare cells of release 1.2's database, which is read back from its DEF, carry no
@@ -156,21 +217,21 @@ reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why re
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 44, as run 31) | nht16 (run 44, as run 39) | Source | Met, 1.2 / nht16 |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 44, as run 31) | nht16, version 2.1 (run 48) | Source | Met, 1.2 / nht16 |
 |---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +31.4 / +146.3 / +204.9 ps | sign-off slack | yes / yes |
-| Setup, shift, SS | >= 0 | +762.7 ps | +725.4 ps | sign-off slack | yes / yes |
-| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +33.1 / +17.9 ps | sign-off slack | yes / yes |
-| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +33.1 / +17.9 ps | sign-off slack | yes / yes |
-| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 279.7 ps mean, 314.5 ps latest | `make targets`, sign-off SS parasitics | yes / yes |
-| cfg_clk against core_clk | within 80 ps | -21.2 ps | -21.5 ps | `make targets` | yes / yes |
-| Skew among flops without offset | <= 80 ps | 54.7 ps | 33.3 ps | `make targets` | yes / yes |
-| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +30.9 ps (+26.0 to +35.3) | `make targets` | yes / yes |
-| Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps) | 23.8 ps | 13.9 ps | sign-off clocks | yes / yes |
+| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +12.8 / +136.5 / +200.2 ps | sign-off slack | yes / yes |
+| Setup, shift, SS | >= 0 | +762.7 ps | +726.2 ps | sign-off slack | yes / yes |
+| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | sign-off slack | yes / yes |
+| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | sign-off slack | yes / yes |
+| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 283.9 ps mean, 324.6 ps latest | `make targets`, sign-off SS parasitics | yes / yes |
+| cfg_clk against core_clk | within 80 ps | -21.2 ps | -20.9 ps | `make targets` | yes / yes |
+| Skew among flops without offset | <= 80 ps | 54.7 ps | 41.3 ps | `make targets` | yes / yes |
+| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +36.7 ps (+31.0 to +41.3) | `make targets` | yes / yes |
+| Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps) | 23.8 ps | 11.2 ps | sign-off clocks | yes / yes |
 | Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | sign-off clocks | yes / yes |
 | Hold buffers | < 10% of cell area | 5.18% | 4.62% | `make targets` | yes / yes |
-| SLVT cells | <= 25% | 8.60% | 15.57% | `make targets` | yes / yes |
-| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.42% (9.0 mV) | sign-off ir | yes / yes |
+| SLVT cells | <= 25% | 8.60% | 1.16% (15.57% in 2.0) | `make targets` | yes / yes |
+| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.41% (8.9 mV) | sign-off ir | yes / yes |
 | Latency | exactly 18 cycles | 18 | 18 | testbench, every result | yes / yes |
 | Uncontended path | <= 10 cycles | 3 | 3 | `make targets` | yes / yes |
 | Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | testbench workload | yes / yes |
@@ -181,7 +242,7 @@ reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why re
 | Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes |
 | Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes |
 | Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | (no ECO) | sign-off frozen | yes / - |
-| Power (workload, TT) |  | 123.0 mW, of it 103.0 mW the SRAMs | 144.4 mW, of it 117.7 mW the SRAMs | sign-off power |  |
+| Power (workload, SS) | nht16 2.1: <= 141.7 mW (logic and clock 10% under 2.0) | 123.0 mW, of it 103.0 mW the SRAMs | 141.6 mW, of it 117.7 mW the SRAMs (2.0: 144.4) | sign-off power, goals | - / yes |
 
 The block is one flat level, so no flat timing across a hierarchy applies. The SRAM has only a
 typical timing view, so sign-off derates it by 10%, and figures of paths through it are
@@ -206,7 +267,10 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 | `make release_equiv`, `make eco_paths` | the proof of the patched netlist against the RTL of release 1.2, and the slack of the changed paths before and after |
 | `make release_sim`, `make release_sim TEST=name SEED=n` | testbench runs on the patched copy of release 1.2 |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then its target checks; `make signoff_level DESIGN=nht16` runs one level |
-| `make DESIGN=nht16 synth` ... `final`, `make DESIGN=nht16 targets` | the derivative's flow stage by stage, and its target checks |
+| `make DESIGN=nht16 synth` ... `final`, `make DESIGN=nht16 targets` | the derivative's flow stage by stage, with the power recovery (`recover`) between `eco` and `final`, and its target checks |
+| `make DESIGN=nht16 release_2_0` | release 2.0's final layout and GDS beside version 2.1, with the check of its DEF against release 2.0's (`f46f6036`) |
+| `make DESIGN=nht16 sim`, `sim_seeds` | release 1.2's locked testbench on the 16-bank RTL |
+| `make power`, `make DESIGN=nht16 power` | power by group, unit and corner on a sign-off run's activity and parasitics (`POWER_SIGNOFF`), checked against its `power_mw` |
 | `make targets` | the targets of the specification that sign-off does not measure |
 | `make views`, `make views_commit`; `make DESIGN=nht16 views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of a level for integration, with their checks; copy the checked LEF and Liberty into `views/` |
 | `make DESIGN=nht16 integration_figures` | the clock latencies, spare cells and pin spans of a level that the integration notes give (`insertion`, `spares`, `pins`) |
