@@ -136,6 +136,8 @@ build folder `build/nht16`).
 * Leakage in the `nht16` Liberty views, read back by a check that was seen failing.
 * A make target for the locked testbench on the 16-bank RTL: 13 of 13 tests at seed 1, and
   `counter_clear` over seeds 1 to 20.
+* CI keeps every check: on a fresh clone of commit `331e28a`, with an empty home, it passed in
+  768 s with the machine otherwise idle at the end (937 s on `a00656b` beside run 48).
 
 **Closed in version 2.0:**
 
