@@ -1,5 +1,6 @@
 # Testbench runs in Poppy: make poppy_sim, or make poppy_sim TEST=name SEED=n
 # Poppy's own closing lines start with "poppy: " and are left out of the verdict.
+# It reads the file list of tb/sim.mk, so DESIGN=nht16 runs the 16-bank RTL as make sim does.
 
 ifndef SIM_TESTS
 include tb/sim.mk
@@ -9,12 +10,12 @@ POPPY_CMD ?= poppy
 POPPY_CACHE ?= $(SIM_BUILD)/poppy-cache
 
 .PHONY: poppy_sim
-poppy_sim:
+poppy_sim: $(SIM_FILE_LIST) $(SIM_SOURCES)
 	@mkdir -p $(SIM_BUILD)/poppy-logs
 	@failed=0; start=$$(date +%s.%N); \
 	for test in $(TEST); do \
 	  log=$(SIM_BUILD)/poppy-logs/$$test.log; \
-	  $(POPPY_CMD) sim -f tb/files.f --top nht_tb --cache $(POPPY_CACHE) --build-threads $(SIM_THREADS) \
+	  $(POPPY_CMD) sim -f $(SIM_FILE_LIST) -I$(SIM_INCLUDE) --top nht_tb --cache $(POPPY_CACHE) --build-threads $(SIM_THREADS) \
 	    --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -v '^poppy: ' $$log > $$log.bench; \
