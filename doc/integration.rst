@@ -23,8 +23,10 @@ layout with power recovered (the plan, Power recovery): 24,844 cells took a
 slower threshold flavour, and 406 leaf buffers of the clock tree the LVT
 one. Every wire, via, pin, cell place and fill cell is that of version 2.0,
 so only the threshold-voltage layers differ. Its final DEF has the digest
-f51576fc, and its sign-off is run 48. The figures of ``nht16`` on this page
-are those of version 2.1 where the recovery changes them (timing, clocks,
+f51576fc. Its whole sign-off is run 48, and its release run from a clean
+checkout of commit 8439b07 is run 49, which gave the same figures and also
+signed release 1.2 off again. The figures of ``nht16`` on this page are
+those of version 2.1 where the recovery changes them (timing, clocks,
 power, IR drop, views), and those of version 2.0's layout elsewhere (pins,
 outline, grid, spares), which version 2.1 keeps. Figures that we measured
 name the make target and script that made them. This page lists what the

@@ -499,3 +499,13 @@ standard cells without fill.
      - 0
      - 13,351
      - SIGNOFF PASS nht16: 29 passed, all targets met, on the working build with --record; power_mw 141.637 (goal 141.7, 2.0 144.414), leakage 2.467 mW, SLVT 1.16%, insertion 324.6 ps latest, clock slew at TT 57.8 ps; not the release run
+   * - 49
+     - release_2_1
+     - release run of nht16 version 2.1 and release 1.2 from a clean checkout of 8439b07
+     - +12.8
+     - 0
+     - +15.0
+     - 4
+     - 0
+     - 13,351
+     - make signoff --record: SIGNOFF PASS nht 30 passed and nht16 29 passed, all targets met; --release side by side: SIGNOFF PASS nht16 30 passed (power_mw 141.64 <= 141.7 judged) and nht 31 passed (base 46b73ee9, frozen 17 of 17); DEF f51576fc; figures of runs 48 and 31 unchanged; release 2.0 rebuilt to f46f6036

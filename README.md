@@ -11,9 +11,9 @@ layout:
 
 | Level | Banks, entries | Cells after synthesis | Stage |
 |---|---|---|---|
-| `nht16`, version 2.1 | 16, 8,192 | 66,328 | whole sign-off passes on the working build (run 48); release run not yet made |
+| `nht16`, version 2.1 | 16, 8,192 | 66,328 | signed off (runs 48 and 49) |
 | `nht16`, version 2.0 | 16, 8,192 | 66,328 | signed off (run 44), rebuilt by `make DESIGN=nht16 release_2_0` |
-| `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off (runs 31 and 44) |
+| `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off (runs 31, 44 and 49) |
 
 ![Final layout of release 1.2, cells coloured by unit](doc/images/nht_layout.png)
 
@@ -37,31 +37,33 @@ the project's own target checks. The hand-off LEF and Liberty views of both leve
 
 ## Status
 
-**Version 2.1 is level `nht16` at commit `a00656b`: release 2.0 with its power recovered.** A
-recovery stage after the ECO gives 406 leaf buffers of the clock tree the LVT flavour and 24,844
-other cells a slower flavour where setup slack allows, without moving a cell or changing a wire
-(the plan, Power recovery; run 46). Sign-off's `power_mw` at its corner, SS, fell from 144.41
-to 141.64 mW, so logic and clock fell from 26.72 to 23.95 mW (-10.4%, the goal asks -10%), and the goals check now
-judges `power_mw` <= 141.7 mW and `leakage_power_mw` <= 3.658 mW. The whole sign-off of the
-working build, `make DESIGN=nht16 signoff_level SIGNOFF_FLAGS=--record`, gave `SIGNOFF PASS nht16: 29 passed` with
-every project target check met (run 48; final DEF `f51576fc`). The first recovered layout
-failed the clock-pin slew at TT on three registers and was corrected (run 47). **Not done yet:**
-the release run from a clean checkout of the release commit (`make signoff
-SIGNOFF_FLAGS=--record`, then `--release` for both levels), so version 2.1 is not released and
-the figures below are those of run 48. Commits after `a00656b` change records and documents
-only, apart from `runs/signoff.csv`, which run 48 wrote.
+**Version 2.1 is level `nht16`, released at commit `8439b07` (run 49): release 2.0 with its
+power recovered.** A recovery stage after the ECO gives 406 leaf buffers of the clock tree the
+LVT flavour and 24,844 other cells a slower flavour where setup slack allows, without moving a
+cell or changing a wire (the plan, Power recovery; run 46). Sign-off's `power_mw` at its corner,
+SS, fell from 144.41 to 141.64 mW, so logic and clock fell from 26.72 to 23.95 mW (-10.4%, the
+goal asks -10%), and the goals check judges `power_mw` <= 141.7 mW and `leakage_power_mw` <=
+3.658 mW. From a fresh clone of commit `8439b07`, with an empty build and home folder and CI's
+environment, both levels were built from the RTL and `make signoff SIGNOFF_FLAGS=--record` gave
+`SIGNOFF PASS nht: 30 passed` and `SIGNOFF PASS nht16: 29 passed` with every project target check
+of both levels met; on the same build `signoff run signoff/nht16.toml --release` gave `SIGNOFF
+PASS nht16: 30 passed` and `signoff run signoff/nht.toml --release` gave `SIGNOFF PASS nht: 31
+passed`, side by side with seven threads each (run 49). The final DEF of `nht16` came out as
+`f51576fc`, that of run 48, and both levels recorded the figures that `runs/signoff.csv`
+already held, so the figures below are those of runs 48 and 49 alike. The first recovered
+layout failed the clock-pin slew at TT on three registers and was corrected (run 47). Commits
+after `8439b07` change records, documents and the simulator's make target only.
 
 **Version 2.0 stays buildable.** `make DESIGN=nht16 release_2_0` fills the ECO's database
 without the recovery, writes its GDS and compares the DEF with release 2.0's (`f46f6036`,
-[nht16/release_2_0.sha256](nht16/release_2_0.sha256)); it passed, and failed on a copy with one
-cell changed (run 46). Version 2.0 was signed off at commit `e42eb5d` (run 44).
+[nht16/release_2_0.sha256](nht16/release_2_0.sha256)). It passed on the clone of run 49 in
+about a minute, from the ECO database that the build of version 2.1 had made, and failed on a
+copy with one cell changed (run 46). Version 2.0 was signed off at commit `e42eb5d` (run 44).
 
-**Release 1.2 stays signed off** (run 44 at commit `e42eb5d`: the base bit for bit,
-`46b73ee9`, and the frozen check 17 of 17). The scripts that it shares changed since only under
-settings that the base does not set: its stage stamps are unchanged, its views come out byte for
-byte as committed, and CI's base check on a fresh clone of commit `a00656b` rebuilt the base to
-`46b73ee9`. Its whole sign-off was not run again at this commit. Release 1.1 (commit `1fe5611`,
-run 29) stays buildable with `make release_1_1`.
+**Release 1.2 stays signed off**, now also at commit `8439b07` (run 49): the base rebuilt bit
+for bit to `46b73ee9`, the frozen check 17 of 17 in both runs, and the release run's record
+check 20 of 20 against the figures of run 31. Release 1.1 (commit `1fe5611`, run 29) stays
+buildable with `make release_1_1`.
 
 ### Power
 
@@ -128,6 +130,8 @@ build folder `build/nht16`).
 
 **Closed in version 2.1:**
 
+* The release run from a clean checkout of commit `8439b07`: both levels signed off, recorded
+  and released, with every project target check met (run 49).
 * Power by group, unit and corner for both levels (run 45), with release 2.0's and 1.2's
   totals equal to sign-off's.
 * Logic and clock power down by 10.4% at SS, `power_mw` 141.64 mW against the goal of 141.7 mW,
@@ -135,9 +139,13 @@ build folder `build/nht16`).
 * Release 2.0 rebuilt bit for bit by `make DESIGN=nht16 release_2_0`, and its check seen failing.
 * Leakage in the `nht16` Liberty views, read back by a check that was seen failing.
 * A make target for the locked testbench on the 16-bank RTL: 13 of 13 tests at seed 1, and
-  `counter_clear` over seeds 1 to 20.
+  `counter_clear` over seeds 1 to 20. The simulator's own target in
+  [tools/](tools/README.rst) now reads the same file list, so with `DESIGN=nht16` it runs the
+  16-bank RTL too: 13 of 13 at seed 1, and two tests failed on a copy with two pipes' pop lines
+  swapped.
 * CI keeps every check: on a fresh clone of commit `331e28a`, with an empty home, it passed in
-  768 s with the machine otherwise idle at the end (937 s on `a00656b` beside run 48).
+  768 s with the machine otherwise idle at the end (937 s on `a00656b` beside run 48, 912 s on
+  `ad2de46` beside run 49's recorded sign-off of `nht16`).
 
 **Closed in version 2.0:**
 
@@ -173,7 +181,6 @@ build folder `build/nht16`).
   is reasoning, not a proof.
 * Sign-off's `rtl` check rests 314 of 30,610 compare points of release 1.2, all behind the
   SEC-DED encoders and decoders, on random cycles rather than a proof (runs 27, 29 and 31).
-* Version 2.1's release run from a clean checkout is not yet made (see Status).
 * Setup at SS is thinner after the recovery: +12.8 ps at sign-off against +31.4 ps in 2.0,
   though the stage kept 20 ps on the flow's extraction, since some long nets read more on
   sign-off's extraction (run 46).
@@ -219,7 +226,7 @@ reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why re
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (run 44, as run 31) | nht16, version 2.1 (run 48) | Source | Met, 1.2 / nht16 |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (runs 44 and 49, as run 31) | nht16, version 2.1 (runs 48 and 49) | Source | Met, 1.2 / nht16 |
 |---|---|---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +12.8 / +136.5 / +200.2 ps | sign-off slack | yes / yes |
 | Setup, shift, SS | >= 0 | +762.7 ps | +726.2 ps | sign-off slack | yes / yes |
