@@ -23,11 +23,7 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 
-proc extract_and_time {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
+source [file dirname [info script]]/routed_extraction.tcl
 extract_and_time $::env(RESULT_DIR)/before.spef
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
