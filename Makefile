@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci_nht ci_nht16 ci_function ci_flow ci_early signoff signoff_level tools_present
+.PHONY: help ci ci_nht ci_nht16 ci_nht16_1250 ci_function ci_flow ci_early signoff signoff_level tools_present
 
 help:
 	@echo "make sim | sim TEST=name   testbench runs on the RTL"
@@ -20,8 +20,12 @@ help:
 	@echo "make doc/skew_schedule.rst doc/images/nht_layout.png   documents drawn from the final layout"
 	@echo "make targets               targets of the specification that sign-off does not measure"
 	@echo "make DESIGN=nht16 synth | floorplan | ... | final   stages of the derivative nht16"
-	@echo "make doc/images/nht16_layout.png   picture of the derivative's final layout"
-	@echo "make ci                    what CI runs, for release 1.2 and nht16"
+	@echo "make DESIGN=nht16 release_2_1 | release_2_0   nht16's final DEF against version 2.1's; version 2.0 beside it"
+	@echo "make DESIGN=nht16_1250 synth | floorplan | ... | final   stages of the 1,250 MHz grade nht16_1250"
+	@echo "make DESIGN=nht16_1250 sim | views | pin_places | grade_sources   the grade's bench, views and own checks"
+	@echo "make classes [CLASS_DB=... CLASS_SPEF=... CLASS_NAME=...]   setup endpoints by path class"
+	@echo "make doc/images/nht16_layout.png | nht16_1250_layout.png   pictures of the derivative's and the grade's final layouts"
+	@echo "make ci                    what CI runs, for release 1.2, nht16 and nht16_1250"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
 	@echo "make signoff_level DESIGN=nht16   one level"
 
@@ -30,6 +34,7 @@ include flow/views.mk
 include flow/integration.mk
 include flow/power.mk
 include flow/skew.mk
+include flow/classes.mk
 include checks/targets.mk
 include checks/derivative_sources.mk
 include tb/sim.mk
@@ -40,10 +45,11 @@ include model/model.mk
 # For release 1.2: function checks on its RTL, the flow of the base through placement with its
 # gates, the equivalence proof, the floorplan and scan check, the base check and the proof of the
 # patched netlist, and the early sign-off of the placed design. For the derivative nht16 the same
-# without the release's own checks. Before them, the derivative's own RTL files are compared with
-# the release sources.
+# without the release's own checks, and for the grade nht16_1250 the flow, the proof and the
+# early sign-off. Before them, the derivative's own RTL files are compared with the release
+# sources, and the grade's file list with the derivative's.
 # Each level runs in a make process of its own, and its steps run as soon as the steps that
-# they build on have passed, CI_JOBS steps at a time over both levels. The early sign-off, with
+# they build on have passed, CI_JOBS steps at a time over the levels. The early sign-off, with
 # six timing runs of a single thread each, is the longest chain. It starts as soon as its level
 # is placed, so it is listed first and takes a free job slot before the other steps.
 # The release sources are patched once before the levels, and the levels take them as they are,
@@ -52,13 +58,16 @@ CI_JOBS ?= 6
 CI_LEVEL_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_SRC)/inputs.sha256
 
 ci:
-	$(call ci_step,sources,$(MAKE) --no-print-directory release_sources derivative_sources)
-	$(MAKE) --no-print-directory -j $(CI_JOBS) ci_nht ci_nht16
+	$(call ci_step,sources,$(MAKE) --no-print-directory release_sources derivative_sources grade_sources)
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci_nht ci_nht16 ci_nht16_1250
 
-ci_nht ci_nht16:
+ci_nht ci_nht16 ci_nht16_1250:
 	$(CI_LEVEL_MAKE) DESIGN=$(patsubst ci_%,%,$@) ci_level
 
-ci_level: ci_early ci_flow ci_function
+# The grade nht16_1250 lists nht16's RTL files (grade_sources), so CI runs the function checks
+# on nht16's design file alone; the grade's whole sign-off runs them on its own.
+CI_FUNCTION ?= 1
+ci_level: ci_early ci_flow $(if $(filter 1,$(CI_FUNCTION)),ci_function)
 
 # Each step prints its start and end, with the load average, and its seconds.
 define ci_step
@@ -111,14 +120,15 @@ ci_early: ci_place
 	    --out $(SIGNOFF_OUT)/ci_early_$(DESIGN))
 
 # Sign-off
-# Every level from a clean checkout to GDS, the whole sign-off of each, then the own target
-# checks. The sign-off verdict is its last line; open items stand in signoff/pending. After a
+# Every level from a clean checkout to GDS (release 1.2, nht16 version 2.1 and the grade
+# nht16_1250), the whole sign-off of each, then the own target checks. The sign-off verdict is its last line; open items stand in signoff/pending. After a
 # change that moves the figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv.
 # make signoff_level DESIGN=nht16 runs one level alone.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory DESIGN=nht signoff_level
 	$(MAKE) --no-print-directory DESIGN=nht16 signoff_level
+	$(MAKE) --no-print-directory DESIGN=nht16_1250 signoff_level
 
 signoff_level: $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
@@ -137,9 +147,9 @@ doc/images/nht_layout.png: $(RELEASE_DEF) flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 PICTURE_PATCH=$(abspath $(ECO_PATCH)) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > $(RELEASE_BUILD)/final/readme_picture.log 2>&1
 
-# Layout picture of the derivative, drawn the same way from its final layout
-doc/images/nht16_layout.png: flow/picture.tcl FORCE
-	$(MAKE) --no-print-directory DESIGN=nht16 build/nht16/final/nht.def
+# Layout pictures of the derivative and its grade, drawn the same way from their final layouts
+doc/images/nht16_layout.png doc/images/nht16_1250_layout.png: doc/images/%_layout.png: flow/picture.tcl FORCE
+	$(MAKE) --no-print-directory DESIGN=$* build/$*/final/nht.def
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(abspath build/nht16/final/nht.def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > build/nht16/final/readme_picture.log 2>&1
+	PICTURE_DEF=$(abspath build/$*/final/nht.def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_CMD) flow/picture.tcl > build/$*/final/readme_picture.log 2>&1

@@ -15,3 +15,13 @@ DERIVATIVE_BANKS := $(shell sed -n 's/^NUM_BANKS *:= *//p' nht16/flow.mk)
 derivative_sources: $(RELEASE_STAMP) checks/derivative_sources.py
 	@python3 checks/derivative_sources.py --banks "$(DERIVATIVE_BANKS)" \
 	    --cfg $(DERIVATIVE_CFG) $(RELEASE_SRC)/rtl/nht_cfg.sv --top $(DERIVATIVE_TOP) $(RELEASE_SRC)/rtl/nht_top.sv
+
+# RTL file list of the grade nht16_1250 against nht16's
+# The grade lists nht16's files, and a unit that it changes stands in nht16_1250/rtl/ under the
+# same name. Fails on another list: make grade_sources GRADE_DESIGN=FILE
+GRADE_DESIGN ?= nht16_1250/design.json
+
+.PHONY: grade_sources
+
+grade_sources: checks/grade_sources.py
+	@python3 checks/grade_sources.py $(GRADE_DESIGN) nht16/design.json nht16_1250/rtl

@@ -30,6 +30,11 @@ RESET_CFG_CYCLES := 4
 CHECK_LOG_LINES := grep -vE '^(read |generated-by|\[(INFO|WARNING))'
 
 TARGET_CHECKS := target_clocks target_cells target_floorplan scan_shift reset_xcheck uncontended_path
+# A grade that must drop into another level's place on the chip keeps that level's outline and
+# signal pins, which its LEF view shows (PIN_REFERENCE).
+ifdef PIN_REFERENCE
+TARGET_CHECKS += pin_places
+endif
 
 .PHONY: targets $(TARGET_CHECKS)
 
@@ -67,6 +72,12 @@ target_floorplan:
 	@CHECK_LAYOUT=$(FLOORPLAN_DB) CELL_CHECKS=utilization UTILIZATION_RANGE="$(FLOORPLAN_UTILIZATION)" \
 	    $(PNR_CMD) checks/cell_targets.tcl > $(CHECKS_BUILD)/floorplan.log 2>&1; \
 	    status=$$?; $(CHECK_LOG_LINES) $(CHECKS_BUILD)/floorplan.log; exit $$status
+
+# Outline and signal pins of the hand-off view against the reference level's committed view
+PIN_VIEW ?= $(VIEWS_DIR)/$(VIEWS_NAME).lef
+.PHONY: pin_places
+pin_places: $(PIN_VIEW)
+	@python3 checks/pin_places.py $(PIN_REFERENCE) $(PIN_VIEW)
 
 # Netlist and chains of the layout for the scan shift simulation
 $(CHECKS_BUILD)/scan/netlist.v $(CHECKS_BUILD)/scan/chains.f &: FORCE

@@ -284,6 +284,10 @@ set span [expr {round($::env(NORTH_PIN_SPAN) * $dbu)}]
 set_io_pin_constraint -pin_names $north \
     -region top:[microns [expr {$core_middle - $span / 2}]]-[microns [expr {$core_middle + $span / 2}]]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# A grade that takes another level's place on the chip has that level's pins instead.
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+    source [file dirname [info script]]/pin_places.tcl
+}
 
 # Cells by unit, before the scan swap
 source [file dirname [info script]]/report_units.tcl

@@ -17,7 +17,11 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))[
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # The releases are built from the base's RTL whichever design is selected.
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC := constraints/nht_func.sdc
+# Periods of the functional clocks in ps, for the scripts that set the clocks themselves
+CLOCK_PERIODS_PS := $(shell python3 -c 'import json; print(" ".join("%d" % round(clock["period_ns"] * 1000) for clock in json.load(open("$(DESIGN_FILE)"))["clocks"][:2]))')
+CORE_PERIOD_PS := $(word 1,$(CLOCK_PERIODS_PS))
+CFG_PERIOD_PS := $(word 2,$(CLOCK_PERIODS_PS))
+SDC_FUNC ?= constraints/nht_func.sdc
 SDC_SHIFT := constraints/nht_shift.sdc
 
 # Kit, slow corner
@@ -139,6 +143,12 @@ ECO_HOLD_MARGIN := $(HOLD_MARGIN)
 ECO_SLEW_MARGIN := $(ROUTE_SLEW_MARGIN)
 # Flavours of the credit delay buffer, of one footprint, from which the ECO picks for each register
 CREDIT_DELAY_CELLS := $(foreach vt,SL L R,BUFx2_ASAP7_75t_$(vt))
+# Extraction of the routed database: the router's own, or at rcx OpenRCX in a session of its
+# own, as sign-off extracts (flow/routed_extraction.tcl). The kit's technology LEF has no via
+# resistance; the platform's RC settings give it in kilohms a cut, here in ohms.
+ROUTED_EXTRACTION ?= router
+CUT_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+RCX_CMD ?= openroad -no_splash -exit
 
 # Power recovery settings
 # At 1 a recovery stage on the routed database gives cells with spare setup slack a slower
@@ -160,15 +170,17 @@ GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := $(MACRO_MASTER)
 
+export CORE_PERIOD_PS CFG_PERIOD_PS
 export TOP NUM_BANKS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_MASTER MACRO_LEFS MACRO_LIBS LIB_FILES
 export DONT_USE_CELLS REPAIR_DONT_USE DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_HALO MACRO_CHANNEL MACRO_EDGE_GAP LONE_FACE_WIDTH
-export INGRESS_WIDTH
+export INGRESS_WIDTH PIN_REFERENCE
 export MACRO_PIN_LAYER TAP_CELL TAP_DISTANCE NORTH_PIN_SPAN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_ENABLE SIGNAL_LAYERS PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_BAND SCAN_OFFSET_GROUP
 export ASYNC_RESETS PORT_BUFFER FAST_LIB_FILES CLOCK_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_GATE_CELL CLOCK_GATE_COPIES
 export CREDIT_GROUP CREDIT_OFFSET CREDIT_DELAY_CELL CREDIT_FANOUT TIMED_PORTS CFG_CLOCK_LAG CFG_DELAY_BUFFER SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT HOLD_MARGIN
 export CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLEW_MARGIN FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN CREDIT_DELAY_CELLS SDC_FUNC SDC_SHIFT
+export ROUTED_EXTRACTION CUT_RESISTANCE RCX_CMD
 export SPARE_COUNT SPARE_CLUSTER SPARE_MIX SPARE_TIE RECOVER_SETUP_MARGIN RECOVER_STEPS RECOVER_TURNS RECOVER_CLOCK_LEAVES
 
 SYNTH_SETTINGS := TOP NUM_BANKS DONT_USE_CELLS LIB_FILES
@@ -185,8 +197,8 @@ CTS_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_BU
 ROUTE_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS FAST_LIB_FILES CLOCK_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLEW_MARGIN MACRO_MASTER \
     SETUP_MARGIN HOLD_MARGIN
 ECO_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LIB_FILES FAST_LIB_FILES CREDIT_GROUP CREDIT_OFFSET \
-    CREDIT_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN MACRO_MASTER TIMED_PORTS
-RECOVER_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_MAX_SLEW LIB_FILES FAST_LIB_FILES CREDIT_GROUP MACRO_MASTER RECOVER_SETUP_MARGIN RECOVER_STEPS RECOVER_TURNS RECOVER_CLOCK_LEAVES
+    CREDIT_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN MACRO_MASTER TIMED_PORTS ROUTED_EXTRACTION CUT_RESISTANCE
+RECOVER_SETTINGS := DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_MAX_SLEW LIB_FILES FAST_LIB_FILES CREDIT_GROUP MACRO_MASTER RECOVER_SETUP_MARGIN RECOVER_STEPS RECOVER_TURNS RECOVER_CLOCK_LEAVES ROUTED_EXTRACTION CUT_RESISTANCE
 FINAL_SETTINGS := FILL_CELLS
 
 # Stage outputs
@@ -245,7 +257,7 @@ $(NHT_BUILD)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
 
 $(NHT_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/report_units.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(if $(PIN_REFERENCE),flow/pin_places.tcl $(PIN_REFERENCE)) flow/scan.tcl flow/report_units.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS))
 
 $(NHT_BUILD)/pdn/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(FLOORPLAN_DB) flow/pdn.tcl,$(PDN_SETTINGS))
@@ -263,10 +275,10 @@ $(NHT_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call content_stamp,$(CTS_DB) flow/route.tcl flow/report_groups.tcl $(PNR_HOOK) $(SDC_FUNC),$(ROUTE_SETTINGS))
 
 $(NHT_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	$(call content_stamp,$(ROUTE_DB) flow/eco.tcl flow/routed_extraction.tcl $(if $(filter rcx,$(ROUTED_EXTRACTION)),flow/extract_rcx.tcl) flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(NHT_BUILD)/recover/inputs.sha256: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) flow/recover.tcl flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
+	$(call content_stamp,$(ECO_DB) flow/recover.tcl flow/routed_extraction.tcl $(if $(filter rcx,$(ROUTED_EXTRACTION)),flow/extract_rcx.tcl) flow/clock_groups.tcl $(PNR_HOOK) $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
 
 $(NHT_BUILD)/final/inputs.sha256: $(FINAL_INPUT_DB) FORCE
 	$(call content_stamp,$(FINAL_INPUT_DB) flow/final.tcl,$(FINAL_SETTINGS))

@@ -124,6 +124,29 @@ release_sim: $(RELEASE_STAMP)
 	$(MAKE) --no-print-directory -C $(RELEASE_SRC) -f $(CURDIR)/tb/sim.mk sim SIM_BUILD=$(CURDIR)/$(RELEASE_BUILD)/tb \
 	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(RELEASE_SIM_TESTS))" SEED=$(SEED)
 
+# Released layouts of nht16
+# A release's final DEF must equal the one that was signed off, whose digest is committed.
+define digest_check
+	@expected=$$(grep -v '^#' $(3) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(2) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	    echo "$(1): $(2) is $$actual, $(1) is $${expected:-unknown}"; rm -f $@; exit 1; fi; \
+	echo "$(1): $(2) equals the final layout of $(1) ($$actual)" | tee $@
+endef
+
+# Release 2.1 is the level's own final layout, which the later grades' changes to the shared
+# stage scripts must leave as it is.
+ifdef RELEASE_2_1_DIGEST
+RELEASE_2_1_DEF ?= $(FINAL_DEF)
+
+.PHONY: release_2_1
+
+release_2_1: $(NHT_BUILD)/checks/release_2_1.log
+
+$(NHT_BUILD)/checks/release_2_1.log: $(RELEASE_2_1_DEF) $(RELEASE_2_1_DIGEST)
+	@mkdir -p $(@D)
+	$(call digest_check,release 2.1,$(RELEASE_2_1_DEF),$(RELEASE_2_1_DIGEST))
+endif
+
 # Release 2.0 of nht16
 # Release 2.1 adds the power recovery after the ECO, so the fill on the ECO's database without it
 # rebuilds release 2.0 in a folder of its own. Its DEF must equal the one that was signed off.
@@ -143,10 +166,7 @@ $(RELEASE_2_0_DIR)/nht.odb: $(RELEASE_2_0_DIR)/inputs.sha256
 $(RELEASE_2_0_DIR)/nht.def: $(RELEASE_2_0_DIR)/nht.odb
 
 $(RELEASE_2_0_DIR)/check.log: $(RELEASE_2_0_DEF) $(RELEASE_2_0_DIGEST)
-	@expected=$$(grep -v '^#' $(RELEASE_2_0_DIGEST) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(RELEASE_2_0_DEF) | cut -d ' ' -f 1); \
-	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	    echo "release 2.0: $(RELEASE_2_0_DEF) is $$actual, release 2.0 is $${expected:-unknown}"; rm -f $@; exit 1; fi; \
-	echo "release 2.0: $(RELEASE_2_0_DEF) equals the final layout of release 2.0 ($$actual)" | tee $@
+	$(call digest_check,release 2.0,$(RELEASE_2_0_DEF),$(RELEASE_2_0_DIGEST))
 
 $(RELEASE_2_0_DIR)/gds_inputs.sha256: $(RELEASE_2_0_DIR)/nht.def FORCE
 	$(call content_stamp,$(RELEASE_2_0_DIR)/nht.def flow/gds_merge.py,GDS_ALLOW_EMPTY)

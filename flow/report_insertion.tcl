@@ -78,8 +78,8 @@ set out [open $::env(REPORT_FILE).part w]
 # every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-ideal_clock core_clk 840
-ideal_clock cfg_clk 1680
+ideal_clock core_clk $::env(CORE_PERIOD_PS)
+ideal_clock cfg_clk $::env(CFG_PERIOD_PS)
 report_clock $out core_clk func
 report_clock $out cfg_clk func
 

@@ -102,8 +102,8 @@ foreach cell $cells {
 # arcs. Ports switch at the clock edge with no slew, as in the layout's timing below. The chip
 # applies the block's own cell derates and output load from its SDC: the model's setup and hold
 # checks hold the derates already, but its clock-to-output arcs do not.
-create_clock -name core_clk -period 840 [get_ports core_clk]
-create_clock -name cfg_clk -period 1680 [get_ports cfg_clk]
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
+create_clock -name cfg_clk -period $::env(CFG_PERIOD_PS) [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
 set sdc [open $::env(MODEL_SDC)]

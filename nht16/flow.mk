@@ -60,6 +60,10 @@ CLOCK_TREE_HOOK := tools/clock_tree_copies.tcl
 # threshold flavour, keeping the ECO's setup margin (flow/recover.tcl).
 POWER_RECOVERY := 1
 
+# Release 2.1
+# make release_2_1 compares the final DEF with the one that was signed off.
+RELEASE_2_1_DIGEST := nht16/release_2_1.sha256
+
 # Release 2.0
 # Its final layout is the fill on the ECO's database, without the recovery. make release_2_0
 # rebuilds it beside release 2.1 and compares its DEF with the one that was signed off.

@@ -98,8 +98,8 @@ committed = "views/nht16.lef"
 built = "build/nht16/views/nht16.lef"
 
 [[rebuilt]]
-committed = "views/nht16_*.lib"
-built = "build/nht16/views/nht16_*.lib"
+committed = "views/nht16_??.lib"
+built = "build/nht16/views/nht16_??.lib"
 
 # Power of release 2.1 on the workload at sign-off's corner (SS). Release 2.0 drew 144.41 mW, of
 # it 117.69 mW in the SRAMs (run 45); the goal takes its 26.72 mW of logic and clock down by 10%.

@@ -1,0 +1,51 @@
+# Grade nht16_1250: nht16 at 1,250 MHz, on nht16's outline and pins
+# Settings that differ from the base's; the stage scripts are the same.
+
+NHT_BUILD := build/nht16_1250
+NUM_BANKS := 16
+DESIGN_FILE := nht16_1250/design.json
+SDC_FUNC := constraints/nht16_1250_func.sdc
+
+# Outline
+# nht16's, so that either grade drops into the same place on the chip.
+DIE_AREA := 0 0 342.360 215.460
+CORE_AREA := 1.998 1.890 340.362 213.570
+MACRO_EDGE_GAP := 4
+
+# Spare cells
+SPARE_COUNT := 935
+
+# Sign-off and target checks
+SIGNOFF_INPUTS = $(FINAL_GDS) views $(SYNTH_NETLIST) $(FINAL_DEF)
+RELEASE_CHECKS :=
+CHECKS_BUILD = $(NHT_BUILD)/checks
+TARGETS_LAYOUT = $(FINAL_DEF)
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
+
+# Routing
+# As nht16 (runs 33 and 39)
+ROUTE_ADJUSTMENTS := M2-M3 0.30 M4 0.20 M5 0.05 M6 0 M7 0.05
+
+# Clock tree
+# As nht16: the tree builder copies the reorder-buffer slot gates (runs 33, 36 and 39).
+CLOCK_GATE_COPIES := 1
+CLOCK_TREE_HOOK := tools/clock_tree_copies.tcl
+
+# Extraction of the routed database
+# The ECO repairs on OpenRCX's extraction, which sign-off reads. On nht16 2.1 the router's own
+# extraction read the worst routed setup 7 ps better than sign-off (runs 48 and 51).
+ROUTED_EXTRACTION := rcx
+
+# Simulation
+# The testbench runs the grade's clock, so that the workload's figures in ns are the grade's.
+SIM_PERIOD_NS := 0.800
+
+# Pins
+# The floorplan places the pins by the same rules on the same outline as nht16's, and the target
+# checks compare the grade's LEF view with nht16's committed one.
+PIN_REFERENCE := views/nht16.lef
+
+# Continuous integration
+# The grade runs the flow through placement, the equivalence proof and the early sign-off.
+CI_FUNCTION := 0
