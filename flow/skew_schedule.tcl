@@ -7,4 +7,4 @@ set skew_schedule [dict create \
         registers {*u_ingress.credit_*} \
         offset 30 \
         path "req_index port through the bank hash to the ingress credit registers" \
-        reason "the input stage gets 380 ps of the period outside the block and is the longest, while the paths that start at these registers have over 300 ps to spare"]]
+        reason "the input stage gets 380 ps of the 840 ps period outside the block (362 ps of 800 ps in the grade nht16_1250) and is the longest, while the paths that start at these registers have over 300 ps to spare"]]

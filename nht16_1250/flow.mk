@@ -49,3 +49,8 @@ PIN_REFERENCE := views/nht16.lef
 # Continuous integration
 # The grade runs the flow through placement, the equivalence proof and the early sign-off.
 CI_FUNCTION := 0
+
+# Skew schedule
+# The grade's part of doc/skew_schedule.rst, measured on its final layout with sign-off's
+# parasitics as for nht16
+SKEW_PART_TITLE := Grade nht16_1250
