@@ -509,3 +509,33 @@ standard cells without fill.
      - 0
      - 13,351
      - make signoff --record: SIGNOFF PASS nht 30 passed and nht16 29 passed, all targets met; --release side by side: SIGNOFF PASS nht16 30 passed (power_mw 141.64 <= 141.7 judged) and nht 31 passed (base 46b73ee9, frozen 17 of 17); DEF f51576fc; figures of runs 48 and 31 unchanged; release 2.0 rebuilt to f46f6036
+   * - 50
+     - grade_1250_gap
+     - released layouts of nht16 timed at 800 ps; nht16's RTL placed at 800 ps
+     - -28.2
+     - -9,456
+     - +29.9
+     - -
+     - -
+     - -
+     - SS, sign-off's parasitics, grade's SDC: version 2.1 -28.2 ps on 1,440 endpoints (result bus, release to output, half select), version 2.0 +4.5 ps, RTL placed +22.1 ps; no class calls for an RTL change
+   * - 51
+     - extraction_correlation
+     - router's extraction against sign-off's on version 2.1 (DEF f51576fc)
+     - +11.8
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 840 ps: +20.0 ps on the router's extraction, +11.8 ps on sign-off's; scatter of 5.9 ps, up to 14.4 ps optimistic at single endpoints; ROUTED_EXTRACTION=rcx gives sign-off's SPEF line for line
+   * - 52
+     - grade_1250_first_pass
+     - nht16_1250 to GDS twice (automatic pins, then nht16's), whole sign-off and targets (DEF 9b1dae13)
+     - +13.7
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 13,152
+     - pins from nht16's LEF view (297 of 431 had moved); ECO on sign-off's extraction +14.3 ps (sign-off +13.7 ps); all checks passed, first run failed record only (no row yet), then with --record SIGNOFF PASS nht16_1250: 29 passed, 18 figures recorded; all targets met; power 147.12 mW SS, leakage 3.731 mW, SLVT 16.23%; recovery at 10 ps margin tried: 144.48 mW, not taken

@@ -35,3 +35,21 @@ nht16,setup_slack_ns,0.012759
 nht16,synth_cells,66328
 nht16,timed_endpoints,46886
 nht16,wire_length_um,1.48042e+06
+nht16_1250,bench_cycles,8583
+nht16_1250,bench_latency_cycles,18
+nht16_1250,bench_lookups_per_cycle,3.998
+nht16_1250,bench_workload_end_ns,6822
+nht16_1250,bench_workload_start_ns,422
+nht16_1250,cell_area_um2,13152.2
+nht16_1250,core_area_um2,71624.9
+nht16_1250,die_area_um2,73764.9
+nht16_1250,excepted_endpoints,8
+nht16_1250,exceptions,8
+nht16_1250,hold_slack_ns,0.019285
+nht16_1250,max_delays_ns,1.64
+nht16_1250,period_ns,0.8
+nht16_1250,power_mw,147.118
+nht16_1250,setup_slack_ns,0.013654
+nht16_1250,synth_cells,66657
+nht16_1250,timed_endpoints,46928
+nht16_1250,wire_length_um,1.40898e+06
