@@ -346,6 +346,53 @@ Before, 2.2% of the cycles had no WAIT event and 0.4% no HOLD event. Sign-off's 
 at both levels after the change, and both keep 26 of 30 and 20 of 20 mutants killed, with the
 same survivors and 100% of lines and branches (run 41).
 
+Grade nht16_1250
+================
+
+``make targets DESIGN=nht16_1250`` runs the same checks on the grade's final layout, with its
+clock figures on sign-off's SS parasitics of the grade, and one more: ``pin_places``
+(``checks/pin_places.py``) compares the outline and every signal pin of the grade's LEF view with
+the committed view of ``nht16``, layer and rectangle alike, and fails on any difference, a pin
+that one view lacks or a view without a SIZE or a signal pin. The floorplan stage places the pins
+from that view, so the check holds the whole chain from the stage to the hand-off view.
+
+The figures below come from run 52 on the grade's final layout (DEF ``9b1dae13``), beside those
+of ``nht16`` version 2.1 (run 48).
+
+=====================================  ==========================  ===========  ===========  ======
+Target                                 Limit (specification)       2.1          Grade        Result
+=====================================  ==========================  ===========  ===========  ======
+core_clk insertion delay, latest sink  350 ps                      324.6 ps     322.1 ps     met
+core_clk insertion delay, mean         (reported)                  283.9 ps     285.7 ps
+cfg_clk mean against core_clk mean     80 ps                       -20.9 ps     -28.8 ps     met
+skew among unshifted core_clk flops    80 ps                       41.3 ps      49.4 ps      met
+skew among cfg_clk flops               80 ps                       6.9 ps       9.6 ps       met
+credit registers, offset               +30 ps planned, 20 ps       +36.7 ps     +29.5 ps     met
+credit registers, largest offset       150 ps                      41.3 ps      36.8 ps      met
+hold buffer area                       under 10% of cell area      4.62%        5.09%        met
+SLVT share                             25% of cells                1.16%        16.23%       met
+utilization at the floorplan           46%                         46.4%        46.4%        met
+utilization, final                     (reported)                  50.4%        50.1%
+uncontended path                       10 cycles                   3 cycles     3 cycles     met
+control outputs after reset            never unknown               none         none         met
+scan shift, 8 chains                   every chain shifts          10,090       10,090       met
+                                                                   flops        flops
+outline and signal pins                as ``nht16``'s LEF view     -            431 of 431   met
+=====================================  ==========================  ===========  ===========  ======
+
+The grade has no power recovery, so its SLVT share is that of a layout straight from the ECO,
+as version 2.0's was (15.57%).
+
+Two checks of the grade's sources and of the released layouts run outside ``make targets``.
+``make grade_sources`` (``checks/grade_sources.py``, in CI) holds the grade's RTL file list to
+that of ``nht16``: the same files in the same order, each either shared or replaced by a file of
+the same name in ``nht16_1250/rtl/``, and every file present. It also holds the grade's
+functional constraints to the shared ones line for line, with the grade's periods, half periods
+and port budgets put in place of ``nht16``'s, so that a later change to the shared constraints
+must reach the grade's as well. ``make DESIGN=nht16
+release_2_1`` compares the final DEF of ``nht16`` with the digest of version 2.1 in
+``nht16/release_2_1.sha256``, as ``release_2_0`` does for version 2.0.
+
 Surviving mutants
 =================
 
@@ -418,6 +465,18 @@ splice                   patched DEF with one spare moved by 54 nm        COMPON
 patched netlist proof    ID bit 1's gate fed from the PARAMS decode       NOT-EQUIVALENT (exit 1) at axi_rdata[1]
 patched netlist proof    entry 1's gate fed from entry 0's register       INCONCLUSIVE (exit 2), which fails the rule too
                          input
+pin places               the grade's LEF view with ``rsp_data[0]`` moved  pin rsp_data[0] is on M4 at 342.276 161.76 342.36
+                         from y = 160.716 to 161.772 um                   161.784, not as in views/nht16.lef; exit 1
+pin places               release 1.2's LEF view as the grade's            432 differences: the outline 321.462 x 201.960 um
+                                                                          and 431 pins
+grade sources            a design file that lists a copy of the bank      file 10 is rtl/nht_bank_arbiter_copy.sv, not
+                         arbiter in place of ``rtl/nht_bank_arbiter.sv``  rtl/nht_bank_arbiter.sv, and the copy is missing
+grade sources            the grade's constraints with ``scan_en`` held    line 13 is 'set_case_analysis 1 ...', not
+                         at 1 in func mode                                'set_case_analysis 0 ...'; exit 1
+grade sources            the grade's constraints with 380 ps on           line 31 is '... -max 380 ...', not '... -max 362
+                         ``req_*``                                        ...'; exit 1
+release 2.1              ``RELEASE_2_1_DEF`` a copy of the final DEF      the copy is adbd2224..., release 2.1 is f51576fc...,
+                         with one cell moved 54 nm                        make stops
 =======================  ===============================================  =====================================================
 
 The equivalence proof reads every unknown value of the RTL as free, so the netlist must match

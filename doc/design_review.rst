@@ -13,7 +13,9 @@ credit registers late); where a finding needed no change, the row says why. D1 t
 from a review of release 1.0 as built, and E1 and E2 from a review of the register map of
 release 1.1, which release 1.2 fixes by a metal-only change (the plan, Metal changes). N1 to
 N13 come from a review of the plan of the derivative nht16 (the plan, Derivative nht16), made
-by a reviewer who had only the requirements and the changed plan.
+by a reviewer who had only the requirements and the changed plan. G1 to G13 come from a review of the
+section Grade nht16_1250 of the plan, made in the same way by a reviewer who had only the
+requirements, the plan with that section, the ports and registers and the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +423,106 @@ by a reviewer who had only the requirements and the changed plan.
      - None. 3.98 is the specification's locked goal; the testbench
        measures 3.998.
      - the workload run, 3.998 lookups per cycle at 16 banks
+   * - G1
+     - The ports and registers give only the budgets at 840 ps. An integrator
+       who applies 380 ps to ``req_*`` at 800 ps takes 18 ps from an input
+       stage that closed with +13.7 ps. The grade also reads nht16's ID and
+       PARAMS.
+     - high
+     - The ports and registers give the grade's clocks and budgets in a
+       table of their own, and say that both grades read the same ID and
+       PARAMS because their logic is the same.
+     - sign-off's port budgets of ``nht16_1250`` from its locked limits (run 52)
+   * - G2
+     - The plan's rule for the credit offset (achieved offset less slack
+       plus the 20 ps margin) asks for about +36 ps when the input stage
+       ends at +13.7 ps, and the grade keeps +30 ps below its margin.
+     - medium
+     - None to the offset. The worst input endpoints are the ready and hold
+       registers, which have no offset; the credit registers have +16.3 ps.
+       The grade section states the margin miss and why it stands: the ECO
+       now reads sign-off's extraction, which the margin partly covered.
+     - the class report of the grade's final layout and sign-off setup (run 52)
+   * - G3
+     - The window for port registers is 5% of the period, 40 ps at 800 ps
+       rather than 42 ps, and the credit registers stand 30 ps late.
+     - medium
+     - The grade section gives the 40 ps and 80 ps windows. The credit
+       offsets landed at +19.9 to +35.0 ps.
+     - sign-off's port skew check and the target checks of run 52
+   * - G4
+     - The section names no sign-off level, configuration, build folder or
+       views of the grade.
+     - medium
+     - The section and the section Sign-off name ``signoff/nht16_1250.toml``,
+       ``build/nht16_1250`` and the views ``nht16_1250.lef`` and
+       ``nht16_1250_*.lib``.
+     - sign-off's rebuilt check of ``nht16_1250`` (run 52)
+   * - G5
+     - Only setup at SS is given; insertion delay, skew, offsets, hold at FF,
+       hold buffers, SLVT share, IR drop and the scan shift are not.
+     - medium
+     - The section gives every target's figure on the grade.
+     - ``make targets DESIGN=nht16_1250`` and sign-off (run 52)
+   * - G6
+     - The fixed outline gives 46% only for nht16's netlist.
+     - medium
+     - The grade's synthesis has 66,673 cells and 31,779 um2 against
+       66,328 and 31,753 um2, and its floorplan reads 46.0%; the floorplan
+       check holds it to 45.5 to 46.5% as for nht16.
+     - the floorplan target check of run 52
+   * - G7
+     - The reason given for leaving out the power recovery is wrong: the
+       stage keeps slower cells on stages with slack and fails only because
+       the layout already starts under its margin.
+     - low
+     - The section gives that reason.
+     - the ECO report of run 52
+   * - G8
+     - The stage table says that the SRAM read has the most room although
+       the table port's write data has more, names a known risk that the
+       plan does not name, gives 775 ps to stages of ``cfg_clk`` and at the
+       credit registers, and names the wrong cause for the input stage.
+     - low
+     - Corrected: 775 ps holds for ``core_clk`` stages without an offset, and
+       the input stage loses 22 ps inside the block. The result-bus figure is
+       measured, not estimated: synthesis and repair at 800 ps made the
+       stage about 40 ps shorter than at 840 ps, where nht16's global routes
+       left it +86.3 ps.
+     - the stage figures of run 52
+   * - G9
+     - The input stage has +13.7 ps on sign-off's extraction, but the design
+       is said to have +14.3 ps on the flow's figures with the same
+       extraction.
+     - low
+     - The section gives sign-off's figure and says why the flow's differs.
+     - sign-off setup of run 52
+   * - G10
+     - The reset bound, the SRAM derate, the scan ports' budgets in func and
+       the shift budgets of the functional ports are called nht16's without
+       a place in the plan.
+     - low
+     - The section names the constraints of nht16 as their source.
+     - the constraints, read by sign-off in run 52
+   * - G11
+     - Only release 1.1's layout has a digest check, yet shared scripts
+       change.
+     - low
+     - ``make DESIGN=nht16 release_2_1`` and ``release_2_0`` compare
+       nht16's DEFs with those of versions 2.1 and 2.0, and the section
+       names them.
+     - ``release_2_1``, ``release_2_0`` and ``base_check`` after the changes
+       (run 52)
+   * - G12
+     - The source-list check seems to forbid the copies that the section
+       allows, and the ECO stage is called nht16's although its extraction
+       changes.
+     - low
+     - The section says that the check allows a file of the same name in
+       ``nht16_1250/rtl/`` and that only the extraction of the ECO differs.
+     - ``make grade_sources``, seen failing on another list
+   * - G13
+     - 1/0.840 ns is 1,190.48 MHz, so 1,190.4 MHz is truncated.
+     - low
+     - None. The grade's 800 ps is exact.
+     - -

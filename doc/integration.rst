@@ -2,14 +2,17 @@
 Integration notes
 =================
 
-Biberach-NHT is delivered as one hard block, ``nht_top``, at two levels.
+Biberach-NHT is delivered as one hard block, ``nht_top``, at three levels.
 Release 1.2 is level ``nht`` with 14 SRAM banks and 7,168 table entries, and
 it stays the signed-off product of that size. Version 2.1 is level
 ``nht16``, the derivative with 16 banks that hold the whole table of 8,192
-entries on an outline of its own (the plan, Derivative nht16). The chip sees
-either level through the ports that Biberach-NHT ports and registers
-specifies and through the views that ``make views`` and ``make DESIGN=nht16
-views`` write from the final layouts.
+entries on an outline of its own (the plan, Derivative nht16). Version 3.0
+is level ``nht16_1250``, ``nht16`` at 1,250 MHz in the same place on the
+chip (section Grade nht16_1250). The chip sees each level through the ports
+that Biberach-NHT ports and registers specifies and through the views that
+``make views`` and ``make DESIGN=<level> views`` write from the final
+layouts. Apart from section Grade nht16_1250, this page covers release 1.2
+and ``nht16``.
 
 Release 1.2 is the layout of release 1.1 (run 29) with a metal-only change
 that makes error injection one-shot and sets the revision in ID (section
@@ -1403,6 +1406,127 @@ what the ``[frozen]`` table holds, so that the design's RTL and scripts stay
 as they are and ``make`` still rebuilds the database. The fix then ends with
 ``make final gds views`` and a sign-off run, which checks the changed layout
 against the same limits and the frozen items.
+
+Grade nht16_1250
+================
+
+Version 3.0 is level ``nht16_1250``, ``nht16`` at a core clock of 1,250 MHz
+(the plan, Grade nht16_1250). It drops into the place of ``nht16`` on the
+chip: the outline, the 431 signal pins, the supply straps and the SRAMs
+stand where they stand in version 2.1, and ``make DESIGN=nht16_1250
+targets`` compares the grade's LEF view with ``views/nht16.lef`` pin by pin.
+Its function and registers are those of ``nht16``, and it reads the same ID
+and PARAMS. Its sign-off is run 52, on the final DEF ``9b1dae13``, and the
+figures of this section come from that layout. Its views are written to
+``build/nht16_1250/views`` by ``make DESIGN=nht16_1250 views``.
+
+Clocks and budgets
+------------------
+
+``core_clk`` runs at 800 ps and ``cfg_clk`` at 1.6 ns, still ``core_clk``
+divided by two with aligned rising edges. ``scan_clk`` and shift mode are
+unchanged. The port budgets keep their share of the period (Biberach-NHT
+ports and registers, section Ports): 362 ps on ``req_valid`` and
+``req_index``, 324 ps on ``req_ready`` and the result ports, 724 ps on the
+AXI4-Lite ports. The chip must give the grade these budgets or better.
+
+The clock structure is that of ``nht16``. ``make DESIGN=nht16_1250
+insertion`` measures the latencies on the grade's views, as for the other
+levels; the earliest and latest figures are the models' clock-tree arcs.
+
+.. list-table:: Clock insertion delay of the grade at an ideal edge, rising, no derates, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean of the flops
+     - Latest
+   * - ``core_clk``
+     - SS / TT / FF
+     - 239.0 / 182.4 / 150.5
+     - 266.4 / 204.4 / 171.0
+     - 313.2 / 235.6 / 197.4
+   * - ``cfg_clk``
+     - SS / TT / FF
+     - 238.6 / 180.1 / 147.4
+     - 247.1 / 186.7 / 153.4
+     - 254.9 / 192.3 / 157.7
+   * - ``scan_clk``, shift
+     - SS / TT / FF
+     - 266.6 / 199.6 / 162.3
+     - 294.3 / 223.5 / 185.4
+     - 341.8 / 255.4 / 212.3
+
+The paths between the two functional clocks keep 120.9 ps of setup from
+``core_clk`` to ``cfg_clk`` and 54.6 ps from ``cfg_clk`` to ``core_clk`` at
+SS, with aligned clock pins, as the chip's tree must deliver them.
+
+Power and IR drop
+-----------------
+
+``make DESIGN=nht16_1250 power`` on the activity and extraction of run 52
+gives 147.1 mW at SS, of it 120.3 mW in the SRAMs, and 151.1 mW at TT. The
+workload is the same number of cycles as at the other levels, so the grade
+draws more per unit time. Leakage is 3.731, 2.319 and 2.227 mW at SS, TT and
+FF, with SLVT cells 16.23% of the cells, since the grade has no power
+recovery. The timing models carry 3.345, 2.259 and 2.189 mW.
+
+Static IR drop at SS is 8.5 mV (1.35%) on VDD and 9.6 mV (1.52%) on VSS,
+which leaves 9.3 mV (1.48%) of the 3% to the chip's grid on the worse rail.
+
+Differences from nht16
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``nht16``, version 2.1
+     - ``nht16_1250``, version 3.0
+   * - ``core_clk``, ``cfg_clk``
+     - 840 ps, 1,680 ps
+     - 800 ps, 1,600 ps
+   * - Input and output budgets, pipes; AXI4-Lite
+     - 380 and 340 ps; 760 ps
+     - 362 and 324 ps; 724 ps
+   * - Outline, pins, supply straps, SRAM places
+     - 342.360 x 215.460 um
+     - the same, pin for pin
+   * - ID, PARAMS
+     - 0x4E48_5402, 0x2000_0010
+     - the same
+   * - Cells synthesized, placed
+     - 66,328, 98,365
+     - 66,657, 97,012
+   * - Clock gates in the layout
+     - 770
+     - 791
+   * - ``core_clk`` insertion delay at SS, views, mean and latest
+     - 267.6 ps, 317.9 ps
+     - 266.4 ps, 313.2 ps
+   * - Setup at SS, sign-off
+     - +12.8 ps
+     - +13.7 ps
+   * - Power at SS, of it the SRAMs
+     - 141.6 mW, 117.7 mW
+     - 147.1 mW, 120.3 mW
+   * - Leakage at SS, TT, FF
+     - 2.467, 2.107, 2.090 mW
+     - 3.731, 2.319, 2.227 mW
+   * - Static IR drop at SS, worse rail
+     - 1.41% (8.9 mV)
+     - 1.52% (9.6 mV)
+   * - Spare cells
+     - 935, all left
+     - 935, all left
+   * - Library names of the timing models
+     - ``nht16_top_ss``, ``_tt``, ``_ff``
+     - ``nht16_1250_top_ss``, ``_tt``, ``_ff``
+   * - Sign-off
+     - run 48, release run 49
+     - run 52 on the working build; release run not yet made
 
 Limits of the views
 ===================

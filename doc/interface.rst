@@ -8,11 +8,13 @@ east edge, all on core_clk (1,190.4 MHz). A configuration master reaches the
 table and the counters through an AXI4-Lite port on cfg_clk (595.2 MHz),
 which is core_clk divided by two with rising edges aligned.
 
-The block is built at two levels with the same ports and registers. Level
+The block is built at three levels with the same ports and registers. Level
 ``nht`` (releases 1.1 and 1.2) has 14 banks and 7,168 entries. Level
 ``nht16`` has 16 banks and the whole table of 8,192 entries, with the
-register behaviour of release 1.2. Where the outcome depends on the bank
-count, this document gives the value of each level.
+register behaviour of release 1.2. Level ``nht16_1250`` is ``nht16`` with
+core_clk at 1,250 MHz and cfg_clk at 625 MHz, and its port budgets are given
+in section Ports. Where the outcome depends on the bank count, this document
+gives the value of each level.
 
 Edges are rising edges of core_clk unless the text says otherwise, and the
 cycle n is the clock period that starts at edge n. Packed vectors hold pipe p
@@ -178,6 +180,35 @@ with 5 fF in the constraints. Minimum input and output delays are 0 ps.
      - out
      - scan_clk
      - 760 ps output delay, shift mode
+
+The budgets above are those of ``nht`` and ``nht16``. Level ``nht16_1250``
+keeps each budget's share of its shorter period, rounded to the picosecond.
+
+.. list-table:: Clocks and budgets of level ``nht16_1250``
+   :header-rows: 1
+
+   * - Ports
+     - ``nht`` and ``nht16``
+     - ``nht16_1250``
+   * - ``core_clk`` period
+     - 0.840 ns
+     - 0.800 ns
+   * - ``cfg_clk`` period
+     - 1.680 ns
+     - 1.600 ns
+   * - ``req_valid``, ``req_index``, input delay
+     - 380 ps
+     - 362 ps
+   * - ``req_ready``, ``rsp_valid``, ``rsp_uncorrectable``, ``rsp_data``,
+       output delay
+     - 340 ps
+     - 324 ps
+   * - AXI4-Lite inputs and outputs
+     - 760 ps
+     - 724 ps
+   * - ``scan_clk``, ``scan_in``, ``scan_out`` in shift mode
+     - 5.0 ns, 760 ps
+     - 5.0 ns, 760 ps
 
 Lookups
 =======
@@ -418,7 +449,11 @@ The RW registers, STATUS and RDATA are cleared by the cfg reset. The
 counters live in the core and are cleared by the core reset. ID and PARAMS
 are constants. The revision in ID[7:0] is 0x02 for release 1.2 and steps with
 every metal change. Level ``nht16`` has the register block of release 1.2
-and reads the same ID, so software tells the two levels apart by PARAMS.
+and reads the same ID, so software tells it from ``nht`` by PARAMS. Level
+``nht16_1250`` is the same logic as ``nht16`` and reads the same ID and
+PARAMS, so no register tells the two grades apart. Software needs no such
+difference, since both behave alike at every port; the chip that carries
+the block knows its own clock.
 The table itself has no reset: an entry reads back as unknown data,
 possibly with either flag, until it has been written.
 

@@ -1260,6 +1260,190 @@ insertion delay past its 350 ps limit at the tree stage, all tree buffers
 LVT took it past the limit on the routed layout, and smaller repair buffers
 gave nothing measurable (run 46).
 
+Grade nht16_1250
+================
+
+Level ``nht16_1250`` is a speed grade of ``nht16``. It has the function,
+the sixteen banks, the outline and the pin places of ``nht16``, and runs
+``core_clk`` at 1,250 MHz (800 ps), 5% faster than at 840 ps. ``cfg_clk`` stays
+at half the core clock and ``scan_clk`` at 200 MHz. The grade is released as
+version 3.0. Version 2.1 of ``nht16``, version 2.0 and release 1.2 stay as
+they were released, and make rebuilds each of them bit for bit: ``make
+DESIGN=nht16 release_2_1`` and ``release_2_0`` compare the final DEFs of
+``nht16`` with those of versions 2.1 and 2.0, and ``make base_check`` that of
+the base with release 1.1's.
+
+The grade is a sign-off level of its own, with the configuration
+``signoff/nht16_1250.toml`` over the locked limits
+``signoff/nht16_1250.limits.toml``, the settings ``nht16_1250/flow.mk`` and
+the build folder ``build/nht16_1250`` (``make DESIGN=nht16_1250 <stage>``).
+Its hand-off views are ``nht16_1250.lef`` and ``nht16_1250_ss.lib``,
+``_tt.lib`` and ``_ff.lib``, whose library names carry the level.
+
+Periods and port budgets
+------------------------
+
+The port budgets keep their share of the period, rounded to the
+picosecond. The rest of the functional constraints is that of ``nht16``
+(``constraints/nht_func.sdc``): 25 ps of setup and 10 ps of hold
+uncertainty, 5% derates on cells and wires and 10% on the SRAM's
+typical-only view, the budgets of the pipes on the scan ports in functional
+mode, and a bound of one ``core_clk`` period from the reset ports to their
+synchronizers, which becomes 800 ps. Shift mode and its constraints do not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - ``nht16``
+     - ``nht16_1250``
+     - Share
+   * - ``core_clk`` period
+     - 840 ps
+     - 800 ps
+     -
+   * - ``cfg_clk`` period
+     - 1,680 ps
+     - 1,600 ps
+     -
+   * - ``req_*`` input delay, func
+     - 380 ps
+     - 362 ps
+     - 380/840
+   * - ``req_ready`` and ``rsp_*`` output delay, func
+     - 340 ps
+     - 324 ps
+     - 340/840
+   * - ``axi_*`` input and output delay, func
+     - 760 ps
+     - 724 ps
+     - 760/1680
+   * - ``scan_in`` and ``scan_out`` in func, on ``core_clk``
+     - 380 ps, 340 ps
+     - 362 ps, 324 ps
+     - the pipes' budgets
+   * - ports in shift, on ``scan_clk``
+     - 760 ps
+     - 760 ps
+     - unchanged
+
+The grade's functional constraints are ``constraints/nht16_1250_func.sdc``.
+Sign-off holds the registers on port paths within 5% of the period of the
+mean clock arrival (Clocks), which is 40 ps for ``core_clk`` and 80 ps for
+``cfg_clk`` at this grade. The credit registers are port registers and carry
+the scheduled offset, and must stay inside that window as well.
+
+Stages at 800 ps
+----------------
+
+A ``core_clk`` stage between registers without an offset has 775 ps after
+the setup uncertainty, less the capture register's setup time and the
+derates. A stage into the credit registers has 30 ps more, and ``cfg_clk``
+stages have 1,575 ps. The input stage loses 22 ps inside the block against
+``nht16``, since its budget outside shrinks by 18 ps of the 40. The table
+gives the tight stages of ``nht16``, what fills them and the worst setup
+slack at SS on the grade's final layout with the extraction that sign-off
+uses (run 52).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Stage
+     - Contents
+     - Worst slack at SS
+   * - ``req_index`` to the ingress registers
+     - 362 ps outside the block, port buffer, bank hash, credit select
+       into the credit registers (clocked 30 ps late), ready and hold
+       registers
+     - +13.7 ps at ``ready_reg``, +16.3 ps at the credit registers
+   * - bank loop: queue heads, grant and combine to the SRAM address
+     - oldest-first compare of four heads, read address select
+     - +24.3 ps
+   * - SRAM read to the bank result register
+     - 218 ps access (240 ps with the SRAM's derate), half-row select,
+       slot select
+     - +153.4 ps, +120.8 ps from the half select register
+   * - bank result register to the reorder-buffer slots
+     - result bus across the block, slot write enable
+     - +86.2 ps
+   * - table port write data to the SRAMs
+     - write data register to the write data pins, banks 8 to 10 the
+       farthest
+     - +161.2 ps
+   * - ``cfg_clk`` command toggle into ``core_clk``, and back
+     - the core edge 800 ps after the launching ``cfg_clk`` edge, and the
+       ``cfg_clk`` edge 800 ps after a core edge
+     - +61.6 ps, +121.2 ps
+   * - release register to the output registers
+     - SEC-DED correction of the released codeword
+     - +117.2 ps
+
+The input stage and the bank loop are the tight ones, as they were at
+840 ps. The table port's write data and the SRAM read have the most room.
+The result-bus stage is shorter than its estimate before layout (Stage
+budgets): synthesis and repair at 800 ps took about 40 ps out of it against
+``nht16``.
+
+What changes
+------------
+
+The RTL does not change. Timed at 800 ps, the final layout of version 2.0
+keeps +4.5 ps of setup at SS on sign-off's parasitics, and the RTL of
+``nht16`` places with +22.1 ps (run 50). Version 2.1 misses by 28.2 ps,
+because its power recovery spent the slack down to 20 ps at 840 ps. The
+grade's design file lists the RTL files of ``nht16``. A unit that a later
+change of the grade touches is copied into ``nht16_1250/rtl/`` under the same
+file and module name, and the design file names the copy in its place. CI
+holds the list to that of ``nht16`` with exactly that freedom, and the
+grade's functional constraints to the shared ones with the grade's numbers
+in place (``make grade_sources``). The grade's RTL freeze is its first
+routed full pass, run 52.
+
+The clock structure does not change: the same tree builder settings, clock
+gate copies, SRAM clock buffers and the credit offset of +30 ps.
+
+Three things change in the flow, each by a setting of the grade alone
+(``nht16_1250/flow.mk``), so that the released levels rebuild unchanged.
+
+* Constraints: the grade's functional SDC, so that synthesis, every repair
+  and the views see 800 ps.
+* Pins: the floorplan stage places each signal pin where the committed LEF
+  view of ``nht16`` has it (``flow/pin_places.tcl``). The automatic pin
+  placer puts them by the netlist, and on the grade's netlist it moved 297 of
+  the 431 pins along their edges. The SRAMs stand in the places of
+  ``nht16``, which the floorplan stage derives from the same outline.
+* Extraction: the ECO stage extracts the routed layout with OpenRCX in a
+  session of its own, with the kit's rules and via resistances, as sign-off
+  does. The router's own extraction read the worst setup of version 2.1
+  7 ps better than sign-off (run 51), which at 800 ps would cost a routing
+  pass each time. The ECO's repairs are those of ``nht16``.
+
+The outline was drawn for 46% utilization of ``nht16``'s netlist. The
+grade's synthesis gives 66,673 cells and 31,779 um2 against 66,328 cells and
+31,753 um2, and its floorplan reads 46.0%, so the floorplan check holds it to
+the same range of 45.5 to 46.5%.
+
+The ECO repairs setup towards its margin of 20 ps and left the input stage
+at +13.7 ps at sign-off (run 52). A larger credit offset would not help: the
+worst endpoints are the ready and hold registers (+13.7 and +17.6 ps), which
+have no offset, while the credit registers have +16.3 ps. The margin also
+covered the difference between the flow's extraction and sign-off's, which
+the grade no longer has, so the grade is signed off with the stage as it is.
+The credit registers landed at +20.3 to +36.8 ps, inside the 40 ps window.
+The ECO's own report reads 0.6 ps more setup than sign-off, because its
+session holds both corners and modes (run 52).
+
+The grade has no power recovery. The recovery stage slows cells with spare
+slack and gives back those whose paths fall under its margin, the ECO's 20 ps,
+and it fails when a path is under that margin at its end. The grade's input
+stage starts under it, so the stage would stop. At a margin of 10 ps it would
+save 2.6 mW of the grade's 147.1 mW at SS and 1.2 mW of leakage, and take
+3.7 ps from the input stage (run 52); the grade keeps the slack instead. The
+spare cells (935) are those of ``nht16``.
+
 Verification
 ============
 

@@ -6,11 +6,12 @@ uncorrectable flag exactly 18 cycles later, in request order. The table holds SE
 entries in banks of 256x128 SRAM, with per-pipe request queues at each bank, an oldest-first
 arbiter that combines reads of one entry, and a reorder buffer per pipe. An AXI4-Lite port on the
 half-rate configuration clock writes table rows, reads entries back and reads the ECC and
-conflict counters. The block is built on ASAP7 at 1,190.4 MHz at two levels, each one flat
-layout:
+conflict counters. The block is built on ASAP7 at 1,190.4 MHz at two levels, and at 1,250 MHz in a
+speed grade of the 16-bank level, each one flat layout:
 
 | Level | Banks, entries | Cells after synthesis | Stage |
 |---|---|---|---|
+| `nht16_1250`, version 3.0 | 16, 8,192, at 1,250 MHz | 66,657 | SIGNOFF PASS on the working build (run 52); release run not yet made |
 | `nht16`, version 2.1 | 16, 8,192 | 66,328 | signed off (runs 48 and 49) |
 | `nht16`, version 2.0 | 16, 8,192 | 66,328 | signed off (run 44), rebuilt by `make DESIGN=nht16 release_2_0` |
 | `nht`, release 1.2 | 14, 7,168 (indexes from 0x1C00 up are out of range) | 56,497 | signed off (runs 31, 44 and 49) |
@@ -25,7 +26,8 @@ fills the east part, and the reorder buffers' output registers line the east edg
 are the upper levels of the clock trees, orange squares the clusters of spare cells, and white
 diamonds the nine spares that the metal change of release 1.2 took, near the north edge. The
 derivative's layout, drawn the same way with its sixteen SRAMs numbered, is
-[doc/images/nht16_layout.png](doc/images/nht16_layout.png) (`make doc/images/nht16_layout.png`).
+[doc/images/nht16_layout.png](doc/images/nht16_layout.png) (`make doc/images/nht16_layout.png`),
+and the grade's is [doc/images/nht16_1250_layout.png](doc/images/nht16_1250_layout.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). [doc/integration.rst](doc/integration.rst) has the notes
@@ -36,6 +38,29 @@ the project's own target checks. The hand-off LEF and Liberty views of both leve
 [views/](views/), and the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
+
+**Version 3.0 is level `nht16_1250`, the 1,250 MHz grade of `nht16`, built at commit
+`817f980` and signed off on the working build (run 52); its release run from a clean checkout
+is not yet made.** The grade keeps `nht16`'s RTL, sixteen banks, outline, SRAM places and pin
+places, and runs `core_clk` at 800 ps and `cfg_clk` at 1.6 ns with port budgets that keep their
+share of the period (the plan, Grade nht16_1250). Timed at 800 ps, version 2.0's layout kept
++4.5 ps and version 2.1's missed by 28.2 ps, and the RTL placed with +22.1 ps, so no RTL change
+was needed (run 50). The flow now extracts the grade's routed database as sign-off does: the
+router's own extraction had read version 2.1's setup 7 ps better than sign-off, and on the grade
+both extractions agree on every net (runs 51 and 52). The floorplan places every signal pin
+where `nht16`'s LEF view has it, which `make DESIGN=nht16_1250 pin_places` checks. On the
+working build `signoff run signoff/nht16_1250.toml --record` gave `SIGNOFF PASS nht16_1250: 29 passed`, and `make
+DESIGN=nht16_1250 targets` met every target: setup at SS +13.7 ps, hold at FF +19.3 ps,
+insertion 322.1 ps at the latest sink, skew 49.4 ps, credit registers +29.5 ps, SLVT 16.23%,
+IR drop 1.52%, power 147.1 mW at SS (run 52). What stays open for 3.0: the release run from a
+clean checkout (`make signoff SIGNOFF_FLAGS=--record` over all three levels, then `signoff run
+signoff/nht16_1250.toml --release`).
+
+**Version 2.1, version 2.0 and release 1.2 stay as released.** Their last release runs are
+those of run 49. The grade's changes to shared scripts leave their layouts bit for bit: `make
+DESIGN=nht16 release_2_1` (new, [nht16/release_2_1.sha256](nht16/release_2_1.sha256)) gave
+`f51576fc`, `make DESIGN=nht16 release_2_0` gave `f46f6036` and `make base_check` gave
+`46b73ee9` after the changes (run 52). Each check was seen failing on a damaged copy.
 
 **Version 2.1 is level `nht16`, released at commit `8439b07` (run 49): release 2.0 with its
 power recovered.** A recovery stage after the ECO gives 406 leaf buffers of the clock tree the
@@ -71,17 +96,17 @@ Power on the workload, from `make power` (`flow/report_power.tcl`, `flow/power_g
 each sign-off run's activity and parasitics; the totals agree with sign-off's `power_mw` within
 0.001%. SS is sign-off's corner for power. In mW:
 
-| Group | 1.2 SS (run 45) | 2.0 SS (run 45) | 2.1 SS (run 48) | 2.0 TT | 2.1 TT |
-|---|---|---|---|---|---|
-| SRAMs, with 4 mW each by the specification | 102.998 | 117.692 | 117.691 | 117.695 | 117.695 |
-| Clock network: tree buffers, clock gates, register clock pins | 7.021 | 9.840 | 9.386 | 11.893 | 11.576 |
-| Registers | 2.864 | 3.290 | 3.073 | 3.871 | 3.763 |
-| Combinational logic | 3.948 | 5.305 | 4.177 | 5.334 | 4.937 |
-| Hold buffers | 0.293 | 0.324 | 0.324 | 0.401 | 0.401 |
-| Repair and port buffers | 5.882 | 7.960 | 6.981 | 9.214 | 8.709 |
-| Spares and tie cells | 0.003 | 0.003 | 0.003 | 0.000 | 0.000 |
-| **Total** (sign-off `power_mw` at SS) | **123.009** (123.010) | **144.413** (144.414) | **141.637** (141.637) | 148.410 | 147.081 |
-| Logic and clock | 20.011 | 26.722 | 23.945 (-10.4%) | 30.714 | 29.385 |
+| Group | 1.2 SS (run 45) | 2.0 SS (run 45) | 2.1 SS (run 48) | 2.0 TT | 2.1 TT | 3.0 SS (run 52) | 3.0 TT |
+|---|---|---|---|---|---|---|---|
+| SRAMs, with 4 mW each by the specification | 102.998 | 117.692 | 117.691 | 117.695 | 117.695 | 120.280 | 120.284 |
+| Clock network: tree buffers, clock gates, register clock pins | 7.021 | 9.840 | 9.386 | 11.893 | 11.576 | 10.171 | 12.303 |
+| Registers | 2.864 | 3.290 | 3.073 | 3.871 | 3.763 | 3.521 | 4.106 |
+| Combinational logic | 3.948 | 5.305 | 4.177 | 5.334 | 4.937 | 5.261 | 5.373 |
+| Hold buffers | 0.293 | 0.324 | 0.324 | 0.401 | 0.401 | 0.374 | 0.463 |
+| Repair and port buffers | 5.882 | 7.960 | 6.981 | 9.214 | 8.709 | 7.508 | 8.549 |
+| Spares and tie cells | 0.003 | 0.003 | 0.003 | 0.000 | 0.000 | 0.003 | 0.000 |
+| **Total** (sign-off `power_mw` at SS) | **123.009** (123.010) | **144.413** (144.414) | **141.637** (141.637) | 148.410 | 147.081 | **147.118** (147.118) | 151.079 |
+| Logic and clock | 20.011 | 26.722 | 23.945 (-10.4%) | 30.714 | 29.385 | 26.838 | 30.796 |
 
 Leakage, in each total above, by corner (mW):
 
@@ -90,10 +115,37 @@ Leakage, in each total above, by corner (mW):
 | Release 1.2 (run 45) | 2.643 | 1.924 | 1.880 | 8.60% |
 | Version 2.0 (run 45) | 3.658 | 2.302 | 2.215 | 15.57% |
 | Version 2.1 (run 48) | 2.467 | 2.107 | 2.090 | 1.16% |
+| Version 3.0, `nht16_1250` (run 52) | 3.731 | 2.319 | 2.227 | 16.23% |
 
 The SRAMs' 2.062 mW (1.805 mW at 14 banks) is the same at every corner, since the SRAM has one
-typical Liberty view. Three other changes to the clock tree were tried and missed the insertion
+typical Liberty view. The grade's SRAMs draw 2.6 mW more than version 2.1's because the same
+workload runs 5% faster. Its logic and clock cost 2.9 mW more than version 2.1's at SS, since it
+has no power recovery: the recovery at a 10 ps margin would save 2.6 mW and 1.2 mW of leakage,
+and was not taken, to keep the input stage's 13.7 ps (run 52). Three other changes to the clock tree were tried and missed the insertion
 delay (run 46).
+
+### Level nht16_1250
+
+`nht16_1250` is `nht16` at 1,250 MHz, a speed grade for the same place on the chip (the plan,
+Grade nht16_1250). Its design file [nht16_1250/design.json](nht16_1250/design.json) lists
+`nht16`'s RTL files, which CI holds it to (`make grade_sources`), and its settings
+[nht16_1250/flow.mk](nht16_1250/flow.mk) are `nht16`'s with the grade's functional constraints
+([constraints/nht16_1250_func.sdc](constraints/nht16_1250_func.sdc)), the pins from `nht16`'s LEF
+view, sign-off's extraction in the ECO stage and no power recovery (`make DESIGN=nht16_1250
+<stage>`, build folder `build/nht16_1250`). Its sign-off configuration is
+[signoff/nht16_1250.toml](signoff/nht16_1250.toml) over the locked limits.
+
+* Outline and pins: die 342.360 x 215.460 um, the SRAMs and all 431 signal pins at `nht16`'s
+  places; the target check `pin_places` compares the grade's LEF view with `views/nht16.lef`
+  and was seen failing on a copy with one pin moved.
+* Views: `nht16_1250.lef` and `nht16_1250_{ss,tt,ff}.lib` in [views/](views/), built by `make
+  DESIGN=nht16_1250 views` and held by sign-off's rebuilt check, with estimate marks and
+  leakage (3.345, 2.259 and 2.189 mW at SS, TT and FF) as `nht16`'s.
+* Simulation: `make DESIGN=nht16_1250 sim` runs release 1.2's locked testbench on the grade's
+  RTL at 0.800 ns: 13 of 13 tests at seed 1, 3.998 lookups per cycle.
+* Integration: [doc/integration.rst](doc/integration.rst), section Grade nht16_1250, gives its
+  clock latencies, port budgets, power and IR drop, and what differs from `nht16`; the skew
+  schedule has a part for it.
 
 ### Level nht16
 
@@ -166,6 +218,17 @@ build folder `build/nht16`).
 
 **Open:**
 
+* Version 3.0's release run from a clean checkout: `make signoff SIGNOFF_FLAGS=--record` over
+  all three levels, then `--release` for `nht16_1250`; run 52 signed the grade off on the
+  working build only.
+* The grade's input stage ends at +13.7 ps at SS, under the flow's 20 ps repair margin; its
+  worst endpoints are the ready and hold registers, which no clock offset serves (the plan,
+  Grade nht16_1250).
+* The ECO stage's report reads the grade's setup 0.6 ps better than sign-off on the same
+  extraction; a session with the SS libraries alone agrees with sign-off, and the ECO's
+  session with both corners and modes was not traced further (run 52).
+* `nht16`'s and release 1.2's flows keep the router's own extraction, so their ECO reports
+  stay up to 7 ps more optimistic than sign-off (run 51); their layouts must not change.
 * Global routing of `nht16` ends with 4 gcell edges one track over their adjusted capacity
   after repair, in the strip under bank 15, with 0 router violations
   ([signoff/pending](signoff/pending)). This misses the specification's "no overflow". Most of
@@ -181,9 +244,10 @@ build folder `build/nht16`).
   is reasoning, not a proof.
 * Sign-off's `rtl` check rests 314 of 30,610 compare points of release 1.2, all behind the
   SEC-DED encoders and decoders, on random cycles rather than a proof (runs 27, 29 and 31).
-* Setup at SS is thinner after the recovery: +12.8 ps at sign-off against +31.4 ps in 2.0,
-  though the stage kept 20 ps on the flow's extraction, since some long nets read more on
-  sign-off's extraction (run 46).
+* Setup at SS of `nht16` 2.1 is thinner after the recovery: +12.8 ps at sign-off against +31.4
+  ps in 2.0, though the stage kept 20 ps on the flow's extraction. The router's extraction reads
+  single endpoints up to 14 ps better than sign-off's, and the recovery brought hundreds of
+  paths to its margin (run 51); at 800 ps version 2.1 misses by 28.2 ps (run 50).
 * Fewer clock-gate copies or smaller tree buffers, which run 45 points to as the largest
   remaining lever, each missed the 350 ps insertion delay at the tree stage (run 46).
 * Release 1.2's Liberty does not mark its SRAM-bound minimum period as an estimate, as
@@ -226,32 +290,32 @@ reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why re
 
 ## Targets
 
-| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (runs 44 and 49, as run 31) | nht16, version 2.1 (runs 48 and 49) | Source | Met, 1.2 / nht16 |
-|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +12.8 / +136.5 / +200.2 ps | sign-off slack | yes / yes |
-| Setup, shift, SS | >= 0 | +762.7 ps | +726.2 ps | sign-off slack | yes / yes |
-| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | sign-off slack | yes / yes |
-| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | sign-off slack | yes / yes |
-| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 283.9 ps mean, 324.6 ps latest | `make targets`, sign-off SS parasitics | yes / yes |
-| cfg_clk against core_clk | within 80 ps | -21.2 ps | -20.9 ps | `make targets` | yes / yes |
-| Skew among flops without offset | <= 80 ps | 54.7 ps | 41.3 ps | `make targets` | yes / yes |
-| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +36.7 ps (+31.0 to +41.3) | `make targets` | yes / yes |
-| Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps) | 23.8 ps | 11.2 ps | sign-off clocks | yes / yes |
-| Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | sign-off clocks | yes / yes |
-| Hold buffers | < 10% of cell area | 5.18% | 4.62% | `make targets` | yes / yes |
-| SLVT cells | <= 25% | 8.60% | 1.16% (15.57% in 2.0) | `make targets` | yes / yes |
-| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.41% (8.9 mV) | sign-off ir | yes / yes |
-| Latency | exactly 18 cycles | 18 | 18 | testbench, every result | yes / yes |
-| Uncontended path | <= 10 cycles | 3 | 3 | `make targets` | yes / yes |
-| Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | testbench workload | yes / yes |
-| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.4% routed) | `make targets` | yes / yes |
-| Outline | die 64,922 to 64,923 um2; nht16 73,764 to 73,765 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze (run 34) | sign-off goals | yes / yes |
-| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout, run 27) | 4 edges, 1 track each, under bank 15 (runs 39 and 42) | flow, route stage | no / no |
-| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,365 placed | sign-off size | yes / yes |
-| Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes |
-| Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes |
-| Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | (no ECO) | sign-off frozen | yes / - |
-| Power (workload, SS) | nht16 2.1: <= 141.7 mW (logic and clock 10% under 2.0) | 123.0 mW, of it 103.0 mW the SRAMs | 141.6 mW, of it 117.7 mW the SRAMs (2.0: 144.4) | sign-off power, goals | - / yes |
+| Target (SS, 0.63 V, 100 C unless noted) | Limit | Release 1.2 (runs 44 and 49, as run 31) | nht16, version 2.1 (runs 48 and 49) | nht16_1250, version 3.0 (run 52) | Source | Met, 1.2 / nht16 / grade |
+|---|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | >= 0 | +28.3 / +138.5 / +197.2 ps | +12.8 / +136.5 / +200.2 ps | +13.7 / +126.2 / +182.5 ps (at 800 ps) | sign-off slack | yes / yes / yes |
+| Setup, shift, SS | >= 0 | +762.7 ps | +726.2 ps | +721.6 ps | sign-off slack | yes / yes / yes |
+| Hold, func, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | +27.4 / +19.3 ps | sign-off slack | yes / yes / yes |
+| Hold, shift, SS / FF | >= 0 | +37.2 / +17.7 ps | +29.8 / +15.0 ps | +27.4 / +19.3 ps | sign-off slack | yes / yes / yes |
+| core_clk insertion delay | <= 350 ps | 290.9 ps mean, 325.6 ps latest | 283.9 ps mean, 324.6 ps latest | 285.7 ps mean, 322.1 ps latest | `make targets`, sign-off SS parasitics | yes / yes / yes |
+| cfg_clk against core_clk | within 80 ps | -21.2 ps | -20.9 ps | -28.8 ps | `make targets` | yes / yes / yes |
+| Skew among flops without offset | <= 80 ps | 54.7 ps | 41.3 ps | 49.4 ps | `make targets` | yes / yes / yes |
+| Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +36.7 ps (+31.0 to +41.3) | +29.5 ps (+20.3 to +36.8) | `make targets` | yes / yes / yes |
+| Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps, 40 ps at 800 ps) | 23.8 ps | 11.2 ps | 28.5 ps | sign-off clocks | yes / yes / yes |
+| Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | 53.1 ps | sign-off clocks | yes / yes / yes |
+| Hold buffers | < 10% of cell area | 5.18% | 4.62% | 5.09% | `make targets` | yes / yes / yes |
+| SLVT cells | <= 25% | 8.60% | 1.16% (15.57% in 2.0) | 16.23% | `make targets` | yes / yes / yes |
+| Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.41% (8.9 mV) | 1.52% (9.6 mV) | sign-off ir | yes / yes / yes |
+| Latency | exactly 18 cycles | 18 | 18 | 18 | testbench, every result | yes / yes / yes |
+| Uncontended path | <= 10 cycles | 3 | 3 | 3 | `make targets` | yes / yes / yes |
+| Throughput, random indexes | >= 3.98 lookups/cycle | 3.998 | 3.998 | 3.998 | testbench workload | yes / yes / yes |
+| Utilization at the floorplan | 46% | 46.4% (49.4% routed) | 46.4% (50.4% routed) | 46.4% (50.1% routed) | `make targets` | yes / yes / yes |
+| Outline | die 64,922 to 64,923 um2; nht16 and nht16_1250 73,764 to 73,765 um2 | 64,922.5 um2 | 73,764.9 um2, fixed at RTL freeze (run 34) | 73,764.9 um2, nht16's outline; 431 pins at nht16's places | sign-off goals | yes / yes / yes |
+| Global route overflow | none | 1 edge, 1 track on M2 at the north die edge (base layout, run 27) | 4 edges, 1 track each, under bank 15 (runs 39 and 42) | 0 edges after repair (131 at the first route, under bank 15) | flow, route stage | no / no / yes |
+| Cells | <= 100,000 | 56,497 synthesized (release 1.2 RTL), 79,631 placed | 66,328 synthesized, 98,365 placed | 66,657 synthesized, 97,012 placed | sign-off size | yes / yes / yes |
+| Router violations, antennas | none | 0, kit has no antenna rules | 0, kit has no antenna rules | 0, kit has no antenna rules | sign-off routing | yes / yes / yes |
+| Mutants, coverage | 85% / 70%, 90% | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | 26 of 30 / 20 of 20, 100% lines and branches | sign-off | yes / yes / yes |
+| Metal-only change | base layers and V4 to M9 unchanged | 0 cells added, moved, removed or resized; 19 nets rerouted | (no ECO) | (no ECO) | sign-off frozen | yes / - / - |
+| Power (workload, SS) | nht16 2.1: <= 141.7 mW (logic and clock 10% under 2.0) | 123.0 mW, of it 103.0 mW the SRAMs | 141.6 mW, of it 117.7 mW the SRAMs (2.0: 144.4) | 147.1 mW, of it 120.3 mW the SRAMs (no goal) | sign-off power, goals | - / yes / - |
 
 The block is one flat level, so no flat timing across a hierarchy applies. The SRAM has only a
 typical timing view, so sign-off derates it by 10%, and figures of paths through it are
@@ -266,7 +330,7 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both levels: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof, the floorplan and scan check and sign-off's early run on the placed design; for release 1.2 also the base check and the proof of the patched netlist; the check of the derivative's own RTL against release 1.2's (`make derivative_sources`). Each step prints its seconds and the load |
+| `make ci` | the test command, for the three levels: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its constraint gates, the equivalence proof, the floorplan and scan check and sign-off's early run on the placed design; for release 1.2 also the base check and the proof of the patched netlist; the check of the derivative's own RTL against release 1.2's (`make derivative_sources`) and of the grade's file list against the derivative's (`make grade_sources`); for the grade the flow, the proof and the early run, since its RTL is the derivative's. Each step prints its seconds and the load |
 | `make sim`, `make sim TEST=name SEED=n` | testbench runs on the RTL of release 1.1 in the tree |
 | `make sim_seeds TEST=name SEEDS="1 2 ..."` | one testbench run over many seeds |
 | `make model` | the two protocol models (outside CI) |
@@ -275,15 +339,20 @@ names with their versions. `make model` also needs the Debian package `rumur`.
 | `make base_check`, `make metal_eco`, `make gds` | the check that the rebuilt release 1.1 equals the signed-off one, the metal-only change of release 1.2 on it, and its GDS |
 | `make release_equiv`, `make eco_paths` | the proof of the patched netlist against the RTL of release 1.2, and the slack of the changed paths before and after |
 | `make release_sim`, `make release_sim TEST=name SEED=n` | testbench runs on the patched copy of release 1.2 |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then its target checks; `make signoff_level DESIGN=nht16` runs one level |
+| `make signoff` | every level (release 1.2, `nht16`, `nht16_1250`) from a clean checkout to GDS, the whole sign-off of each, then its target checks; `make signoff_level DESIGN=nht16` runs one level |
 | `make DESIGN=nht16 synth` ... `final`, `make DESIGN=nht16 targets` | the derivative's flow stage by stage, with the power recovery (`recover`) between `eco` and `final`, and its target checks |
+| `make DESIGN=nht16 release_2_1` | the check of `nht16`'s final DEF against version 2.1's (`f51576fc`) |
 | `make DESIGN=nht16 release_2_0` | release 2.0's final layout and GDS beside version 2.1, with the check of its DEF against release 2.0's (`f46f6036`) |
+| `make DESIGN=nht16_1250 synth` ... `final`, `make DESIGN=nht16_1250 targets` | the 1,250 MHz grade's flow stage by stage and its target checks, with the pin check against `nht16`'s LEF view (`pin_places`) |
+| `make DESIGN=nht16_1250 sim`, `views`, `power` | release 1.2's locked testbench on the grade's RTL at its clock, its hand-off views, its power |
+| `make grade_sources` | the check of the grade's RTL file list and functional constraints against `nht16`'s (in CI) |
+| `make classes DESIGN=... CLASS_DB=... CLASS_SPEF=...` | setup endpoints of a layout grouped by the units that their paths start and end in (run 50) |
 | `make DESIGN=nht16 sim`, `sim_seeds` | release 1.2's locked testbench on the 16-bank RTL |
 | `make power`, `make DESIGN=nht16 power` | power by group, unit and corner on a sign-off run's activity and parasitics (`POWER_SIGNOFF`), checked against its `power_mw` |
 | `make targets` | the targets of the specification that sign-off does not measure |
 | `make views`, `make views_commit`; `make DESIGN=nht16 views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of a level for integration, with their checks; copy the checked LEF and Liberty into `views/` |
 | `make DESIGN=nht16 integration_figures` | the clock latencies, spare cells and pin spans of a level that the integration notes give (`insertion`, `spares`, `pins`) |
-| `make doc/skew_schedule.rst doc/images/nht_layout.png doc/images/nht16_layout.png` | the skew schedule of both levels and the pictures, from the final layouts |
+| `make doc/skew_schedule.rst doc/images/nht_layout.png doc/images/nht16_layout.png doc/images/nht16_1250_layout.png` | the skew schedule of every level and the pictures, from the final layouts |
 
 `build/` holds every result and is never committed; each stage reruns when the content of its
 inputs changes.
