@@ -1433,8 +1433,9 @@ have no offset, while the credit registers have +16.3 ps. The margin also
 covered the difference between the flow's extraction and sign-off's, which
 the grade no longer has, so the grade is signed off with the stage as it is.
 The credit registers landed at +20.3 to +36.8 ps, inside the 40 ps window.
-The ECO's own report reads 0.6 ps more setup than sign-off, because its
-session holds both corners and modes (run 52).
+The ECO's own report reads 0.5 ps more setup than sign-off on the input
+stage, because in its session with both corners the mean clock arrival
+that the port budgets count from comes out 0.53 ps earlier (run 52).
 
 The grade has no power recovery. The recovery stage slows cells with spare
 slack and gives back those whose paths fall under its margin, the ECO's 20 ps,

@@ -99,8 +99,12 @@ Flow against sign-off
 
 The ECO's extraction and sign-off's have the same totals on every one of the 98,257 nets. The
 ECO's report read +14.26 ps of setup at SS, 0.6 ps more than sign-off's +13.65 ps. A session
-with the SS libraries alone, on the ECO's SPEF, read +13.7 ps. The ECO's session holds both
-modes and the SS and FF libraries, and the 0.6 ps lies in that; we did not trace it further.
+with the SS libraries alone, on the ECO's SPEF, read +13.73 ps. The worst path starts at
+``req_index[19]``, and its input delay of 362 ps counts from the mean arrival of ``core_clk``,
+which the constraints read from the clock tree. In the ECO's session, which holds both modes and
+the SS and FF libraries, that mean comes out 0.53 ps earlier (external delay at 662.79 ps
+against 663.32 ps), and every cell and wire delay of the path is the same. The difference
+touches only the paths from and to ports.
 
 Power recovery, tried
 ---------------------

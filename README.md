@@ -52,7 +52,10 @@ where `nht16`'s LEF view has it, which `make DESIGN=nht16_1250 pin_places` check
 working build `signoff run signoff/nht16_1250.toml --record` gave `SIGNOFF PASS nht16_1250: 29 passed`, and `make
 DESIGN=nht16_1250 targets` met every target: setup at SS +13.7 ps, hold at FF +19.3 ps,
 insertion 322.1 ps at the latest sink, skew 49.4 ps, credit registers +29.5 ps, SLVT 16.23%,
-IR drop 1.52%, power 147.1 mW at SS (run 52). What stays open for 3.0: the release run from a
+IR drop 1.52%, power 147.1 mW at SS (run 52). CI now covers the grade (flow through
+placement, equivalence proof, early sign-off, `make grade_sources`) and passed on a fresh clone of
+commit `ea44254` with an empty home in 1,070 s, the grade's early sign-off ending last. What
+stays open for 3.0: the release run from a
 clean checkout (`make signoff SIGNOFF_FLAGS=--record` over all three levels, then `signoff run
 signoff/nht16_1250.toml --release`).
 
@@ -224,9 +227,10 @@ build folder `build/nht16`).
 * The grade's input stage ends at +13.7 ps at SS, under the flow's 20 ps repair margin; its
   worst endpoints are the ready and hold registers, which no clock offset serves (the plan,
   Grade nht16_1250).
-* The ECO stage's report reads the grade's setup 0.6 ps better than sign-off on the same
-  extraction; a session with the SS libraries alone agrees with sign-off, and the ECO's
-  session with both corners and modes was not traced further (run 52).
+* The ECO stage's report reads the grade's setup 0.5 ps better than sign-off on the same
+  extraction: in its session with both corners, the mean clock arrival that the port budgets
+  count from comes out 0.53 ps earlier, so paths from and to ports read that much better (run
+  52). A session with the SS libraries alone agrees with sign-off.
 * `nht16`'s and release 1.2's flows keep the router's own extraction, so their ECO reports
   stay up to 7 ps more optimistic than sign-off (run 51); their layouts must not change.
 * Global routing of `nht16` ends with 4 gcell edges one track over their adjusted capacity
