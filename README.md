@@ -34,7 +34,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 for chip integration, [doc/skew_schedule.rst](doc/skew_schedule.rst) the skew schedule with its
 achieved arrivals, [doc/design_review.rst](doc/design_review.rst) the reviews of the plan,
 [doc/model_check.rst](doc/model_check.rst) the protocol models and [doc/checks.rst](doc/checks.rst)
-the project's own target checks. The hand-off LEF and Liberty views of both levels are in
+the project's own target checks. The hand-off LEF and Liberty views of every level are in
 [views/](views/), and the runs that decided the layout in [runs/](runs/runs.rst).
 
 ## Status
@@ -49,15 +49,14 @@ was needed (run 50). The flow now extracts the grade's routed database as sign-o
 router's own extraction had read version 2.1's setup 7 ps better than sign-off, and on the grade
 both extractions agree on every net (runs 51 and 52). The floorplan places every signal pin
 where `nht16`'s LEF view has it, which `make DESIGN=nht16_1250 pin_places` checks. On the
-working build `signoff run signoff/nht16_1250.toml --record` gave `SIGNOFF PASS nht16_1250: 29 passed`, and `make
-DESIGN=nht16_1250 targets` met every target: setup at SS +13.7 ps, hold at FF +19.3 ps,
+working build `signoff run signoff/nht16_1250.toml --record` gave `SIGNOFF PASS nht16_1250:
+29 passed`, and `make DESIGN=nht16_1250 targets` met every target: setup at SS +13.7 ps, hold at FF +19.3 ps,
 insertion 322.1 ps at the latest sink, skew 49.4 ps, credit registers +29.5 ps, SLVT 16.23%,
 IR drop 1.52%, power 147.1 mW at SS (run 52). CI now covers the grade (flow through
 placement, equivalence proof, early sign-off, `make grade_sources`) and passed on a fresh clone of
 commit `ea44254` with an empty home in 1,070 s, the grade's early sign-off ending last. What
-stays open for 3.0: the release run from a
-clean checkout (`make signoff SIGNOFF_FLAGS=--record` over all three levels, then `signoff run
-signoff/nht16_1250.toml --release`).
+stays open for 3.0: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--record`
+over all three levels, then `signoff run signoff/nht16_1250.toml --release`).
 
 **Version 2.1, version 2.0 and release 1.2 stay as released.** Their last release runs are
 those of run 49. The grade's changes to shared scripts leave their layouts bit for bit: `make
