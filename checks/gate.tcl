@@ -10,12 +10,18 @@ foreach lib $::env(LIB_FILES) {
 }
 read_sdc $::env(SDC_FILE)
 source [file join [file dirname [info script]] .. flow scan.tcl]
+source [file join [file dirname [info script]] clock_periods.tcl]
 
 set block [ord::get_db_block]
 set failures 0
 proc fail {text} {
     incr ::failures
     puts "FAIL $text"
+}
+
+# Clock periods
+foreach problem [check_clock_periods] {
+    fail $problem
 }
 
 # Unconstrained endpoints

@@ -214,7 +214,7 @@ while {$lag > $::env(CFG_CLOCK_LAG)} {
     estimate_parasitics -placement
     set lag [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
 }
-puts [format "cts: %d buffers at the cfg_clk root, core_clk leads by %.1f ps" $added $lag]
+puts [format "cts: %d buffers at the cfg_clk root, core_clk arrives %.1f ps after cfg_clk" $added $lag]
 
 # Setup and hold
 repair_design

@@ -23,6 +23,9 @@ CORE_PERIOD_PS := $(word 1,$(CLOCK_PERIODS_PS))
 CFG_PERIOD_PS := $(word 2,$(CLOCK_PERIODS_PS))
 SDC_FUNC ?= constraints/nht_func.sdc
 SDC_SHIFT := constraints/nht_shift.sdc
+# Constraints of each mode, for the rules that run both
+MODE_SDC_func = $(SDC_FUNC)
+MODE_SDC_shift = $(SDC_SHIFT)
 
 # Kit, slow corner
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -18,7 +18,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # Skew schedule
 # The offsets that the clock tree will build stand here as ideal latencies, so that placement and
-# repair already time the bank result registers early.
+# repair already time the credit registers late.
 source [file dirname [info script]]/clock_groups.tcl
 dict for {pin offset} [scheduled_offsets] {
     set_clock_latency $offset [get_pins $pin]

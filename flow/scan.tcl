@@ -195,9 +195,9 @@ proc stitch_scan_chains {count input_bus output_bus offset_patterns async_ports 
     }
 
     # Ends of the offset chains
-    # A chain of early registers begins and ends on an unshifted register of its clock root, the
+    # A chain of late registers begins and ends on an unshifted register of its clock root, the
     # nearest one, taken from a plain chain. The scan ports then meet registers that sit on the
-    # mean clock arrival, and only the step out of the early group needs hold cells.
+    # mean clock arrival, and only the step into the late group needs hold cells.
     set synchronizers [concat [dict keys $first_stages] $second_stages]
     foreach index [lsearch -all -exact -index 1 $chains 1] {
         set root [lindex $chains $index 0]

@@ -197,9 +197,8 @@ if {$::env(SKEW_SPEF_SOURCE) eq "timing"} {
         with the parasitics that the timing step extracted from it ([literal [dict get $slow spef]] and\
         [literal [dict get $fast spef]]) and the functional constraints. Each corner was timed in a session of its\
         own, SS at 0.63 V and 100 C, FF at 0.77 V and 0 C."
-    set target_check "The clock target check of ``make targets`` reads the final DEF with the kit's technology LEF,\
-        which gives no wire resistance, and extracts it again with estimated resistances, so its arrivals come out\
-        somewhat later than these."
+    set target_check "The clock target check of ``make targets`` reads sign-off's SS parasitics of the final DEF\
+        instead, so its figures differ from these by the difference between the two extractions."
 } elseif {$::env(SKEW_SPEF_SOURCE) eq "signoff"} {
     if {![dict exists $slow def_sha256]} {
         give_up "no final DEF among the figures"

@@ -120,9 +120,12 @@ $(VIEWS_RUN)/reference_%.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef $(V
 	    SDC_FILE=$(VIEWS_RUN)/reference_func.sdc REFERENCE_FILE=$@ \
 	    $(PNR_CMD) flow/views_reference.tcl,$(VIEWS_RUN)/reference_$*.log)
 
-# Constraints, written out flat with the port budgets resolved on this layout
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef constraints/nht_%.sdc flow/views_sdc.tcl
-	$(call run_logged,INPUT_DB=$(VIEWS_DB) SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef SDC_FILE=constraints/nht_$*.sdc \
+# Constraints, written out flat with the port budgets resolved on this layout, from the level's
+# own constraints of each mode
+$(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc: $(SDC_FUNC)
+$(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc: $(SDC_SHIFT)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef flow/views_sdc.tcl checks/clock_periods.tcl
+	$(call run_logged,INPUT_DB=$(VIEWS_DB) SPEF_FILE=$(VIEWS_DIR)/$(VIEWS_NAME)_ss.spef SDC_FILE=$(MODE_SDC_$*) \
 	    VIEW_SDC=$@ $(PNR_CMD) flow/views_sdc.tcl,$(VIEWS_RUN)/sdc_$*.log)
 
 # Read-back checks

@@ -10,4 +10,12 @@ read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# The view must carry the level's own clocks.
+source [file join [file dirname [info script]] .. checks clock_periods.tcl]
+set wrong [check_clock_periods]
+if {[llength $wrong]} {
+    puts "ERROR: [join $wrong {; }]"
+    exit 1
+}
+
 write_sdc $::env(VIEW_SDC)
