@@ -65,8 +65,8 @@ $(FINAL_DB): $(NHT_BUILD)/final/inputs.sha256
 	    $(PNR_CMD) flow/final.tcl,$(@D)/final.log)
 
 # Timing of the final layout, one session for each mode and corner
-$(RELEASE_BUILD)/timing/%.txt: $(RELEASE_DB) flow/report_timing.tcl flow/report_groups.tcl constraints/nht_func.sdc constraints/nht_shift.sdc
-	$(call run_logged,INPUT_DB=$(RELEASE_DB) SDC_FILE=constraints/nht_$(word 1,$(subst _, ,$*)).sdc SPEF_FILE=$(@:.txt=.spef) \
+$(RELEASE_BUILD)/timing/%.txt: $(RELEASE_DB) flow/report_timing.tcl flow/report_groups.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_logged,INPUT_DB=$(RELEASE_DB) SDC_FILE=$(MODE_SDC_$(word 1,$(subst _, ,$*))) SPEF_FILE=$(@:.txt=.spef) \
 	    CORNER_LIB_FILES="$(if $(filter fast,$(word 2,$(subst _, ,$*))),$(FAST_LIB_FILES),$(LIB_FILES))" \
 	    $(PNR_CMD) flow/report_timing.tcl,$@.part)
 	mv $@.part $@
@@ -78,9 +78,11 @@ $(RELEASE_BUILD)/timing/clocks.txt: $(RELEASE_BUILD)/timing/func_slow.txt flow/r
 	    RESULT_DIR=$(@D)/clock_report $(PNR_CMD) flow/report_clocks.tcl,$(@D)/clocks.log)
 	cat $(@D)/clock_report/clocks.txt $(@D)/clock_report/cells.txt > $@
 
-# Gate of the flow through global placement, once for each mode
-$(NHT_BUILD)/global_place/gate_%.log: $(GLOBAL_PLACE_DB) checks/gate.tcl constraints/nht_%.sdc
-	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=constraints/nht_$*.sdc \
+# Gate of the flow through global placement, once for each mode, on the level's own constraints
+$(NHT_BUILD)/global_place/gate_func.log: $(SDC_FUNC)
+$(NHT_BUILD)/global_place/gate_shift.log: $(SDC_SHIFT)
+$(NHT_BUILD)/global_place/gate_%.log: $(GLOBAL_PLACE_DB) checks/gate.tcl checks/clock_periods.tcl
+	$(call run_logged,INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=$(MODE_SDC_$*) \
 	    GATE_HOOK=tools/gate_hook.tcl $(PNR_STRICT_CMD) checks/gate.tcl,$@.part)
 	mv $@.part $@
 
