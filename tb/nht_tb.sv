@@ -239,7 +239,6 @@ module nht_tb;
     bit         cfg_reset_now;
     bit         core_reset_before;
     bit         cfg_reset_before;
-    int         cfg_reset_edges;
     longint     core_reset_end_edge;
     longint     cfg_reset_end_edge;
     longint     core_reset_start_edge;
@@ -370,15 +369,11 @@ module nht_tb;
             core_sync1 = core_rst_n;
             cfg_sync2 = cfg_sync1;
             cfg_sync1 = cfg_rst_n;
-            if (!cfg_sync2) begin
-                cfg_reset_edges++;
-            end
         end
         core_reset_now = !core_sync2;
         cfg_reset_now = !cfg_sync2;
         if (cfg_reset_now && !cfg_reset_before) begin
             cfg_reset_start_edge = edge_count;
-            cfg_reset_edges = 1;
             cfg_resets_seen++;
             cfg_reset_hits_command();
         end
@@ -886,7 +881,7 @@ module nht_tb;
                 if ((core_reset_now || cfg_reset_now) && (awready_seen || wready_seen || arready_seen)) begin
                     fail("AXI ready high while a domain is in reset");
                 end
-                if (cfg_reset_now && cfg_reset_edges >= 2 && (bvalid_seen || rvalid_seen)) begin
+                if (cfg_reset_now && (bvalid_seen || rvalid_seen)) begin
                     fail("AXI response valid during the cfg reset");
                 end
                 if (bvalid_seen && b_was_waiting && bresp_seen != b_waiting_resp) begin
