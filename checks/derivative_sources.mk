@@ -12,9 +12,9 @@ DERIVATIVE_BANKS := $(shell sed -n 's/^NUM_BANKS *:= *//p' nht16/flow.mk)
 
 .PHONY: derivative_sources
 
-derivative_sources: $(RELEASE_STAMP) checks/derivative_sources.py
+derivative_sources: $(RELEASE_1_2_STAMP) checks/derivative_sources.py
 	@python3 checks/derivative_sources.py --banks "$(DERIVATIVE_BANKS)" \
-	    --cfg $(DERIVATIVE_CFG) $(RELEASE_SRC)/rtl/nht_cfg.sv --top $(DERIVATIVE_TOP) $(RELEASE_SRC)/rtl/nht_top.sv
+	    --cfg $(DERIVATIVE_CFG) $(RELEASE_1_2_SRC)/rtl/nht_cfg.sv --top $(DERIVATIVE_TOP) $(RELEASE_1_2_SRC)/rtl/nht_top.sv
 
 # RTL file list and constraints of the grade nht16_1250 against nht16's
 # The grade lists nht16's files, and a unit that it changes stands in nht16_1250/rtl/ under the

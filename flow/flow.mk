@@ -219,14 +219,19 @@ FINAL_DB := $(NHT_BUILD)/final/nht.odb
 FINAL_DEF := $(NHT_BUILD)/final/nht.def
 FINAL_GDS := $(NHT_BUILD)/final/nht.gds
 
-# Release under sign-off and hand-off: release 1.2, the ECO of flow/release.mk on FINAL_DB
-RELEASE_BUILD ?= build/nht_1_2
+# Release under sign-off and hand-off: each level's metal-only change of revision 3 on the
+# layout that it was released with (flow/release.mk). For nht that is release 1.3 on release 1.2,
+# itself a metal-only change on FINAL_DB; a derivative's settings name its own.
+RELEASE_DIR ?= eco/release_1_3
+RELEASE_BUILD ?= build/nht_1_3
+METAL_BASE_DB ?= $(RELEASE_1_2_DB)
+METAL_BASE_DEF ?= $(RELEASE_1_2_DEF)
 RELEASE_SYNTH_NETLIST := $(RELEASE_BUILD)/synth/nht_synth.v
 RELEASE_DB := $(RELEASE_BUILD)/final/nht.odb
 RELEASE_DEF := $(RELEASE_BUILD)/final/nht.def
 RELEASE_GDS := $(RELEASE_BUILD)/final/nht.gds
 # What sign-off reads, and the release's own checks in CI
-SIGNOFF_INPUTS ?= gds views $(RELEASE_SYNTH_NETLIST) $(FINAL_DEF)
+SIGNOFF_INPUTS ?= gds views $(RELEASE_SYNTH_NETLIST) $(METAL_BASE_DEF)
 RELEASE_CHECKS ?= base_check release_equiv
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(RELEASE_BUILD)/timing/$(mode)_$(corner).txt))
 

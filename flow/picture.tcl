@@ -48,16 +48,18 @@ set unit_of {}
 set queue {}
 set spares {}
 set spares_taken {}
-# Spares that a metal ECO's netlist patch takes get a mark of their own.
+# Spares that the netlist patches of metal-only changes take get a mark of their own.
 set taken_names {}
-if {[info exists ::env(PICTURE_PATCH)]} {
-    set patch [open $::env(PICTURE_PATCH)]
-    foreach line [split [read $patch] \n] {
-        if {[regexp {^use\s+(\S+)} $line -> name]} {
-            lappend taken_names $name
+if {[info exists ::env(PICTURE_PATCHES)]} {
+    foreach file $::env(PICTURE_PATCHES) {
+        set patch [open $file]
+        foreach line [split [read $patch] \n] {
+            if {[regexp {^use\s+(\S+)} $line -> name]} {
+                lappend taken_names $name
+            }
         }
+        close $patch
     }
-    close $patch
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

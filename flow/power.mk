@@ -4,13 +4,8 @@
 # writes both: POWER_SIGNOFF names its folder. ASAP7 has one set of extraction rules, and
 # sign-off's SS, TT and FF files are the same, so the SS file serves every corner.
 
-ifeq ($(DESIGN),nht)
 POWER_DB ?= $(RELEASE_DB)
 POWER_DIR ?= $(RELEASE_BUILD)/power
-else
-POWER_DB ?= $(FINAL_DB)
-POWER_DIR ?= $(NHT_BUILD)/power
-endif
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
 POWER_CORNERS := ss tt ff
 POWER_LIBS_ss := $(LIB_FILES)

@@ -1,96 +1,144 @@
-# Release 1.2 of nht: the final layout of release 1.1 with a metal-only ECO
-# The RTL, testbench and stage scripts in the tree are those of release 1.1, which the flow above
-# rebuilds to the same final layout. The ECO's RTL and testbench changes are patches that make
-# applies to a copy, and its netlist patch is applied to the final layout of release 1.1.
+# Releases: metal-only changes on final layouts that make rebuilds exactly
+# The RTL, testbench and stage scripts in the tree are those of each level's first layout, which
+# the flow above rebuilds to the same final DEF. A metal-only change keeps its RTL and testbench
+# changes as patches that make applies to a copy, and its netlist patch goes onto the final
+# layout that it changes (the plan, Metal changes).
 
-ECO_DIR := eco/release_1_2
-ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
-ECO_TB_PATCH := $(ECO_DIR)/tb.patch
-ECO_PATCH := $(ECO_DIR)/netlist.patch
-
-# Final DEF of release 1.1 from a clean build of its commit
-BASE_DEF_DIGEST := $(ECO_DIR)/base_def.sha256
-
-# Layers of the ECO
-# The nets that the patch changes lie on M1 to M4 in the base, and the spares' pins on M1, so
-# the new wires are held to M2 to M4 and every mask from V4 up stays as it is.
+# Layers of a metal-only change
+# The nets that a patch changes lie on M1 to M4, and the spares' pins on M1, so the new wires
+# are held to M2 to M4 and every mask from V4 up stays as it is.
 ECO_ROUTE_LAYERS := M2-M4
 ECO_LAYERS := M1 V1 M2 V2 M3 V3 M4
 
-# Sources of the release
-RELEASE_SRC := $(RELEASE_BUILD)/src
-RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC)/,$(BASE_RTL_FILES))
-RELEASE_TB_FILES := $(addprefix $(RELEASE_SRC)/,$(wildcard tb/*.sv tb/models/*.v) tb/files.f)
-RELEASE_STAMP := $(RELEASE_SRC)/patched.log
-
 export ECO_ROUTE_LAYERS
 
-.PHONY: release_sources release_1_1 release_1_2 base_check metal_eco release_equiv
+# Patched copy of the sources
+# Arguments: build folder, RTL files, RTL patches, the file that they patch (empty: the paths in
+# the patches), testbench patches
+define patched_sources
+$(1)/src/inputs.sha256: FORCE
+	$$(call content_stamp,$(2) $(wildcard tb/*.sv tb/models/*.v) tb/files.f $(3) $(5),)
+
+$(1)/src/patched.log: $(1)/src/inputs.sha256
+	find $(1)/src -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	cp -r --parents $(2) tb $(1)/src/
+	cd $(1)/src && for patch in $(3); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch $(4) < $(CURDIR)/$$$$patch || exit 1; done > patched.part
+	cd $(1)/src && for patch in $(5); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$$$patch || exit 1; done >> patched.part
+	mv $(1)/src/patched.part $$@
+
+$(addprefix $(1)/src/,$(2)) $(addprefix $(1)/src/,$(wildcard tb/*.sv tb/models/*.v) tb/files.f): $(1)/src/patched.log
+
+$(1)/synth/inputs.sha256: $(1)/src/patched.log FORCE
+	$$(call content_stamp,$(addprefix $(1)/src/,$(2)) tools/synth.tcl $$(SDC_FUNC),$$(SYNTH_SETTINGS))
+endef
+
+# Metal-only change
+# The patch goes onto the final database of the layout that it changes. The router sees every
+# other net as fixed special wiring and routes the changed nets alone on the ECO layers. Their
+# wires are then spliced into the patched DEF, which must keep every cell, fill and tap cell,
+# pin and supply wire of that layout.
+# Arguments: build folder, database and DEF of the layout, netlist patch, the check that the
+# layout is the released one
+define metal_change
+$(1)/metal/inputs.sha256: $(2) $(5) FORCE
+	$$(call content_stamp,$(2) $(4) flow/metal_eco.tcl flow/netlist_patch.tcl $$(PNR_HOOK),SPARE_MIX ECO_ROUTE_LAYERS)
+
+$(1)/metal/routed_nets.def: $(1)/metal/inputs.sha256
+	$$(call run_logged,INPUT_DB=$(2) ECO_PATCH=$(4) RESULT_DIR=$$(@D) \
+	    $$(PNR_CMD) flow/metal_eco.tcl,$$(@D)/metal_eco.log)
+	@if [ -s $$(@D)/metal_eco_drc.rpt ]; then echo "metal ECO: router violations in $$(@D)/metal_eco_drc.rpt"; exit 1; fi
+
+$(1)/metal/nht.def: $(1)/metal/routed_nets.def flow/def_splice.py
+	python3 flow/def_splice.py --base $(3) --patched $$(@D)/patched.def --routed $$< \
+	    --layers "$$(ECO_LAYERS)" --output $$@.part --report $$(@D)/splice.txt
+	@cat $$(@D)/splice.txt
+	mv $$@.part $$@
+
+$(1)/final/nht.odb: $(1)/metal/nht.def flow/metal_eco_final.tcl $$(PNR_HOOK)
+	$$(call run_logged,ECO_DEF=$$< RESULT_DIR=$$(@D) $$(PNR_CMD) flow/metal_eco_final.tcl,$$(@D)/final.log)
+
+$(1)/final/nht.def: $(1)/final/nht.odb
+
+$(1)/final/gds_inputs.sha256: $(1)/final/nht.def FORCE
+	$$(call content_stamp,$(1)/final/nht.def flow/gds_merge.py,GDS_ALLOW_EMPTY)
+
+$(1)/final/nht.gds: $(1)/final/gds_inputs.sha256
+	$$(call gds_stream,$(1)/final/nht.def,$$@)
+endef
+
+# A final DEF that must equal the one that was signed off, whose digest is committed
+define digest_check
+	@mkdir -p $(@D)
+	@expected=$$(grep -v '^#' $(3) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(2) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	    echo "$(1): $(2) is $$actual, the signed-off DEF is $${expected:-unknown}"; rm -f $@; exit 1; fi; \
+	echo "$(1): $(2) equals the signed-off DEF ($$actual)" | tee $@
+endef
+
+# Release 1.2 of nht
+# The final layout of release 1.1 with the first metal-only change: one-shot error injection
+# and revision 0x02. Release 1.3 goes onto its final layout.
+RELEASE_1_2_DIR := eco/release_1_2
+RELEASE_1_2_BUILD := build/nht_1_2
+RELEASE_1_2_SRC := $(RELEASE_1_2_BUILD)/src
+RELEASE_1_2_RTL_FILES := $(addprefix $(RELEASE_1_2_SRC)/,$(BASE_RTL_FILES))
+RELEASE_1_2_STAMP := $(RELEASE_1_2_SRC)/patched.log
+RELEASE_1_2_SYNTH_NETLIST := $(RELEASE_1_2_BUILD)/synth/nht_synth.v
+RELEASE_1_2_DB := $(RELEASE_1_2_BUILD)/final/nht.odb
+RELEASE_1_2_DEF := $(RELEASE_1_2_BUILD)/final/nht.def
+RELEASE_1_2_GDS := $(RELEASE_1_2_BUILD)/final/nht.gds
+# Final DEF of release 1.1 from a clean build of its commit
+BASE_DEF_DIGEST := $(RELEASE_1_2_DIR)/base_def.sha256
+BASE_CHECK := $(RELEASE_1_2_BUILD)/base/check.log
+
+.PHONY: release_1_1 release_1_2 release_1_2_sources base_check
+
+release_1_1: $(FINAL_DEF) $(FINAL_GDS)
+release_1_2: $(RELEASE_1_2_DEF) $(RELEASE_1_2_GDS)
+release_1_2_sources: $(RELEASE_1_2_STAMP)
+base_check: $(BASE_CHECK)
+
+$(eval $(call patched_sources,$(RELEASE_1_2_BUILD),$(BASE_RTL_FILES),$(RELEASE_1_2_DIR)/rtl.patch,,$(RELEASE_1_2_DIR)/tb.patch))
+
+# The rebuilt final layout of release 1.1 must equal the one that was signed off.
+$(BASE_CHECK): $(FINAL_DEF) $(BASE_DEF_DIGEST)
+	$(call digest_check,release 1.1,$(FINAL_DEF),$(BASE_DEF_DIGEST))
+
+ifeq ($(DESIGN),nht)
+$(eval $(call metal_change,$(RELEASE_1_2_BUILD),$(FINAL_DB),$(FINAL_DEF),$(RELEASE_1_2_DIR)/netlist.patch,$(BASE_CHECK)))
+endif
+
+# Release of the level: its metal-only change of revision 3
+# Gated BVALID and RVALID during a cfg reset and revision 0x03, with the RTL and testbench patches
+# of release 1.3 on each level's sources. A derivative's register block is release 1.2's under its
+# own path, which the RTL patch is given.
+RELEASE_SRC := $(RELEASE_BUILD)/src
+RELEASE_STAMP := $(RELEASE_SRC)/patched.log
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
+RELEASE_RTL_PATCHES ?= $(RELEASE_1_2_DIR)/rtl.patch eco/release_1_3/rtl.patch
+RELEASE_PATCHED_FILE ?=
+RELEASE_TB_PATCHES := $(RELEASE_1_2_DIR)/tb.patch eco/release_1_3/tb.patch
+RELEASE_PATCH := $(RELEASE_DIR)/netlist.patch
+# The layout that the change goes on must be the released one.
+METAL_BASE_CHECK ?= $(BASE_CHECK)
+# The proof applies the netlist patches to a final netlist that the flow builds: nht's base
+# with both of its patches, a derivative's own with its one.
+RELEASE_PROOF_DB ?= $(FINAL_DB)
+RELEASE_PROOF_PATCHES ?= $(RELEASE_1_2_DIR)/netlist.patch $(RELEASE_PATCH)
+
+.PHONY: release_sources metal_eco release
 
 release_sources: $(RELEASE_STAMP)
-release_1_1: $(FINAL_DEF) $(FINAL_GDS)
-release_1_2: $(RELEASE_DEF) $(RELEASE_GDS)
-base_check: $(RELEASE_BUILD)/base/check.log
 metal_eco: $(RELEASE_DB)
-release_equiv: $(RELEASE_BUILD)/equiv/equiv.log
+release: $(RELEASE_DEF) $(RELEASE_GDS)
 
-# Patched copy of the RTL and the testbench
-$(RELEASE_SRC)/inputs.sha256: FORCE
-	$(call content_stamp,$(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tb/files.f $(ECO_RTL_PATCH) $(ECO_TB_PATCH),)
+$(eval $(call patched_sources,$(RELEASE_BUILD),$(RTL_FILES),$(RELEASE_RTL_PATCHES),$(RELEASE_PATCHED_FILE),$(RELEASE_TB_PATCHES)))
 
-$(RELEASE_STAMP): $(RELEASE_SRC)/inputs.sha256
-	rm -rf $(RELEASE_SRC)/rtl $(RELEASE_SRC)/tb
-	mkdir -p $(RELEASE_SRC)
-	cp -r rtl tb $(RELEASE_SRC)/
-	cd $(RELEASE_SRC) && for patch in $(ECO_RTL_PATCH) $(ECO_TB_PATCH); do \
-	    patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done > patched.part
-	mv $(RELEASE_SRC)/patched.part $@
+$(eval $(call metal_change,$(RELEASE_BUILD),$(METAL_BASE_DB),$(METAL_BASE_DEF),$(RELEASE_PATCH),$(METAL_BASE_CHECK)))
 
-$(RELEASE_RTL_FILES) $(RELEASE_TB_FILES): $(RELEASE_STAMP)
-
-$(RELEASE_BUILD)/synth/inputs.sha256: $(RELEASE_STAMP) FORCE
-	$(call content_stamp,$(RELEASE_RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_SETTINGS))
-
-# Base
-# The rebuilt final layout of release 1.1 must equal the one that was signed off.
-$(RELEASE_BUILD)/base/check.log: $(FINAL_DEF) $(BASE_DEF_DIGEST)
-	@mkdir -p $(@D)
-	@expected=$$(grep -v '^#' $(BASE_DEF_DIGEST) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
-	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	    echo "base: $(FINAL_DEF) is $$actual, release 1.1 is $${expected:-unknown}"; exit 1; fi; \
-	echo "base: $(FINAL_DEF) equals the final layout of release 1.1 ($$actual)" | tee $@
-
-# Metal-only ECO
-# The patch goes onto the final database of release 1.1. The router sees every other net as
-# fixed special wiring and routes the changed nets alone on the ECO layers. Their wires are then
-# spliced into the patched DEF, which must keep every cell, fill and tap cell, pin and supply
-# wire of the base.
-$(RELEASE_BUILD)/metal/inputs.sha256: $(FINAL_DB) $(RELEASE_BUILD)/base/check.log FORCE
-	$(call content_stamp,$(FINAL_DB) $(ECO_PATCH) flow/metal_eco.tcl flow/netlist_patch.tcl $(PNR_HOOK),SPARE_MIX ECO_ROUTE_LAYERS)
-
-$(RELEASE_BUILD)/metal/routed_nets.def: $(RELEASE_BUILD)/metal/inputs.sha256
-	$(call run_logged,INPUT_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) RESULT_DIR=$(@D) \
-	    $(PNR_CMD) flow/metal_eco.tcl,$(@D)/metal_eco.log)
-	@if [ -s $(@D)/metal_eco_drc.rpt ]; then echo "metal ECO: router violations in $(@D)/metal_eco_drc.rpt"; exit 1; fi
-
-$(RELEASE_BUILD)/metal/nht.def: $(RELEASE_BUILD)/metal/routed_nets.def flow/def_splice.py
-	python3 flow/def_splice.py --base $(FINAL_DEF) --patched $(@D)/patched.def --routed $< \
-	    --layers "$(ECO_LAYERS)" --output $@.part --report $(@D)/splice.txt
-	@cat $(@D)/splice.txt
-	mv $@.part $@
-
-$(RELEASE_DB): $(RELEASE_BUILD)/metal/nht.def flow/metal_eco_final.tcl $(PNR_HOOK)
-	$(call run_logged,ECO_DEF=$< RESULT_DIR=$(@D) $(PNR_CMD) flow/metal_eco_final.tcl,$(@D)/final.log)
-
-$(RELEASE_DEF): $(RELEASE_DB)
-
-$(RELEASE_BUILD)/final/gds_inputs.sha256: $(RELEASE_DEF) FORCE
-	$(call content_stamp,$(RELEASE_DEF) flow/gds_merge.py,GDS_ALLOW_EMPTY)
-
-$(RELEASE_GDS): $(RELEASE_BUILD)/final/gds_inputs.sha256
-	$(call gds_stream,$(RELEASE_DEF),$@)
-
-# Slack at the registers behind the changed nets, before and after the ECO
+# Slack at the registers behind the changed nets, before and after the change
 ECO_PATH_REPORTS := $(foreach layout,base release,$(foreach mode,func shift,$(foreach corner,slow fast,\
     $(RELEASE_BUILD)/paths/$(layout)_$(mode)_$(corner).txt)))
 
@@ -106,9 +154,9 @@ $(RELEASE_BUILD)/paths/endpoints.txt: $(RELEASE_DB) flow/report_eco_paths.tcl
 	    $(PNR_CMD) flow/report_eco_paths.tcl,$(@D)/endpoints_run.log)
 
 $(RELEASE_BUILD)/paths/%.txt: $(RELEASE_BUILD)/paths/endpoints.txt
-	$(call run_logged,INPUT_DB=$(if $(filter base_%,$*),$(FINAL_DB),$(RELEASE_DB)) \
+	$(call run_logged,INPUT_DB=$(if $(filter base_%,$*),$(METAL_BASE_DB),$(RELEASE_DB)) \
 	    CORNER_LIB_FILES="$(if $(filter %_fast,$*),$(FAST_LIB_FILES),$(LIB_FILES))" \
-	    SDC_FILE=constraints/nht_$(word 2,$(subst _, ,$*)).sdc REPORT_FILE=$@.part ENDPOINT_FILE=$< \
+	    SDC_FILE=$(MODE_SDC_$(word 2,$(subst _, ,$*))) REPORT_FILE=$@.part ENDPOINT_FILE=$< \
 	    $(PNR_CMD) flow/report_eco_paths.tcl,$(@D)/$*.log)
 	mv $@.part $@
 
@@ -121,20 +169,12 @@ $(RELEASE_BUILD)/paths/eco_paths.txt: $(ECO_PATH_REPORTS)
 RELEASE_SIM_TESTS = $(SIM_TESTS) inject_once
 .PHONY: release_sim
 release_sim: $(RELEASE_STAMP)
-	$(MAKE) --no-print-directory -C $(RELEASE_SRC) -f $(CURDIR)/tb/sim.mk sim SIM_BUILD=$(CURDIR)/$(RELEASE_BUILD)/tb \
+	$(MAKE) --no-print-directory sim DESIGN=$(DESIGN) SIM_DESIGN_FILE=$(RELEASE_DIR)/design.json SIM_BUILD=$(RELEASE_BUILD)/tb \
 	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(RELEASE_SIM_TESTS))" SEED=$(SEED)
 
 # Released layouts of nht16
-# A release's final DEF must equal the one that was signed off, whose digest is committed.
-define digest_check
-	@expected=$$(grep -v '^#' $(3) | head -n 1 | cut -d ' ' -f 1); actual=$$(sha256sum $(2) | cut -d ' ' -f 1); \
-	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	    echo "$(1): $(2) is $$actual, $(1) is $${expected:-unknown}"; rm -f $@; exit 1; fi; \
-	echo "$(1): $(2) equals the final layout of $(1) ($$actual)" | tee $@
-endef
-
-# Release 2.1 is the level's own final layout, which the later grades' changes to the shared
-# stage scripts must leave as it is.
+# Release 2.1 is the level's own final layout, which version 2.2 changes in metal and the later
+# grades' changes to the shared stage scripts must leave as it is.
 ifdef RELEASE_2_1_DIGEST
 RELEASE_2_1_DEF ?= $(FINAL_DEF)
 
@@ -143,7 +183,6 @@ RELEASE_2_1_DEF ?= $(FINAL_DEF)
 release_2_1: $(NHT_BUILD)/checks/release_2_1.log
 
 $(NHT_BUILD)/checks/release_2_1.log: $(RELEASE_2_1_DEF) $(RELEASE_2_1_DIGEST)
-	@mkdir -p $(@D)
 	$(call digest_check,release 2.1,$(RELEASE_2_1_DEF),$(RELEASE_2_1_DIGEST))
 endif
 
@@ -173,4 +212,14 @@ $(RELEASE_2_0_DIR)/gds_inputs.sha256: $(RELEASE_2_0_DIR)/nht.def FORCE
 
 $(RELEASE_2_0_DIR)/nht.gds: $(RELEASE_2_0_DIR)/gds_inputs.sha256
 	$(call gds_stream,$(RELEASE_2_0_DIR)/nht.def,$@)
+endif
+
+# Layout of the grade nht16_1250 that its metal-only change goes on, signed off in run 52
+ifdef GRADE_BASE_DIGEST
+.PHONY: grade_base
+
+grade_base: $(NHT_BUILD)/checks/grade_base.log
+
+$(NHT_BUILD)/checks/grade_base.log: $(FINAL_DEF) $(GRADE_BASE_DIGEST)
+	$(call digest_check,grade base,$(FINAL_DEF),$(GRADE_BASE_DIGEST))
 endif

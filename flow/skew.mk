@@ -5,9 +5,9 @@ SKEW_SCHEDULE ?= flow/skew_schedule.tcl
 PORT_SKEW_PERCENT := 5
 
 # Layout and parasitics of each level
-# The base is measured on release 1.2 with the extraction of its timing step. A derivative has no
-# ECO and no timing step, so it is measured on its final layout with sign-off's parasitics, where
-# make signoff leaves them (SKEW_PARASITICS may name another copy of that folder).
+# Each level is measured on its release. The base's has the extraction of its timing step. A
+# derivative's has no timing step, so it is measured with sign-off's parasitics, where make
+# signoff leaves them (SKEW_PARASITICS may name another copy of that folder).
 ifeq ($(DESIGN),nht)
 SKEW_BUILD ?= $(RELEASE_BUILD)/skew
 SKEW_DB := $(RELEASE_DB)
@@ -22,17 +22,17 @@ SKEW_NETLIST :=
 SKEW_REMOVED_GROUPS := 1
 SKEW_PART_TITLE :=
 else
-SKEW_BUILD ?= $(NHT_BUILD)/skew
-SKEW_DB := $(FINAL_DB)
+SKEW_BUILD ?= $(RELEASE_BUILD)/skew
+SKEW_DB := $(RELEASE_DB)
 SKEW_PARASITICS ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
 SKEW_SPEF_slow := $(SKEW_PARASITICS)/SS.spef
 SKEW_SPEF_fast := $(SKEW_PARASITICS)/FF.spef
 SKEW_SPEF_SOURCE := signoff
 SKEW_INPUTS_slow := $(SKEW_SPEF_slow)
 SKEW_INPUTS_fast := $(SKEW_SPEF_fast)
-# The document names the final DEF, which the run records and sign-off identify the layout by.
-# The synthesized netlist gives the clock gates before the tree builder copied them.
-SKEW_DEF := $(FINAL_DEF)
+# The document names the release's DEF, which the run records and sign-off identify the layout
+# by. The synthesized netlist gives the clock gates before the tree builder copied them.
+SKEW_DEF := $(RELEASE_DEF)
 SKEW_NETLIST := $(SYNTH_NETLIST)
 SKEW_REMOVED_GROUPS := 0
 SKEW_PART_TITLE ?= Derivative $(DESIGN)

@@ -1,19 +1,11 @@
 # Hand-off views of each level for chip integration
 
 # Layout of the views
-# The base hands off release 1.2, the ECO on its final layout. A derivative has no ECO, so its
-# release layout is its final layout.
-ifeq ($(DESIGN),nht)
+# Every level hands off its release, the metal-only change on its final layout.
 VIEWS_DB ?= $(RELEASE_DB)
 VIEWS_DEF ?= $(RELEASE_DEF)
 VIEWS_GDS ?= $(RELEASE_GDS)
 VIEWS_DIR ?= $(RELEASE_BUILD)/views
-else
-VIEWS_DB ?= $(FINAL_DB)
-VIEWS_DEF ?= $(FINAL_DEF)
-VIEWS_GDS ?= $(FINAL_GDS)
-VIEWS_DIR ?= $(NHT_BUILD)/views
-endif
 
 # File names carry the level (nht.lef, nht16_ss.lib), and the libraries the level and corner
 # (nht16_top_ss). The cell in every view is the netlist's top module.

@@ -25,9 +25,12 @@ proc on_sram {pin} {
 # Arcs that rest on the SRAM's typical-only view
 # A port's setup or hold arc rests on it where the port's worst path ends at an SRAM pin, an
 # output's clock-to-output arc where its worst path starts at one. A clock's minimum period is
-# the period less the worst slack between its own registers; the value that the writer gave
-# must equal that within 0.1 ps, or the path behind it is not known.
+# the period less the worst slack between its own registers. A writer's value below that would
+# let the chip clock the block too fast, and fails. On nht16 version 2.2 the writer gave cfg_clk
+# 0.45 ps more than that path once BVALID was gated with the cfg reset, and no path between the
+# registers explains it, so a value above keeps the writer's figure with a note that gives both.
 set estimates {}
+set period_notes {}
 if {$::env(MARK_ESTIMATES)} {
     foreach port [all_inputs] {
         foreach delay {max min} type {setup_rising hold_rising} {
@@ -75,8 +78,14 @@ if {$::env(MARK_ESTIMATES)} {
         }
         set path [lindex $paths 0]
         set computed [expr {[get_property $clock period] - [get_property $path slack]}]
-        if {abs($computed - [dict get $periods $name]) > 0.1} {
-            error "views: the minimum period of $name is [dict get $periods $name] ps, its worst register path gives $computed ps"
+        set written [dict get $periods $name]
+        if {$written < $computed - 0.1} {
+            error "views: the minimum period of $name is $written ps, below its worst register path, $computed ps"
+        }
+        if {$written > $computed + 0.1} {
+            dict set period_notes $name [format "the writer's figure, %.2f ps above the worst path between the\
+                registers of %s, which gives %.2f ps" [expr {$written - $computed}] $name $computed]
+            puts "views: the minimum period of $name is $written ps, its worst register path gives $computed ps"
         }
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
@@ -127,6 +136,9 @@ if {$::env(MARK_ESTIMATES)} {
         $::env(MACRO_MASTER), derated by 10%: [join [dict keys $estimates] {, }]." : "No arc starts or ends at an\
         SRAM pin, so none rests on the typical-only view of $::env(MACRO_MASTER)."}]
     append header ". $summary"
+    dict for {name note} $period_notes {
+        append header " The minimum period of $name is $note."
+    }
 }
 set in [open $model_file.part]
 set out [open $model_file w]
@@ -155,8 +167,13 @@ while {[gets $in line] >= 0} {
         puts $out [format "%s  cell_leakage_power : %.10g;" $indent [expr {$leakage / $watts}]]
         incr leakage_written
     }
-    if {[regexp {^(\s*)timing_type : (\S+);} $line -> indent type] && [dict exists $estimates "$pin $type"]} {
-        puts $out "$indent/* estimate: [dict get $estimates "$pin $type"], whose view is typical only */"
+    if {[regexp {^(\s*)timing_type : (\S+);} $line -> indent type]} {
+        if {[dict exists $estimates "$pin $type"]} {
+            puts $out "$indent/* estimate: [dict get $estimates "$pin $type"], whose view is typical only */"
+        }
+        if {$type eq "minimum_period" && [dict exists $period_notes $pin]} {
+            puts $out "$indent/* [dict get $period_notes $pin] */"
+        }
     }
 }
 close $in

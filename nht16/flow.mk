@@ -26,15 +26,20 @@ SPARE_COUNT := 935
 # credit registers with +3.9 ps at SS, and the base lost 21 ps on that path from placement to
 # the routed layout (the plan, Derivative nht16).
 
-# Sign-off and target checks
-# The derivative has no ECO: sign-off reads its own synthesis and final layout, and the target
-# checks take their RTL and netlists from here.
-SIGNOFF_INPUTS = $(FINAL_GDS) views $(SYNTH_NETLIST) $(FINAL_DEF)
+# Release
+# Version 2.2 is the metal-only change of revision 3 on the final layout of version 2.1, with
+# release 1.3's RTL patch on the derivative's register block (flow/release.mk). Sign-off and the
+# target checks read its patched copy, its synthesis and its layout. CI builds no final layout
+# of the derivative, so the netlist patch is proved by make release_equiv and sign-off.
+RELEASE_DIR := eco/version_2_2
+RELEASE_BUILD := build/nht16_2_2
+METAL_BASE_DB = $(FINAL_DB)
+METAL_BASE_DEF = $(FINAL_DEF)
+METAL_BASE_CHECK = $(NHT_BUILD)/checks/release_2_1.log
+RELEASE_RTL_PATCHES := eco/release_1_3/rtl.patch
+RELEASE_PATCHED_FILE := nht16/rtl/nht_cfg.sv
+RELEASE_PROOF_PATCHES = $(RELEASE_PATCH)
 RELEASE_CHECKS :=
-CHECKS_BUILD = $(NHT_BUILD)/checks
-TARGETS_LAYOUT = $(FINAL_DEF)
-CHECK_RTL_FILES = $(RTL_FILES)
-CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
 
 # Routing
 # Every result bus of a row crosses the row's last SRAM on M6, some 960 wires over its 84 um,
@@ -61,7 +66,8 @@ CLOCK_TREE_HOOK := tools/clock_tree_copies.tcl
 POWER_RECOVERY := 1
 
 # Release 2.1
-# make release_2_1 compares the final DEF with the one that was signed off.
+# make release_2_1 compares the final DEF with the one that was signed off, which version 2.2
+# changes in metal.
 RELEASE_2_1_DIGEST := nht16/release_2_1.sha256
 
 # Release 2.0

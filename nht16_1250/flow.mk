@@ -15,13 +15,19 @@ MACRO_EDGE_GAP := 4
 # Spare cells
 SPARE_COUNT := 935
 
-# Sign-off and target checks
-SIGNOFF_INPUTS = $(FINAL_GDS) views $(SYNTH_NETLIST) $(FINAL_DEF)
+# Release
+# Version 3.0 is the metal-only change of revision 3 on the grade's layout of run 52, as for
+# nht16 (flow/release.mk). make grade_base compares that layout's DEF with the signed-off one.
+RELEASE_DIR := eco/version_3_0
+RELEASE_BUILD := build/nht16_1250_3_0
+METAL_BASE_DB = $(FINAL_DB)
+METAL_BASE_DEF = $(FINAL_DEF)
+METAL_BASE_CHECK = $(NHT_BUILD)/checks/grade_base.log
+GRADE_BASE_DIGEST := nht16_1250/base_def.sha256
+RELEASE_RTL_PATCHES := eco/release_1_3/rtl.patch
+RELEASE_PATCHED_FILE := nht16/rtl/nht_cfg.sv
+RELEASE_PROOF_PATCHES = $(RELEASE_PATCH)
 RELEASE_CHECKS :=
-CHECKS_BUILD = $(NHT_BUILD)/checks
-TARGETS_LAYOUT = $(FINAL_DEF)
-CHECK_RTL_FILES = $(RTL_FILES)
-CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
 
 # Routing
 # As nht16 (runs 33 and 39)

@@ -1,16 +1,17 @@
 include = "signoff/nht.limits.toml"
-# Release 1.2: the final layout of release 1.1 with the metal-only ECO of eco/release_1_2, whose
-# RTL and testbench are the tree's with the ECO's patches, in a copy that make builds. Its bench
-# is that patched copy of tb/ (build/nht_1_2/src/tb), which the derivative nht16 runs too.
-design = "eco/release_1_2/design.json"
+# Release 1.3: the final layout of release 1.2 with the metal-only change of eco/release_1_3.
+# Release 1.2 is itself the final layout of release 1.1 with the change of eco/release_1_2. The
+# RTL and testbench are the tree's with the patches of both, in a copy that make builds
+# (build/nht_1_3/src).
+design = "eco/release_1_3/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/nht_1_2/synth/nht_synth.v"
-def = "build/nht_1_2/final/nht.def"
-gds = "build/nht_1_2/final/nht.gds"
+synth = "build/nht_1_3/synth/nht_synth.v"
+def = "build/nht_1_3/final/nht.def"
+gds = "build/nht_1_3/final/nht.gds"
 
 # Modes
 [[mode]]
@@ -91,21 +92,21 @@ reason = "the slave ignores the protection types, and every accepted write write
 name = ["*u_ingress.credit_*"]
 reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
 
-# Metal-only ECO on the final layout of release 1.1
+# Metal-only change on the final layout of release 1.2
 # Every cell, fill and tap cell stays where it is, and the patch wires spare cells in on M1 to
 # M4. The logic changes by design, so it is not held; equiv and rtl prove it against the RTL of
-# release 1.2.
+# release 1.3.
 [frozen]
-start = "build/nht/final/nht.def"
+start = "build/nht_1_2/final/nht.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 changes the masks M1 to M4 and V1 to V3 of release 1.1 alone; the base layers and every mask from V4 up are those of release 1.1"
+reason = "release 1.3 changes the masks M1 to M4 and V1 to V3 of release 1.2 alone; the base layers and every mask from V4 up are those of release 1.2, and so of release 1.1"
 
 # Hand-off views, committed in views/ and rebuilt by make views
 [[rebuilt]]
 committed = "views/nht.lef"
-built = "build/nht_1_2/views/nht.lef"
+built = "build/nht_1_3/views/nht.lef"
 
 [[rebuilt]]
 committed = "views/nht_*.lib"
-built = "build/nht_1_2/views/nht_*.lib"
+built = "build/nht_1_3/views/nht_*.lib"

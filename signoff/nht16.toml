@@ -1,17 +1,18 @@
 include = "signoff/nht16.limits.toml"
-# Derivative nht16: sixteen banks and the whole table on an outline of its own. Its RTL is the
-# tree's shared units with the register block of release 1.2, at NUM_BANKS = 16 (nht16/design.json),
-# and its bench is that of release 1.2: the tree's tb/ with the ECO's testbench patch, in the copy
-# that make builds (build/nht_1_2/src/tb).
-design = "nht16/design.json"
+# Derivative nht16, version 2.2: sixteen banks and the whole table on an outline of its own. Its
+# layout is version 2.1's with the metal-only change of eco/version_2_2. Its RTL is the tree's
+# shared units with the register block of release 1.2 at NUM_BANKS = 16 (nht16/design.json), and
+# the RTL and testbench patches of releases 1.2 and 1.3, in a copy that make builds
+# (build/nht16_2_2/src).
+design = "eco/version_2_2/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/nht16/synth/nht_synth.v"
-def = "build/nht16/final/nht.def"
-gds = "build/nht16/final/nht.gds"
+synth = "build/nht16_2_2/synth/nht_synth.v"
+def = "build/nht16_2_2/final/nht.def"
+gds = "build/nht16_2_2/final/nht.gds"
 
 # Modes
 [[mode]]
@@ -95,11 +96,21 @@ reason = "the ingress credit registers end the req_index hash, the longest input
 # Hand-off views of nht16, committed in views/ and rebuilt by make DESIGN=nht16 views
 [[rebuilt]]
 committed = "views/nht16.lef"
-built = "build/nht16/views/nht16.lef"
+built = "build/nht16_2_2/views/nht16.lef"
 
 [[rebuilt]]
 committed = "views/nht16_??.lib"
-built = "build/nht16/views/nht16_??.lib"
+built = "build/nht16_2_2/views/nht16_??.lib"
+
+# Metal-only change on the final layout of version 2.1
+# Every cell, fill and tap cell stays where it is, and the patch wires spare cells in on M1 to
+# M4. The logic changes by design, so it is not held; equiv and rtl prove it against the RTL of
+# version 2.2.
+[frozen]
+start = "build/nht16/final/nht.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "version 2.2 changes the masks M1 to M4 and V1 to V3 of version 2.1 alone; the base layers and every mask from V4 up are those of version 2.1"
 
 # Power of release 2.1 on the workload at sign-off's corner (SS). Release 2.0 drew 144.41 mW, of
 # it 117.69 mW in the SRAMs (run 45); the goal takes its 26.72 mW of logic and clock down by 10%.

@@ -1,15 +1,17 @@
 include = "signoff/nht16_1250.limits.toml"
-# Grade nht16_1250: nht16 at 1,250 MHz on nht16's outline and pins. Its RTL is nht16's file list
-# (nht16_1250/design.json), and its bench is that of release 1.2 as for nht16.
-design = "nht16_1250/design.json"
+# Grade nht16_1250, version 3.0: nht16 at 1,250 MHz on nht16's outline and pins. Its layout is
+# the grade's of run 52 with the metal-only change of eco/version_3_0, and its RTL and bench are
+# those of nht16's version 2.2 (nht16_1250/design.json with the same patches, in the copy
+# build/nht16_1250_3_0/src).
+design = "eco/version_3_0/design.json"
 
 # cfg_clk is core_clk divided by two beside the PLL, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/nht16_1250/synth/nht_synth.v"
-def = "build/nht16_1250/final/nht.def"
-gds = "build/nht16_1250/final/nht.gds"
+synth = "build/nht16_1250_3_0/synth/nht_synth.v"
+def = "build/nht16_1250_3_0/final/nht.def"
+gds = "build/nht16_1250_3_0/final/nht.gds"
 
 # Modes
 [[mode]]
@@ -90,11 +92,21 @@ reason = "the slave ignores the protection types, and every accepted write write
 name = ["*u_ingress.credit_*"]
 reason = "the ingress credit registers end the req_index hash, the longest input stage, and are clocked about 30 ps after the other registers by delay buffers on their clock pins"
 
+# Metal-only change on the final layout of the grade's layout of run 52
+# Every cell, fill and tap cell stays where it is, and the patch wires spare cells in on M1 to
+# M4. The logic changes by design, so it is not held; equiv and rtl prove it against the RTL of
+# version 3.0.
+[frozen]
+start = "build/nht16_1250/final/nht.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "version 3.0 changes the masks M1 to M4 and V1 to V3 of the grade's layout of run 52 alone; the base layers and every mask from V4 up are those of the grade's layout of run 52"
+
 # Hand-off views of the grade, committed in views/ and rebuilt by make DESIGN=nht16_1250 views
 [[rebuilt]]
 committed = "views/nht16_1250.lef"
-built = "build/nht16_1250/views/nht16_1250.lef"
+built = "build/nht16_1250_3_0/views/nht16_1250.lef"
 
 [[rebuilt]]
 committed = "views/nht16_1250_*.lib"
-built = "build/nht16_1250/views/nht16_1250_*.lib"
+built = "build/nht16_1250_3_0/views/nht16_1250_*.lib"

@@ -7,16 +7,17 @@ SIM_TESTS := workload repeat_one conflict table ecc core_reset cfg_reset both_re
 	counter_clear
 SEED ?= 1
 
-# Sources of a derivative
-# A derivative's RTL and bench are those of its design file, the bench being release 1.2's
-# patched copy with its one-shot injection test. The cell and SRAM models come from tb/. The
-# file list is rewritten only when it changes, so a changed list rebuilds the binary.
-# SIM_RTL_FILES runs other RTL, such as a damaged copy, to see the bench fail.
-ifneq ($(filter-out design.json,$(DESIGN_FILE)),)
+# Sources of a derivative or a release
+# Their RTL and bench are those of a design file: a derivative's own, with release 1.2's
+# patched bench, or a release's (SIM_DESIGN_FILE), with its patched copies. The cell and SRAM
+# models come from tb/. The file list is rewritten only when it changes, so a changed list
+# rebuilds the binary. SIM_RTL_FILES runs other RTL, such as a damaged copy, to see the bench fail.
+SIM_DESIGN_FILE ?= $(DESIGN_FILE)
+ifneq ($(filter-out design.json,$(SIM_DESIGN_FILE)),)
 SIM_BUILD ?= build/tb_$(DESIGN)
 SIM_FILE_LIST := $(SIM_BUILD)/files.f
-SIM_RTL_FILES ?= $(RTL_FILES)
-SIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+SIM_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_FILE)"))["files"]))')
+SIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN_FILE)"))["bench"]["files"]))')
 SIM_SOURCES := $(SIM_RTL_FILES) $(filter tb/models/%,$(shell grep -v '^\s*$$' tb/files.f)) $(SIM_BENCH_FILES)
 SIM_INCLUDE := $(dir $(firstword $(SIM_BENCH_FILES)))
 TEST ?= $(RELEASE_SIM_TESTS)
