@@ -23,9 +23,14 @@ $(SYNTH_NETLIST): $(NHT_BUILD)/synth/inputs.sha256
 	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
 	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
 
-# Synthesis of the release's RTL, which sign-off's equivalence checks take as their reference
+# Synthesis of the release's RTL, which sign-off's equivalence checks take as their reference,
+# and of release 1.2's, for the hints of its own proof
 $(RELEASE_SYNTH_NETLIST): $(RELEASE_BUILD)/synth/inputs.sha256
 	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RELEASE_RTL_FILES)" \
+	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
+
+$(RELEASE_1_2_SYNTH_NETLIST): $(RELEASE_1_2_BUILD)/synth/inputs.sha256
+	$(call run_logged,SYNTH_DIR=$(@D) SDC_FILE=$(SDC_FUNC) RTL_FILES="$(RELEASE_1_2_RTL_FILES)" \
 	    $(SYNTH_CMD) tools/synth.tcl,$(@D)/synth.log)
 
 $(FLOORPLAN_DB): $(NHT_BUILD)/floorplan/inputs.sha256
@@ -95,7 +100,7 @@ $(NHT_BUILD)/place/check.log: $(PLACE_DB) checks/floorplan_check.tcl flow/flow.m
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real
 # folder, with its inputs one level below. Only exit 0 with an EQUIVALENT verdict passes.
 # Arguments: folder, database of the netlist, RTL files, synthesis folder of the hints, and the
-# netlist patch to apply to the database first (or nothing).
+# netlist patches to apply to the database first, in order (or nothing).
 comma := ,
 space := $(subst ,, )
 define equiv_proof
@@ -104,7 +109,7 @@ define equiv_proof
 	$(call run_logged,$(SYNTH_CMD) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) \
 	    -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out --findings $(1)/ref_findings.txt \
 	    -o $(1)/in/ref.v $(3),$(1)/ref.log)
-	$(call run_logged,INPUT_DB=$(2) EQUIV_NETLIST=$(1)/in/net.v ECO_PATCH=$(5) \
+	$(call run_logged,INPUT_DB=$(2) EQUIV_NETLIST=$(1)/in/net.v ECO_PATCHES="$(5)" \
 	    $(PNR_CMD) tools/equiv_netlist.tcl,$(1)/net.log)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_FILES))))|" tools/equiv.yaml \
 	    > $(1)/job.yaml
@@ -119,11 +124,21 @@ EQUIV_DIR = $(realpath $(NHT_BUILD))/equiv
 $(NHT_BUILD)/equiv/equiv.log: $(GLOBAL_PLACE_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.tcl
 	$(call equiv_proof,$(EQUIV_DIR),$(GLOBAL_PLACE_DB),$(RTL_FILES),$(NHT_BUILD)/synth,)
 
-# The final netlist of release 1.1 with the ECO's netlist patch against the RTL of release 1.2
+# The final netlist of the level with the release's netlist patches against the release's RTL:
+# for nht release 1.1's with those of releases 1.2 and 1.3, for a derivative its own with its one
+.PHONY: release_equiv release_1_2_equiv
+release_equiv: $(RELEASE_BUILD)/equiv/equiv.log
 RELEASE_EQUIV_DIR = $(realpath $(RELEASE_BUILD))/equiv
-$(RELEASE_BUILD)/equiv/equiv.log: $(FINAL_DB) $(RELEASE_BUILD)/base/check.log $(RELEASE_SYNTH_NETLIST) \
-    $(RELEASE_RTL_FILES) $(ECO_PATCH) flow/netlist_patch.tcl tools/equiv.yaml tools/equiv_netlist.tcl
-	$(call equiv_proof,$(RELEASE_EQUIV_DIR),$(FINAL_DB),$(RELEASE_RTL_FILES),$(RELEASE_BUILD)/synth,$(ECO_PATCH))
+$(RELEASE_BUILD)/equiv/equiv.log: $(RELEASE_PROOF_DB) $(METAL_BASE_CHECK) $(RELEASE_SYNTH_NETLIST) \
+    $(RELEASE_RTL_FILES) $(RELEASE_PROOF_PATCHES) flow/netlist_patch.tcl tools/equiv.yaml tools/equiv_netlist.tcl
+	$(call equiv_proof,$(RELEASE_EQUIV_DIR),$(RELEASE_PROOF_DB),$(RELEASE_RTL_FILES),$(RELEASE_BUILD)/synth,$(RELEASE_PROOF_PATCHES))
+
+# Release 1.2 alone: release 1.1's final netlist with its patch against its RTL
+release_1_2_equiv: $(RELEASE_1_2_BUILD)/equiv/equiv.log
+RELEASE_1_2_EQUIV_DIR = $(realpath $(RELEASE_1_2_BUILD))/equiv
+$(RELEASE_1_2_BUILD)/equiv/equiv.log: $(FINAL_DB) $(BASE_CHECK) $(RELEASE_1_2_SYNTH_NETLIST) \
+    $(RELEASE_1_2_RTL_FILES) $(RELEASE_1_2_DIR)/netlist.patch flow/netlist_patch.tcl tools/equiv.yaml tools/equiv_netlist.tcl
+	$(call equiv_proof,$(RELEASE_1_2_EQUIV_DIR),$(FINAL_DB),$(RELEASE_1_2_RTL_FILES),$(RELEASE_1_2_BUILD)/synth,$(RELEASE_1_2_DIR)/netlist.patch)
 
 # Programs that the rules above call
 TOOL_PROGRAMS := gatesyn laypnr eqcheck poppy
