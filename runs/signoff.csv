@@ -9,14 +9,14 @@ nht,core_area_um2,62915.4
 nht,die_area_um2,64922.5
 nht,excepted_endpoints,8
 nht,exceptions,8
-nht,hold_slack_ns,0.017749
+nht,hold_slack_ns,0.017838
 nht,max_delays_ns,0.84
 nht,period_ns,0.84
 nht,power_mw,123.01
-nht,setup_slack_ns,0.028343
-nht,synth_cells,56497
+nht,setup_slack_ns,0.025656
+nht,synth_cells,56747
 nht,timed_endpoints,42650
-nht,wire_length_um,1.09776e+06
+nht,wire_length_um,1.09778e+06
 nht16,bench_cycles,8583
 nht16,bench_latency_cycles,18
 nht16,bench_lookups_per_cycle,3.998
@@ -32,9 +32,9 @@ nht16,max_delays_ns,0.84
 nht16,period_ns,0.84
 nht16,power_mw,141.637
 nht16,setup_slack_ns,0.012759
-nht16,synth_cells,66328
+nht16,synth_cells,66178
 nht16,timed_endpoints,46886
-nht16,wire_length_um,1.48042e+06
+nht16,wire_length_um,1.4805e+06
 nht16_1250,bench_cycles,8583
 nht16_1250,bench_latency_cycles,18
 nht16_1250,bench_lookups_per_cycle,3.998
