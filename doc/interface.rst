@@ -9,9 +9,9 @@ table and the counters through an AXI4-Lite port on cfg_clk (595.2 MHz),
 which is core_clk divided by two with rising edges aligned.
 
 The block is built at three levels with the same ports and registers. Level
-``nht`` (releases 1.1 and 1.2) has 14 banks and 7,168 entries. Level
+``nht`` (releases 1.1 to 1.3) has 14 banks and 7,168 entries. Level
 ``nht16`` has 16 banks and the whole table of 8,192 entries, with the
-register behaviour of release 1.2. Level ``nht16_1250`` is ``nht16`` with
+register behaviour of release 1.3. Level ``nht16_1250`` is ``nht16`` with
 core_clk at 1,250 MHz and cfg_clk at 625 MHz, and its port budgets are given
 in section Ports. Where the outcome depends on the bank count, this document
 gives the value of each level.
@@ -174,7 +174,7 @@ with 5 fF in the constraints. Minimum input and output delays are 0 ps.
      - 8
      - in
      - scan_clk
-     - 760 ps input delay, shift mode
+     - 760 ps input delay in shift mode, ignored in func mode
    * - ``scan_out``
      - 8
      - out
@@ -256,8 +256,8 @@ held request is still sampled at edge 30.
 
 With no table command pending, a single pipe that sends the same index every
 cycle never sees ``req_ready`` low, and neither do four pipes that all send
-one index every cycle. A table command for the bank takes one cycle of its
-service, so a pipe that keeps sending to that bank sees one hold, with
+the same index every cycle. A table command for the bank takes one cycle of
+its service, so a pipe that keeps sending to that bank sees one hold, with
 ``req_ready`` low for one cycle.
 
 Bank service order
@@ -364,7 +364,7 @@ and are ignored on write.
    * - 0x000
      - ID
      - RO
-     - 0x4E48_5402
+     - 0x4E48_5403
      - [31:8] block identifier 0x4E4854, [7:0] revision
    * - 0x004
      - PARAMS
@@ -447,8 +447,8 @@ and are ignored on write.
 
 The RW registers, STATUS and RDATA are cleared by the cfg reset. The
 counters live in the core and are cleared by the core reset. ID and PARAMS
-are constants. The revision in ID[7:0] is 0x02 for release 1.2 and steps with
-every metal change. Level ``nht16`` has the register block of release 1.2
+are constants. The revision in ID[7:0] is 0x03 for release 1.3 and steps with
+every metal change. Level ``nht16`` has the register block of release 1.3
 and reads the same ID, so software tells it from ``nht`` by PARAMS. Level
 ``nht16_1250`` is the same logic as ``nht16`` and reads the same ID and
 PARAMS, so no register tells the two grades apart. Software needs no such
@@ -468,9 +468,14 @@ are independent of each other.
   in the cfg_clk cycle after both valids are seen. A master must not wait
   for ``axi_awready`` before it raises ``axi_wvalid``.
 * After a write the slave raises ``axi_bvalid`` and holds it until
-  ``axi_bready``. It accepts no further write before that handshake.
+  ``axi_bready``. The valids are seen only at cfg_clk edges after the B
+  handshake of the previous write, so a write that waits through the B
+  handshake at edge h is accepted at the second cfg_clk edge after h.
 * After a read the slave raises ``axi_rvalid`` and holds it until
-  ``axi_rready``. It accepts no further read before that handshake.
+  ``axi_rready``. Apart from a reset and the cfg_clk cycle after it,
+  ``axi_arready`` is low only from the edge that accepts a read to the edge
+  of its R handshake, so a read that waits is accepted at the first cfg_clk
+  edge after the R handshake.
 * ``axi_wstrb`` is ignored, and an accepted write writes the whole register.
   ``axi_awprot`` and ``axi_arprot`` are ignored.
 * The address is decoded on all 12 bits. An address that is not a multiple
@@ -479,11 +484,12 @@ are independent of each other.
   old or the new value.
 
 The B response of a COMMAND write is held until the core reports the command
-done, which happens after the next reserved cycle. A command therefore takes
-up to one slot period (32 core cycles) plus the crossing in each direction
-and, for an entry read, the two cycles of the bank read.
-Reads are answered at once during that time, and RDATA and STATUS read
-during an entry read still show the previous result.
+done. For a command that runs in the reserved cycle starting at edge s, the
+slave raises the OKAY response at edge s+2 for a row write and at edge s+4
+for an entry read. That reserved cycle starts at most 32 core_clk cycles
+after the edge of the AW and W handshake, so the OKAY response comes at most
+34 core_clk cycles after that edge, or 36 for an entry read. Reads are
+answered at once during that time.
 
 .. list-table:: Error responses
    :header-rows: 1
@@ -516,7 +522,8 @@ Table commands
 
 A write to COMMAND starts a command on the bank and row that it names. The
 core copies COMMAND, the four WDATA registers and INJECT when it sees the
-command, and runs it in the next reserved cycle. Nothing can change them
+command, and runs it in the first reserved cycle that starts after the edge
+of the AW and W handshake of the COMMAND write. Nothing can change them
 earlier, because the slave accepts no write while a command is pending.
 
 A row write (op 0) replaces both entries of the row. Entry 0 is the codeword
@@ -550,12 +557,14 @@ a retry injects again as INJECT asks. A read of INJECT while a command is
 pending returns the enables still set, and a read in the same cycle as the
 clear may return the old or the new value. Release 1.1 (revision 0x01) keeps
 INJECT armed for every later row write until it is rewritten, so software
-that runs on both revisions should write INJECT before every row write.
+that runs on every revision should write INJECT before every row write.
 
 An entry read (op 1) reads the entry (bank, row, half) and decodes it like a
-lookup. RDATA holds the corrected data (the stored data if uncorrectable) and
-STATUS the two flags once the B response is OKAY. Entry reads do not change
-the table and are not counted.
+lookup. RDATA takes the corrected data (the stored data if uncorrectable) and
+STATUS the two flags at the cfg_clk edge at which the slave raises the OKAY
+response of the entry read. A read accepted at that edge may return the old
+or the new value, as for INJECT. Entry reads do not change the table and are
+not counted.
 
 Ordering against lookups
 ------------------------
@@ -643,9 +652,8 @@ its counting cycle on.
      - out-of-range request accepted at edge a
      - the cycle that starts at edge a+1
 
-A read returns the value that the counter had at some core edge between the
-AR handshake and the raising of ``axi_rvalid``. Exact totals are therefore
-read after the traffic has been idle for a few cycles.
+A read returns the value that the counter held in the core_clk cycle before
+the edge of its AR handshake.
 
 A write to a counter clears it at both core edges of the cfg_clk cycle after
 the write handshake edge h, that is at edges h+1 and h+2. An event whose
@@ -712,9 +720,13 @@ cycle of margin.
    * - AXI ready outputs
      - low throughout the core reset
      - low in cycles R to E-1
+   * - ``axi_bvalid``, ``axi_rvalid``
+     - not forced low, responses as in the rows below
+     - low in cycles R to E-1
    * - pending COMMAND
-     - ends with SLVERR, or OKAY if the command had finished before R;
-       a COMMAND write accepted at R itself ends with SLVERR and is not run
+     - SLVERR, raised at the first cfg_clk edge after R. A command that
+       finished first gets OKAY, raised at R or before. A COMMAND write
+       accepted at R itself gets SLVERR and is not run.
      - dropped without a response, and not run if the core had not yet
        run it
    * - B or R response in flight, other than a pending COMMAND
@@ -733,13 +745,19 @@ cycle of margin.
 Neither reset alone starts a command or repeats one, and a command cut off by
 a reset either ran completely or not at all. After a cut row write the master
 can read the entries back to see which. With both resets together the
-effects add up.
+effects add up, and a pending COMMAND gets no response.
+
+The AXI master must be reset with ``cfg_rst_n``. A cfg reset alone drops the
+transfers in flight, and the AXI specification has one reset (ARESETn) for
+master and slave. Revisions 0x01 and 0x02 clear ``axi_bvalid`` and
+``axi_rvalid`` only at the first cfg_clk edge after R, so a response can
+stay visible in cycles R and R+1, and a master that is reset with
+``cfg_rst_n`` ignores it there.
 
 After the core reset ends at edge E, ``req_ready`` is high in cycle E, so
 the first lookup can be accepted at E+1 and its result is sampled at E+19.
 
 After either reset ends at cfg_clk edge E, ARREADY is high from the cfg_clk
 cycle that starts at the next cfg_clk edge, so the first read is accepted at
-the second cfg_clk edge after E. AWREADY and WREADY rise one cfg_clk cycle
-after AWVALID and WVALID are both seen high, so a write offered when the
-reset ends is also accepted at the second cfg_clk edge after E.
+the second cfg_clk edge after E. A write offered when the reset ends is also
+accepted at the second cfg_clk edge after E.
