@@ -170,19 +170,34 @@ so that a flop on a deeper branch of the clock tree never takes the new value of
 ahead of it in a zero-delay run. In our runs the chains shifted correctly without it as
 well.
 
-Metal-only ECO
-==============
+Metal-only changes
+==================
 
-The metal-only change of release 1.2 carries checks of its own, which make runs before the
-layout goes on (the plan, Metal changes). ``make base_check`` compares the SHA-256 of the
-rebuilt final DEF of release 1.1 with the one in ``eco/release_1_2/base_def.sha256``, taken
-from a clean build of that release's commit. The netlist patch stops on a spare that is
-absent, already used or of a cell that no spare has, and on a taken spare whose output stays
-open. The splice fails when a cell, fill or tap cell, pin or supply wire differs from the
+The metal-only changes carry checks of their own, which make runs before the layout goes on
+(the plan, Metal changes). The layout that a change goes on must be the released one:
+``make base_check`` compares the SHA-256 of the rebuilt final DEF of release 1.1 with
+``eco/release_1_2/base_def.sha256``, ``make DESIGN=nht16 release_2_1`` that of version 2.1
+with ``nht16/release_2_1.sha256``, and ``make DESIGN=nht16_1250 grade_base`` that of the
+grade's layout of run 52 with ``nht16_1250/base_def.sha256``. Release 1.3 goes onto release
+1.2's layout, which make rebuilds from release 1.1's. The netlist patch stops on a spare that
+is absent, already used or of a cell that no spare has, and on a taken spare whose output
+stays open. The splice fails when a cell, fill or tap cell, pin or supply wire differs from the
 base, when a net is removed, and when a changed net has wiring outside M1 to M4 before or
 after the change, and it reports the masks that change. The layout stage fails on any
-violation of the router. CI proves the final netlist of release 1.1 with the patch applied
-equal to the RTL of release 1.2. Run 30 has the results and the failing runs.
+violation of the router. CI proves the final netlist of release 1.1 with the patches of
+releases 1.2 and 1.3 equal to the RTL of release 1.3 (``make release_equiv``). The same proof
+of a derivative's patched netlist ends INCONCLUSIVE, because the equivalence checker finds no
+partner for some 700 of the clock gates that the tree builder copied, so the derivatives'
+patches rest on sign-off's ``equiv`` and ``rtl`` checks. Runs 30 and 53 have the results and
+the failing runs.
+
+Level constraints
+=================
+
+The gate through global placement and the writer of the flat SDC view read the level's own
+constraints of each mode. Both compare the periods of ``core_clk`` and ``cfg_clk`` that they
+read with the level's design file (``checks/clock_periods.tcl``) and fail on a difference, so
+that a level cannot be gated or handed off on another level's clocks.
 
 Hand-off views
 ==============
@@ -477,6 +492,14 @@ grade sources            the grade's constraints with 380 ps on           line 3
                          ``req_*``                                        ...'; exit 1
 release 2.1              ``RELEASE_2_1_DEF`` a copy of the final DEF      the copy is adbd2224..., release 2.1 is f51576fc...,
                          with one cell moved 54 nm                        make stops
+grade base               a digest file with the first digit changed       the DEF is 9b1dae13..., the signed-off DEF is
+                                                                          0b1dae13..., make stops (run 53)
+splice                   release 1.3's first patch, which moved the port  net net19065 draws on M5 V4, outside the ECO
+                         buffer of axi_rvalid off its inverter's net      layers (run 53)
+gate, clock periods      the grade's placed design with                   core_clk 840 ps against the design file's 800 ps,
+                         ``constraints/nht_func.sdc``                     cfg_clk 1,680 against 1,600; 2 items failed (run 53)
+flat SDC view            the grade's release with                         ERROR core_clk has a period of 840 ps ..., no view
+                         ``constraints/nht_func.sdc``                     written (run 53)
 =======================  ===============================================  =====================================================
 
 The equivalence proof reads every unknown value of the RTL as free, so the netlist must match

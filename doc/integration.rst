@@ -3,16 +3,25 @@ Integration notes
 =================
 
 Biberach-NHT is delivered as one hard block, ``nht_top``, at three levels.
-Release 1.2 is level ``nht`` with 14 SRAM banks and 7,168 table entries, and
-it stays the signed-off product of that size. Version 2.1 is level
+Release 1.3 is level ``nht`` with 14 SRAM banks and 7,168 table entries, and
+it stays the signed-off product of that size. Version 2.2 is level
 ``nht16``, the derivative with 16 banks that hold the whole table of 8,192
 entries on an outline of its own (the plan, Derivative nht16). Version 3.0
 is level ``nht16_1250``, ``nht16`` at 1,250 MHz in the same place on the
 chip (section Grade nht16_1250). The chip sees each level through the ports
 that Biberach-NHT ports and registers specifies and through the views that
-``make views`` and ``make DESIGN=<level> views`` write from the final
-layouts. Apart from section Grade nht16_1250, this page covers release 1.2
-and ``nht16``.
+``make views`` and ``make DESIGN=<level> views`` write from the released
+layouts. Apart from section Grade nht16_1250, this page covers ``nht`` and
+``nht16``.
+
+All three carry revision 3, a metal-only change that keeps ``axi_bvalid``
+and ``axi_rvalid`` low in every cycle of a cfg reset (the plan, Metal
+changes). It moves no cell, pin or clock wire, so the clocks, pins, outline,
+grid and spares of each level are those of the layout that it changes:
+release 1.2 for release 1.3, version 2.1 for version 2.2, and the grade's
+layout of run 52 for version 3.0. Timing, power and IR drop of revision 3
+come from its sign-offs, runs 53 and 54. Figures on this page that name an earlier
+run were measured on the layout before the metal change.
 
 Release 1.2 is the layout of release 1.1 (run 29) with a metal-only change
 that makes error injection one-shot and sets the revision in ID (section
@@ -40,9 +49,10 @@ Levels and revisions
 
 ID[7:0] holds the revision of the silicon, and every metal change steps it.
 PARAMS gives the number of entries in [31:16] and the number of banks in
-[4:0]. Versions 2.0 and 2.1 have the register block of release 1.2 and read
-the same ID, so software tells the levels apart by PARAMS and the revisions
-of a level by ID.
+[4:0]. Each version of ``nht16`` and ``nht16_1250`` has the register block of
+the release of ``nht`` with the same revision and reads the same ID, so
+software tells the levels apart by PARAMS and the revisions of a level by
+ID. Release 1.3 and versions 2.2 and 3.0 read 0x4E48_5403.
 
 .. list-table::
    :header-rows: 1
@@ -80,20 +90,41 @@ of a level by ID.
      - 0x2000_0010
      - threshold-voltage layers only
      - as release 1.2
+   * - 1.3
+     - ``nht``
+     - 0x4E48_5403
+     - 0x1C00_000E
+     - M1 to M4, V1 to V3 of release 1.2
+     - ``axi_bvalid`` and ``axi_rvalid`` low in every cycle of a cfg reset
+       (Biberach-NHT ports and registers, section Resets); earlier
+       revisions clear them at the first cfg_clk edge of the reset
+   * - 2.2
+     - ``nht16``
+     - 0x4E48_5403
+     - 0x2000_0010
+     - M1 to M4, V1 to V3 of version 2.1
+     - as release 1.3
+   * - 3.0
+     - ``nht16_1250``
+     - 0x4E48_5403
+     - 0x2000_0010
+     - M1 to M4, V1 to V3 of the grade's layout of run 52
+     - as release 1.3, at 1,250 MHz
 
 Version 2.1 changes no logic, so software reads it exactly as version 2.0.
 A driver that has to serve every version writes INJECT before each row write
-that injects and clears it after, which gives the same result on all three.
+that injects and clears it after, which gives the same result on all of them.
 A driver that reads PARAMS 0x2000_0010 may use every 13-bit index and name
 banks 0 to 15 in table commands. With 0x1C00_000E the indexes from 0x1C00 up
 are out of range, and a command that names bank 14 or 15 gets SLVERR
 (Biberach-NHT ports and registers, sections Out-of-range index and AXI
 behaviour).
 
-The ports, pins and outline of release 1.2 are those of release 1.1, which
-sign-off's frozen check holds (run 31). The views are rebuilt from the layout
-of release 1.2 and list the supply pins first. The sign-off timing of the two
-releases agrees to 0.01 ps.
+The ports, pins and outline of releases 1.2 and 1.3 are those of release
+1.1, and those of versions 2.2 and 3.0 those of version 2.1 and of the
+grade's layout of run 52, which sign-off's frozen check holds (runs 31 and
+53). The views are rebuilt from the released layouts, whose databases are
+read from their DEF after the metal change, and list the supply pins first.
 
 Differences between the levels
 ------------------------------
@@ -107,8 +138,8 @@ sees differently is listed here and detailed in the sections below.
    :widths: 28 36 36
 
    * - Item
-     - Release 1.2 (``nht``)
-     - Version 2.1 (``nht16``)
+     - Release 1.3 (``nht``)
+     - Version 2.2 (``nht16``)
    * - SRAM banks, table entries
      - 14, 7,168
      - 16, 8,192
@@ -117,11 +148,11 @@ sees differently is listed here and detailed in the sections below.
        of range and counted in RANGE
      - i[3:0] ^ i[7:4] ^ i[11:8], every index in range
    * - PARAMS, ID
-     - 0x1C00_000E, 0x4E48_5402
-     - 0x2000_0010, 0x4E48_5402
+     - 0x1C00_000E, 0x4E48_5403
+     - 0x2000_0010, 0x4E48_5403
    * - Signal ports and their order in the netlist and LEF
      - 431
-     - the same, with the supply pins listed last in the LEF
+     - the same
    * - Pin positions
      - section Floorplan and pins
      - other positions, and another order in most groups
@@ -129,8 +160,8 @@ sees differently is listed here and detailed in the sections below.
      - 321.462 x 201.960 um
      - 342.360 x 215.460 um
    * - Cells synthesized, placed
-     - 56,497, 79,631
-     - 66,328, 98,365
+     - 56,747 (revision 3's RTL, runs 53 and 54), 79,631
+     - 66,178 (revision 3's RTL, runs 53 and 54), 98,365
    * - Scan flops, spare flops
      - 9,461, 98
      - 10,090, 116
@@ -153,28 +184,29 @@ sees differently is listed here and detailed in the sections below.
      - 123.0 mW, of it 103.0 mW the SRAMs
      - 141.6 mW, of it 117.7 mW the SRAMs (run 48)
    * - Spare cells
-     - 780, of them 771 left (run 30)
-     - 935, all left (``make spares``)
+     - 780, of them 768 left (runs 30 and 53)
+     - 935, of them 930 left (run 53)
    * - Library names of the timing models
      - ``nht_top_ss``, ``nht_top_tt``, ``nht_top_ff``
      - ``nht16_top_ss``, ``nht16_top_tt``, ``nht16_top_ff``
    * - Sign-off
-     - run 31, SIGNOFF PASS, every target met
-     - run 39, SIGNOFF PASS, every target met but global routing, which
-       leaves four gcell edges under bank 15 one track over
+     - runs 53 and 54, SIGNOFF PASS, every target met but global routing,
+       which leaves one M2 gcell edge one track over (run 27)
+     - runs 53 and 54, SIGNOFF PASS, every target met but global routing,
+       which leaves four gcell edges under bank 15 one track over (run 39)
 
 Views
 =====
 
-The views of release 1.2 are written to ``build/nht_1_2/views`` and those of
-version 2.1 to ``build/nht16/views``. Every file name carries the level.
+The views of release 1.3 are written to ``build/nht_1_3/views`` and those of
+version 2.2 to ``build/nht16_2_2/views``. Every file name carries the level.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 24 20 36
 
    * - View
-     - Files, release 1.2 and ``nht16``
+     - Files, ``nht`` and ``nht16``
      - Written by
      - Notes
    * - GDS
@@ -208,13 +240,17 @@ version 2.1 to ``build/nht16/views``. Every file name carries the level.
      - ``func`` and ``shift``, written flat from the block's constraints with
        the port budgets resolved on the final layout
 
-Add ``DESIGN=nht16`` to each make command for version 2.1. The views of both
+Add ``DESIGN=nht16`` to each make command for version 2.2. The views of both
 levels describe one cell named ``nht_top``, so a chip reads the views of one
-level only. The models of version 2.1 mark each arc that rests on the SRAM's
+level only. The models of ``nht16`` mark each arc that rests on the SRAM's
 typical-only timing view as an estimate, which on its layout is only the
-minimum period of ``core_clk``. The models of release 1.2 were handed off
-without the marks. The LEF of version 2.1 lists the supply pins after the
-signal pins.
+minimum period of ``core_clk``. The models of ``nht`` were handed off
+without the marks. In the models of version 2.2 the minimum period of
+``cfg_clk`` is the figure of the router's model writer, which lies 0.2 to
+0.45 ps above the worst path between the registers of ``cfg_clk``, and a
+comment at the arc gives both. Both derivative models mark ``axi_rvalid``
+with the writer's attribute ``behind_joint_inputs``, because the metal
+change drives it through a spare gate with both inputs on one net.
 
 The committed LEF and Liberty files must equal the ones that ``make views``
 builds from the final layout, and sign-off compares the two.
@@ -975,7 +1011,8 @@ the block's share.
      - 8.5 mV (1.35%)
      - 10.0 mV (1.59%)
 
-At both levels the block takes about half of the 3%. In ``nht16`` the sixteen
+Sign-off of release 1.3 and version 2.2 in run 54 gives the same drops to the
+digits shown. At both levels the block takes about half of the 3%. In ``nht16`` the sixteen
 SRAMs draw 64 mW in the analysis, against 56 mW, and the die has 14% more
 area with one more strap pair each way. The chip's own analysis covers its
 grid up to the block's pins.
@@ -1016,6 +1053,11 @@ should use these figures; the timing models carry leakage only.
      - 2.467
      - 2.107
      - 2.090
+
+Sign-off of release 1.3 and version 2.2 in run 54 gives ``power_mw`` of
+123.01 and 141.64 mW and leakage of 2.643 and 2.467 mW at SS, the figures of
+release 1.2 and version 2.1: the spare gates that revision 3 takes switch
+only around resets.
 
 The SRAMs' leakage, 1.805 mW for fourteen and 2.062 mW for sixteen, is the
 same at every corner, since the SRAM has one typical Liberty view. Leakage
@@ -1264,58 +1306,72 @@ DEF, which carries no do-not-touch flag, so none of its spare gates has one.
      - 9
      - 771
 
+Revision 3 takes three more spares of release 1.2's layout for release 1.3:
+a NOR2 of the table port and a NOR2 and an inverter at the pin face of bank
+6, which leaves 768. Version 2.2 takes five spares of the table port (an
+AO22, two NAND2, an AOI21 and an inverter) and version 3.0 six (an AO22, two
+NAND2, a NOR2 and two inverters), which leaves 930 and 929 of 935. The
+netlist patches name each spare (``eco/``).
+
 Metal changes
 =============
 
-Release 1.2 was made in metal alone, and a later fix at either level works
-the same way (the plan, Metal changes). The fix adds a folder under ``eco/``
-with the RTL and testbench patches and a netlist patch. The flow rebuilds the
-final layout of the level, checks its DEF digest against the signed-off one,
-applies the netlist patch to a copy of the database and routes the changed
-nets alone on the layers that the fix may change, with every other net held
-as fixed wiring. The routed nets are then spliced into the patched DEF, which
-keeps every cell, fill and tap cell, pin and supply wire. A spare flop that a
-fix uses takes its clock from the nearest leaf buffer of the register tree and
-stays off the scan chains. For release 1.2 these steps are ``make
-base_check``, ``make metal_eco`` and ``make gds`` (``flow/release.mk``,
-``flow/metal_eco.tcl``, run 30). The fix steps ID[7:0], and the pair of
-PARAMS and ID names the silicon.
+Releases 1.2 and 1.3 and versions 2.2 and 3.0 were made in metal alone
+(the plan, Metal changes), and a later fix at any level works the same way.
+Each fix has a folder under ``eco/`` with a netlist patch and a design file
+for sign-off, and release 1.2 and 1.3 also with the RTL and testbench
+patches, which make applies to a copy of the tree's files; the derivatives
+take release 1.3's RTL patch on their own copy of the register block. The
+flow rebuilds the layout that the fix goes on, checks its DEF digest against
+the signed-off one, applies the netlist patch to a copy of the database and
+routes the changed nets alone on the layers that the fix may change, with
+every other net held as fixed wiring. The routed nets are then spliced into
+the patched DEF, which keeps every cell, fill and tap cell, pin and supply
+wire. A spare flop that a fix uses takes its clock from the nearest leaf
+buffer of the register tree and stays off the scan chains. The fix steps
+ID[7:0], and the pair of PARAMS and ID names the silicon.
 
-No metal change has been made or tried on ``nht16``. The stage scripts
-(``flow/metal_eco.tcl``, ``flow/netlist_patch.tcl``, ``flow/def_splice.py``
-and ``flow/metal_eco_final.tcl``) find the spares and the changed nets by
-name and query, and would serve ``nht16`` as they are. The make file of the
-release is written for release 1.2, and these parts of the flow would have to
-be pointed at ``nht16``:
+.. list-table:: Metal changes and their make targets (``flow/release.mk``)
+   :header-rows: 1
+   :widths: 18 26 28 28
 
-* ``flow/release.mk`` names the folder ``eco/release_1_2``, the build folder
-  ``build/nht_1_2`` (``RELEASE_BUILD``) and the layers of that fix, and it
-  copies and patches the base's RTL only. A fix of ``nht16`` needs its own
-  folder and build folder, and its RTL patch must apply to the derivative's
-  file list, which includes ``nht16/rtl/``.
-* The digest file of the fix must hold f51576fc, the final DEF of version
-  2.1, and a clean build of the derivative's release commit must give that
-  DEF again before the patch is applied. ``make DESIGN=nht16 release_2_0``
-  does the same for version 2.0 (f46f6036).
-* ``nht16/flow.mk`` sets no release checks, and its sign-off inputs, target
-  checks and netlists name the final layout. They would name the patched
-  layout, its synthesis and the patched RTL, as the base's settings do.
-* ``flow/views.mk`` writes the views of a derivative from its final layout
-  and would take the patched database instead.
-* Sign-off needs a configuration for the change with the same limits and a
-  ``[frozen]`` table against the final DEF of version 2.1, and a design file
-  that names the patched copy of the RTL, as ``eco/release_1_2/design.json``
-  does for release 1.2. The present configuration of ``nht16`` freezes
-  nothing.
+   * - Version
+     - Layout that it goes on
+     - Digest check
+     - Build folder, layout and GDS
+   * - release 1.2
+     - release 1.1
+     - ``make base_check``
+     - ``build/nht_1_2``, ``make release_1_2``
+   * - release 1.3
+     - release 1.2
+     - that of release 1.1, then release 1.2 rebuilt
+     - ``build/nht_1_3``, ``make gds``
+   * - version 2.2
+     - version 2.1, f51576fc
+     - ``make DESIGN=nht16 release_2_1``
+     - ``build/nht16_2_2``, ``make DESIGN=nht16 gds``
+   * - version 3.0
+     - the grade's layout of run 52, 9b1dae13
+     - ``make DESIGN=nht16_1250 grade_base``
+     - ``build/nht16_1250_3_0``, ``make DESIGN=nht16_1250 gds``
+
+The stage scripts (``flow/metal_eco.tcl``, ``flow/netlist_patch.tcl``,
+``flow/def_splice.py`` and ``flow/metal_eco_final.tcl``) find the spares and
+the changed nets by name and query and serve every level. Sign-off of a
+changed version reads its design file under ``eco/``, which names the
+patched RTL, and a ``[frozen]`` table against the layout that the change went
+on.
 
 A fix keeps its new wires on the layers of the nets that it changes, so that
 the masks above them stay as they are. The spares' pins are on M1, and the
 nets that release 1.2 changed lay on M1 to M4, so that fix was held to M2 to
-M4 and left every mask from V4 up as it was. The fix of release 1.2 took six
-spares of the AXI slave and three of the table port. In ``nht16`` these two
-regions hold 17 spares in one cluster and 35 in four, and every spare gate of
-its final database keeps its do-not-touch flag (``make DESIGN=nht16
-spares``).
+M4 and left every mask from V4 up as it was. Revision 3 changed M1 to M4 and
+V1 to V3 at every level. A net whose wiring reaches M5 cannot be changed
+within those layers, so the splice stops on it; revision 3 therefore gates
+copies of the cfg reset further down its buffer tree, where the wiring stays
+on M1 to M3 (the plan, Metal changes, Revision 3). In ``nht16`` the AXI
+slave and the table port hold 17 spares in one cluster and 35 in four.
 
 ECO stage
 =========
@@ -1416,9 +1472,13 @@ chip: the outline, the 431 signal pins, the supply straps and the SRAMs
 stand where they stand in version 2.1, and ``make DESIGN=nht16_1250
 targets`` compares the grade's LEF view with ``views/nht16.lef`` pin by pin.
 Its function and registers are those of ``nht16``, and it reads the same ID
-and PARAMS. Its sign-off is run 52, on the final DEF ``9b1dae13``, and the
-figures of this section come from that layout. Its views are written to
-``build/nht16_1250/views`` by ``make DESIGN=nht16_1250 views``.
+and PARAMS. Version 3.0 is the grade's layout of run 52 (final DEF
+``9b1dae13``) with the metal change of revision 3, final DEF ``d309b610``,
+signed off in the release run from a clean checkout, run 54. The figures of
+this section come from run 52 unless they name run 54, since the change moves
+no cell or clock wire. Its views are written to
+``build/nht16_1250_3_0/views`` by ``make DESIGN=nht16_1250 views``, and its
+flat SDC views carry the grade's clocks and port budgets.
 
 Clocks and budgets
 ------------------
@@ -1474,6 +1534,8 @@ recovery. The timing models carry 3.345, 2.259 and 2.189 mW.
 
 Static IR drop at SS is 8.5 mV (1.35%) on VDD and 9.6 mV (1.52%) on VSS,
 which leaves 9.3 mV (1.48%) of the 3% to the chip's grid on the worse rail.
+Sign-off of version 3.0 in run 54 gives the same drops, ``power_mw`` of
+147.12 mW and leakage of 3.731 mW at SS.
 
 Differences from nht16
 ----------------------
@@ -1483,7 +1545,7 @@ Differences from nht16
    :widths: 30 35 35
 
    * - Item
-     - ``nht16``, version 2.1
+     - ``nht16``, version 2.2
      - ``nht16_1250``, version 3.0
    * - ``core_clk``, ``cfg_clk``
      - 840 ps, 1,680 ps
@@ -1495,11 +1557,11 @@ Differences from nht16
      - 342.360 x 215.460 um
      - the same, pin for pin
    * - ID, PARAMS
-     - 0x4E48_5402, 0x2000_0010
+     - 0x4E48_5403, 0x2000_0010
      - the same
-   * - Cells synthesized, placed
-     - 66,328, 98,365
-     - 66,657, 97,012
+   * - Cells synthesized (revision 3's RTL), placed
+     - 66,178, 98,365
+     - 66,494, 97,012
    * - Clock gates in the layout
      - 770
      - 791
@@ -1519,14 +1581,14 @@ Differences from nht16
      - 1.41% (8.9 mV)
      - 1.52% (9.6 mV)
    * - Spare cells
-     - 935, all left
-     - 935, all left
+     - 935, of them 930 left
+     - 935, of them 929 left
    * - Library names of the timing models
      - ``nht16_top_ss``, ``_tt``, ``_ff``
      - ``nht16_1250_top_ss``, ``_tt``, ``_ff``
    * - Sign-off
-     - run 48, release run 49
-     - run 52 on the working build; release run not yet made
+     - version 2.2, runs 53 and 54
+     - version 3.0, run 54
 
 Limits of the views
 ===================

@@ -921,6 +921,62 @@ M1, so the new wires are held to M2 to M4. Release 1.2 changes the masks M1,
 V1, M2, V2, M3, V3 and M4, and keeps V4 to M9. Run 30 has the spares, the
 nets and the slack of the changed paths.
 
+Revision 3
+----------
+
+The response registers of the AXI slave clear at the first cfg_clk edge
+after a cfg reset asserts, so in releases 1.1 and 1.2 and versions 2.0 and
+2.1 ``axi_bvalid`` and ``axi_rvalid`` can stay high in the first two core
+cycles of the reset, against the AXI rule that a slave drives them low
+during reset. Revision 3 gates both outputs with the synchronized cfg reset,
+as the ready outputs already are, and leaves the registers as they were.
+ID[7:0] steps to 0x03. The RTL patch ``eco/release_1_3/rtl.patch`` applies
+to the register block of release 1.2, and make applies it to ``nht16``'s
+copy of that block too, since both are the same file. The testbench patch
+expects revision 0x03.
+
+Every level takes the change in metal on the layout that it was released
+with, each with a netlist patch of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Version
+     - Layout that it changes
+     - Netlist patch
+   * - release 1.3, ``nht``
+     - release 1.2
+     - ``eco/release_1_3``: three spares, and the ID decode moved back onto
+       bit 0's read-data OR, where release 1.1 had it
+   * - version 2.2, ``nht16``
+     - version 2.1 (f51576fc)
+     - ``eco/version_2_2``: five spares, the ID decode added to bit 0 by an
+       inverter and a NAND2
+   * - version 3.0, ``nht16_1250``
+     - the grade's layout of run 52 (9b1dae13)
+     - ``eco/version_3_0``: six spares, as version 2.2
+
+A change held to M1 to M4 cannot touch a net whose wiring reaches M5, since
+rerouting the net would change the upper masks too, and the splice stops on
+it. The long nets of the block (the synchronized cfg reset near its root,
+the ID decode, some outputs of the valid registers) are such nets. The
+gates therefore take local copies further down the reset's buffer tree and
+the inverted copy of the ID decode, whose wiring stays on M1 to M3. Where
+the valid register's inverter drives an upper-layer net to the port buffer,
+the gate goes in front of that inverter instead: the inverter then takes
+``!valid | cfg_reset``, and the register's own hold term on the same net
+reads the gated value, which the synchronous reset clears anyway. The
+proof shows that this leaves the function as the RTL's.
+
+CI proves release 1.1's final netlist with the patches of releases 1.2 and
+1.3 against the RTL of release 1.3. The final netlists of ``nht16`` and the
+grade hold 770 and 791 clock gates that the tree builder copied from the 200
+of the RTL, and the equivalence checker of the flow pairs most copies with
+nothing, so ``make DESIGN=nht16 release_equiv`` ends without a verdict. Their patches rest on sign-off's ``equiv`` check, which
+compares the final netlist with the synthesis of the patched RTL, and on its
+``rtl`` check against the RTL.
+
 ECO stage
 =========
 

@@ -539,3 +539,23 @@ standard cells without fill.
      - 0
      - 13,152
      - pins from nht16's LEF view (297 of 431 had moved); ECO on sign-off's extraction +14.3 ps (sign-off +13.7 ps); all checks passed, first run failed record only (no row yet), then with --record SIGNOFF PASS nht16_1250: 29 passed, 18 figures recorded; all targets met; power 147.12 mW SS, leakage 3.731 mW, SLVT 16.23%; recovery at 10 ps margin tried: 144.48 mW, not taken
+   * - 53
+     - revision_3
+     - metal-only change of revision 3 on release 1.2, version 2.1 and the grade's layout; whole sign-off and targets of all three levels
+     - +25.7 / +12.8
+     - 0
+     - +17.8 / +15.0
+     - -
+     - 0
+     - -
+     - locked testbench's cfg_reset and both_resets failed on release 1.2's register block; valids gated with the synchronized cfg reset, ID 0x4E48_5403; 3, 5 and 6 spares, 11 to 13 nets on M1 to M4; first patch of 1.3 stopped at the splice (net19065 on M5); SIGNOFF PASS nht: 30, nht16: 30 with --record, all targets met; the grade's sign-off cut off by a machine shutdown; 1.3's setup -2.6 ps from sign-off's moved budget reference; the equivalence checker without a verdict on the derivatives' patched netlists; the grade's gate and SDC view now on its own constraints
+   * - 54
+     - release_revision_3
+     - release run from a clean checkout of bfd1161: build, whole sign-off with --record and targets of all three levels, then --release
+     - +25.7 / +12.8 / +13.7
+     - 0
+     - +17.8 / +15.0 / +19.3
+     - -
+     - 0
+     - -
+     - base digests 46b73ee9, f51576fc, 9b1dae13 rebuilt; final DEFs e2d2540c, 905a46e7, d309b610; --record: SIGNOFF PASS nht: 30, nht16: 30, nht16_1250: 30, all targets met, nht and nht16 records unchanged, grade's synth_cells 66,494; --release: SIGNOFF PASS 31 at each level, record 20 of 20; grade's patch proof without a verdict at 240 s (710 registers without partner)

@@ -50,6 +50,6 @@ nht16_1250,max_delays_ns,1.64
 nht16_1250,period_ns,0.8
 nht16_1250,power_mw,147.118
 nht16_1250,setup_slack_ns,0.013654
-nht16_1250,synth_cells,66657
+nht16_1250,synth_cells,66494
 nht16_1250,timed_endpoints,46928
-nht16_1250,wire_length_um,1.40898e+06
+nht16_1250,wire_length_um,1.40908e+06
