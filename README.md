@@ -62,7 +62,9 @@ and `make targets` met every project target check at all three levels. The recor
 `nht16` equal those of run 53 on the working build to the last digit. Then, on the same build,
 `signoff run signoff/<level>.toml --release`, each with its own output folder, gave
 `SIGNOFF PASS nht16_1250: 31 passed`, `SIGNOFF PASS nht16: 31 passed` and `SIGNOFF PASS nht:
-31 passed`, with the record check 20 of 20 against the recorded figures. The final DEFs are `e2d2540c` (release 1.3), `905a46e7` (version 2.2) and `d309b610` (version 3.0).
+31 passed`, with the record check 20 of 20 against the recorded figures. Commits after
+`bfd1161` change documents, records, the tools' notes and the make rule that assembles the skew
+schedule document, and no layout, view or check. The final DEFs are `e2d2540c` (release 1.3), `905a46e7` (version 2.2) and `d309b610` (version 3.0).
 The proof of release 1.3's patched netlist ends EQUIVALENT in CI; the same proof ends without a
 verdict on the derivatives, whose patches rest on sign-off's `equiv` and `rtl` checks (below,
 Open).
