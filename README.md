@@ -291,7 +291,7 @@ reads 1.8 ps more than sign-off, and hold there does not bind (+37.2 ps). Why re
 | Credit registers (skew schedule) | +30 ps +/- 20, <= 150 | +31.4 ps (+28.0 to +35.1) | +36.7 ps (+31.0 to +41.3) | +29.5 ps (+20.3 to +36.8) | `make targets` | yes / yes / yes |
 | Port registers from the clock mean, core_clk at SS | 5% of the period (42 ps, 40 ps at 800 ps) | 23.8 ps | 11.2 ps | 27.9 ps | sign-off clocks | yes / yes / yes |
 | Clock-pin slew at TT | <= 60 ps | 54.1 ps | 57.8 ps | 53.1 ps | sign-off clocks | yes / yes / yes |
-| Hold buffers | < 10% of cell area | 5.18% | 4.62% | +27.4 / +19.3 psBUF | `make targets` | yes / yes / yes |
+| Hold buffers | < 10% of cell area | 5.18% | 4.62% | 5.09% | `make targets` | yes / yes / yes |
 | SLVT cells | <= 25% | 8.60% | 1.16% | 16.23% | `make targets` | yes / yes / yes |
 | Static IR drop | <= 3% per rail | 1.56% (9.8 mV) | 1.41% (8.9 mV) | 1.52% (9.6 mV) | sign-off ir | yes / yes / yes |
 | Latency | exactly 18 cycles | 18 | 18 | 18 | testbench, every result | yes / yes / yes |
